@@ -1,0 +1,513 @@
+Renfrew-PDR specification
+=========================
+
+Renfrew-PDR reconstructs a depth and a reflectivity for every pixel of a
+32 x 32-pixel SPAD lidar patch. Each pixel arrives as a histogram of 32 time
+bins of 8-bit photon counts. The block stores the patch in sixteen SRAM banks,
+refines it over a configured number of passes with eight identical tiles, and
+returns the per-pixel state on a result stream. Passes alternate between rows
+and columns, so that a smoothing step along one line at a time regularizes the
+whole image. The block runs on the core clock ``clk`` at 1.067 GHz (937.5 ps)
+and is configured over AHB-Lite on the fabric clock ``ahb_hclk`` at 250 MHz.
+
+Ports, registers and the behaviour seen at them are given in the interface
+document (Renfrew-PDR interface). This document gives the algorithm, its
+number formats and rounding, the schedule, the pipeline, the floorplan and
+the clocking. The Python reference model in ``model/`` implements the
+algorithm of this document and nothing else, and the RTL matches it bit for
+bit.
+
+Algorithm
+---------
+
+Notation
+~~~~~~~~
+
+All arithmetic is on integers. ``x >> n`` is an arithmetic shift right, which
+rounds toward minus infinity for negative values. ``clamp(x, lo, hi)`` limits
+``x`` to the closed range. No intermediate value wraps: each width given
+below holds the full range of its value.
+
+A pixel is addressed as (r, c), row r and column c, each 0 to 31. Its
+histogram is h[k], k = 0 to 31, each an unsigned 8-bit count.
+
+State
+~~~~~
+
+Each pixel carries four 16-bit fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Symbol
+     - Format
+     - Range
+   * - depth
+     - d
+     - unsigned, 8 fractional bits (bins)
+     - 0 to 6,144, a multiple of 256
+   * - reflectivity
+     - a
+     - unsigned
+     - 0 to 65,535
+   * - consensus
+     - z
+     - unsigned, 8 fractional bits (bins)
+     - 0 to 6,144
+   * - dual
+     - u
+     - two's complement, 8 fractional bits (bins)
+     - -32,768 to 32,767
+
+The depth is the first bin of the received pulse. A template of eight taps
+must fit inside the 32 bins, so the depth lies in bins 0 to 24
+(``MAX_START_BIN``), and 6,144 is 24 x 256.
+
+Configuration
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Symbol
+     - Width
+     - Meaning
+   * - pass count
+     - P
+     - 6 bits, 1 to 63
+     - passes per patch, pass 0 first
+   * - template
+     - s[j], j = 0 to 7
+     - 8 bits each, unsigned
+     - pulse shape, s[j] / 256 of the peak in bin d + j
+   * - background shift
+     - B
+     - 4 bits, 0 to 15
+     - background level as a power of two
+   * - penalty weight
+     - rho
+     - 8 bits, unsigned
+     - weight of the quadratic penalty toward the consensus
+   * - correction limit
+     - L
+     - 8 bits, unsigned
+     - largest smoothing correction, in sixteenths of a bin
+   * - initial reflectivity
+     - a0
+     - 16 bits, unsigned
+     - reflectivity at the start of pass 0
+
+Log table
+~~~~~~~~~
+
+The weight of a template tap is read from a fixed table of 64 entries,
+LOG[i] = floor(32 log2(1 + i/8) + 0.5). Its contents are:
+
+.. code-block:: text
+
+   i  0-15:   0   5  10  15  19  22  26  29  32  35  37  40  42  45  47  49
+   i 16-31:  51  53  54  56  58  59  61  63  64  65  67  68  69  71  72  73
+   i 32-47:  74  75  77  78  79  80  81  82  83  84  85  86  86  87  88  89
+   i 48-63:  90  91  91  92  93  94  95  95  96  97  97  98  99  99 100 101
+
+Every entry fits in 7 bits.
+
+Depth step
+~~~~~~~~~~
+
+Each pass visits every pixel once. For a pixel in pass p, with N =
+``NUM_CANDIDATES``:
+
+1. Start values. In pass 0 the stored state is ignored, and a = a0, z = 0,
+   u = 0 are used in its place (d is not used in pass 0). In later passes
+   d, a, z and u are the stored state.
+
+2. Weights, for j = 0 to 7:
+
+   - prod[j] = a x s[j] (24 bits)
+   - idx[j] = min(63, prod[j] >> (8 + B))
+   - w[j] = LOG[idx[j]] (7 bits)
+
+   idx[j] is the ratio of the expected signal in bin d + j to a background
+   level set by B as a power of two, so w[j] is a scaled log-likelihood
+   ratio.
+
+3. Candidates, c = 0 to N - 1:
+
+   - pass 0: pos[c] = floor(c x 24 / (N - 1)), spread over the whole range
+   - later passes: base = clamp((d >> 8) - floor(N / 2), 0, 25 - N), and
+     pos[c] = base + c, consecutive bins centred on the current depth and
+     moved inward at the ends of the range
+
+4. Correlation and window sum:
+
+   - corr[c] = sum over j of w[j] x h[pos[c] + j] (18 bits, at most 206,040)
+   - win[c] = sum over j of h[pos[c] + j] (11 bits)
+
+5. Penalty:
+
+   - pass 0: pen[c] = 0
+   - later passes: t = z - u (18-bit signed), e[c] = 256 x pos[c] - t,
+     q[c] = clamp(e[c] >> 4, -1023, 1023), pen[c] = (rho x q[c] x q[c]) >> 10
+     (18 bits)
+
+6. Selection. score[c] = corr[c] - pen[c] (19-bit signed). The best
+   candidate c* has the largest score. Among equal scores the lowest c wins.
+
+7. Results of the step:
+
+   - d' = 256 x pos[c*]
+   - a' = (3 x a + 32 x win[c*]) >> 2 (at most 65,471)
+
+Smoothing step
+~~~~~~~~~~~~~~
+
+The smoothing step runs along each line of the pass after the depth step of
+the pixel and of its successor on the line. For the pixel at position i of
+its line (i = 0 to 31), with the depth d'[i] of the depth step and the dual
+u[i] of the start values:
+
+1. x[i] = clamp(d'[i] + u[i], -32768, 32767)
+2. Neighbours, mirrored at the line's ends:
+
+   - left = x[i - 1], or x[1] when i = 0
+   - right = x[i + 1], or x[30] when i = 31
+
+3. m = (left + right) >> 1
+4. k = clamp(m - x[i], -16 L, 16 L)
+5. z' = clamp(x[i] + k, 0, 6144)
+6. u' = clamp(u[i] + d'[i] - z', -32768, 32767)
+
+The pixel's new state is {u', z', a', d'}. Every value that a pixel's step
+reads was written by the previous pass, so the result of a pass does not
+depend on the order in which its lines are processed.
+
+Lines and passes
+~~~~~~~~~~~~~~~~
+
+Pass p runs along rows when p is even and along columns when p is odd. In a
+row pass, line r holds pixels (r, 0) to (r, 31), and position i is the
+column. In a column pass, line c holds pixels (0, c) to (31, c), and position
+i is the row. After pass P - 1 the state of each pixel is the result.
+
+Stream rules
+~~~~~~~~~~~~
+
+A patch is 1,024 beats in raster order, and ``hist_tlast`` ends it. A beat
+with ``hist_tlast`` at pixel 1,023 completes a patch. A beat with
+``hist_tlast`` at an earlier pixel discards the beats received so far for
+that patch, and the next beat is pixel 0 of a new patch. A beat at pixel
+1,023 without ``hist_tlast`` discards that patch and every following beat up
+to and including the next beat with ``hist_tlast``. Both cases set the sticky
+stream error. The stream thus realigns at the next ``hist_tlast`` whatever
+the source sent before a reset or an error.
+
+Storage
+-------
+
+Banks
+~~~~~
+
+Pixel (r, c) is stored in bank b = (r + c) mod 8 at word a = 4r + (c div 8),
+which is unique within the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Wrapper
+     - Words
+     - Contents of word
+   * - histogram bank b
+     - ``fakeram_256x128``
+     - ``pdr_hist_bank``
+     - 256
+     - 2a: bins 0 to 15; 2a + 1: bins 16 to 31, bin k at bits 8(k mod 16) + 7 to 8(k mod 16)
+   * - state bank b
+     - ``fakeram7_128x64``
+     - ``pdr_state_bank``
+     - 128
+     - a: {u, z, a, d}, d at bits 15 to 0
+
+Both macros are single-ported, without a write mask. A read returns the word
+as it was before a write in the same cycle. Each wrapper holds the address and
+write-data registers, an output register and a clock gate that opens only in
+cycles that access the macro. The behavioural model of each macro is the
+project's own (``rtl/models``): a write replaces the word.
+
+Skew
+~~~~
+
+The eight tiles work in lockstep at the same position i of their lines. In a
+row pass tile t holds row t + 8k, and in a column pass column t + 8k, for
+k = 0 to 3. In both cases tile t reaches bank (t + i) mod 8, so the eight
+banks differ in every cycle and one rotation by i mod 8 joins all tiles to
+their banks.
+
+The word address of bank b at position i and line index k is:
+
+- row pass: a = 4 (((b - i) mod 8) + 8k) + (i div 8)
+- column pass: a = 4i + k
+
+Schedule
+--------
+
+Patch phases
+~~~~~~~~~~~~
+
+1. Load. The patch arrives at one beat per cycle while ``hist_tready`` is
+   high, and only histogram banks are written. The two halves of a pixel go to
+   its bank in consecutive cycles. Consecutive pixels fall in different banks,
+   so one 128-bit holding register serves the whole load.
+2. Passes. Each pass takes 1,024 cycles: 128 slots of eight cycles for each
+   tile, line index k = 0 to 3 and position i = 0 to 31 within each line.
+   Passes follow each other with no gap.
+3. Read-out. Once the last pass has written its last state word, the state
+   banks are read in raster order and sent on the result stream, one beat per
+   cycle while ``res_tready`` is high.
+
+The load of patch N + 1 starts once the last pass of patch N has read its
+last histogram word, and may overlap the pipeline drain and the read-out of
+patch N. The load writes only histogram banks and the read-out reads only
+state banks, so they never share a bank. The first pass of patch N + 1 starts
+when both the load of N + 1 and the read-out of N have ended. Back-pressure on
+either stream only delays that start.
+
+The first pass ignores the state words that it reads, so no initial state is
+written by the load.
+
+Slot
+~~~~
+
+In each eight-cycle slot every tile receives the histogram word 2a of its
+pixel together with the pixel's state word in one cycle, and the histogram
+word 2a + 1 in the next cycle. Each bank therefore serves one state read, two
+histogram reads and one state write per slot. The state write carries the
+result of a pixel that entered the tile ``TILE_LATENCY`` cycles earlier and
+is rotated back by that pixel's position.
+
+Throughput
+~~~~~~~~~~
+
+With neither stream stalling, the interval between the first accepted beats
+of consecutive patches is 1,024 read-out cycles plus P x 1,024 pass cycles
+plus the drain from the last histogram read to the last state write and the
+read-out's own latency. At P = 16 the interval must be at most 17,500 cycles,
+so the tile's latency from input register to output register must stay under
+about 60 cycles. The testbench's sustained workload prints the interval as
+``FIGURE patch_cycles N``.
+
+Configuration copy
+~~~~~~~~~~~~~~~~~~
+
+The configuration in use is held in the core's shadow registers. An apply
+request copies the staged configuration into them at one point: just before
+the first pass of a patch starts, or at once when the core holds no loaded
+patch and runs no pass. The patch whose first pass follows the copy uses the
+new configuration, even if it was loaded before the apply. A patch whose
+passes have started finishes with the configuration it started with.
+
+Pipeline
+--------
+
+Bank read
+~~~~~~~~~
+
+A bank read takes exactly five cycles from the sequencer's address register
+to the tile's input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Cycle that ends there
+   * - 0
+     - sequencer address register (centre)
+     -
+   * - 1
+     - bank feeder register, beside the macros
+     - address wire to the bank
+   * - 2
+     - SRAM input latch
+     - feeder to macro pins, 50 ps setup
+   * - 3
+     - macro output register
+     - 218 ps clock to output, 10% derate for the typical-only view
+   * - 4
+     - network register (centre)
+     - wire to the centre and three rotation stages
+   * - 5
+     - tile input register
+     - wire from the centre to the tile
+
+The return path is registered at the tile output, at the centre after the
+wire, and at the bank feeder after the inverse rotation, and the macro writes
+at the next edge. The load path is registered at the west input register, at
+the bank feeder and in the macro. The result path is registered at the
+state macro's output register, after an 8-to-1 bank select at the centre, and
+in the east output register.
+
+Tile
+~~~~
+
+The tile takes a pixel in two consecutive cycles on ``fwd_data``, marked by
+``fwd_valid`` on the first, and returns its new state on ``ret_data`` with
+``ret_valid``, exactly ``TILE_LATENCY`` cycles after its input register
+captured the first word. The units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``pdr_tile_input``
+     - input register; assembles the 256 histogram bits and the state
+   * - ``pdr_weight_gen``
+     - the eight weights w[j], one a cycle
+   * - ``pdr_correlator``
+     - N lanes, each accumulating corr[c] and win[c] over the slot
+   * - ``pdr_depth_select``
+     - penalty, best candidate, d' and a'
+   * - ``pdr_line_smoother``
+     - smoothing step along the line, z' and u', line ends
+   * - ``pdr_tile_output``
+     - output register of the new state word
+   * - ``pdr_tile_ctrl``
+     - slot counter, position along the line, first pass
+
+The tile counts positions itself from ``fwd_pass_start``, which comes with
+the first pixel of each pass: the n-th pixel of a pass (n = 0 to 127) is at
+position n mod 32 of line index n div 32.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - 0.9375 ns
+     - 10 ns
+     - tiles, banks, network, sequencer, streams, shadow configuration
+   * - ``ahb_hclk``
+     - 4.0 ns
+     - 10 ns
+     - AHB-Lite slave, staged configuration, patch count
+
+The two clocks are asynchronous. ``rst_n`` is asserted asynchronously and
+leaves reset through a two-stage synchronizer followed by registered stages,
+so every tile leaves reset in the same cycle and the tile's own ``rst_n`` is
+synchronous. ``ahb_hresetn`` is deasserted synchronously to ``ahb_hclk`` by
+the fabric and resets the fabric registers directly. Every flip-flop except
+the two synchronizer stages has a synchronous reset or none, since no ASAP7
+scan flip-flop has an asynchronous reset.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - apply request
+     - fabric
+     - core
+     - two-stage synchronizer, level
+   * - apply acknowledge
+     - core
+     - fabric
+     - two-stage synchronizer, level
+   * - patch done request
+     - core
+     - fabric
+     - two-stage synchronizer, level
+   * - patch done acknowledge
+     - fabric
+     - core
+     - two-stage synchronizer, level
+   * - configured, busy, stream error
+     - core
+     - fabric
+     - two-stage synchronizer each, single bits
+   * - staged configuration
+     - fabric
+     - core
+     - held stable while the apply request or acknowledge is high, copied
+       by the core under the synchronized request
+
+Both handshakes are four-phase on levels. The requesting side raises its
+request, the responding side acts and raises its acknowledge, the request
+falls, and the acknowledge falls. The responding side answers any request
+that it finds high, also directly after its own reset. The requesting side,
+after its own reset, waits for the acknowledge to be low before it raises a
+new request. A reset of either side alone therefore never leaves a handshake
+stuck. Each crossing is bounded in the constraints by ``set_max_delay`` with
+its hold check cut.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop except the first two stages of each reset
+synchronizer. Chains are stitched by location after the first global
+placement. The tile has two chains. At the top, core chain t (0 to 7) runs
+through a share of the top's core flip-flops and then through both chains of
+tile t, with a lockup latch where it leaves the tile; chain 8 holds the
+fabric flip-flops. Clock gates are ICG cells behind ``pdr_clock_gate``, with
+the test enable on ``scan_en``. In the tile, the histogram buffer and the
+weights are gated by the strobes that load them. At the top, the macro clock,
+the macro output, network and feeder registers are gated by the sequencer's
+per-bank read and write strobes, delayed to each stage.
+
+Floorplan
+---------
+
+The floorplan below is the first one. Its sizes are recomputed from each
+synthesis and recorded with the runs.
+
+Tile
+~~~~
+
+The tile is a 2:1 rectangle at 58% utilization, about 113 x 57 um for 27,000
+cells of 0.137 um2, routed on M1 to M6. All its ports, the clock included,
+lie on M5 in the half of one long edge that faces the die's centre line.
+Power uses the M1 and M2 rails and straps on M5 and M6, with the supply pins
+on M6. Its port budgets allow 60% of the period outside the tile, since the
+top spends its cycle on the wire.
+
+Top
+~~~
+
+The top is about 570 x 233 um. Tiles 0 to 3 stand in the north row and
+tiles 4 to 7 in the south row, west to east, with 8 um channels. West tiles
+are placed R0 (north) and MX (south), east tiles MY and R180, so that every
+tile's ports face the band. The middle band is about 120 um tall. Its centre
+holds the network, the sequencer and the shadow configuration. Beside them
+stand two columns of four state banks, pins toward the centre (MY on the
+west, R0 on the east), with their registers on the centre side. Outside
+those, four mirrored pairs of histogram banks (84 um tall) face a shared
+channel that holds their feeders and output registers. The cluster spans
+about 275 um about the centre line.
+
+The TSV keep-out of the stacked SPAD die, 4% of the die (about 92 x 58 um),
+lies west of the cluster, centred vertically in the band. It is a hard
+placement blockage and a routing blockage on M1 to M9. End strips of about
+45 um hold the input and AHB-Lite logic (west) and the result output (east).
+Signals use M1 to M7. Power runs on M8 and M9 from bumps at most 40 um apart,
+joined to the cell rails, to the macros' M4 pins by M5 straps and to the
+tiles' M6 pins, and stops at the keep-out. The 3% static drop per rail is
+shared as 1% inside the tile and 2% in the top's grid.
+
+The core clock enters on the west edge, runs on a buffered trunk to the die
+centre and is balanced there over the tiles' clock pins (allowing the tile's
+insertion delay), the top's registers and the SRAMs.
