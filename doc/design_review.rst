@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers with no part in it,
+who worked concrete cases through it and reported only faults shown by a
+failing case. A second reading of the plan against the requirements added
+four cases (R-9 to R-12). Each row gives the failing case, its severity, the
+fix taken, and the test or run that covers it. A cover marked *planned* has
+not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R-1
+     - The read-out of patch N and the initial-state writes of patch N + 1
+       address one state bank in the same cycle (pixel (0, 8) read against
+       pixel (0, 0) written, 8 beats apart), and the lead between the streams
+       drifts with every stall, so no fixed offset avoids the clash.
+     - high
+     - The load writes only histogram banks, pass 0 starts from configured
+       values, the read-out reads only state banks after the last state
+       write, and the next first pass waits for both. The egress has a skid
+       buffer for reads in flight.
+     - bench ``stalls``
+   * - R-2
+     - Network and bank output registers gated once per slot drop histogram
+       word 1 (bins 16 to 31), which is read in the second cycle of the slot.
+     - medium
+     - Each gated register's enable is the per-bank read or write strobe
+       delayed to its stage.
+     - bench ``workload`` and ``smoke`` (depths above bin 15), mutants on the
+       enables
+   * - R-3
+     - A synchronizer on ``ahb_hresetn`` delays the fabric's exit from reset
+       by two cycles, so a write in the first cycle after reset is answered
+       OKAY and dropped. On the core side a beat accepted on the edge that
+       clears the ingress is lost.
+     - high
+     - ``ahb_hresetn`` resets the fabric synchronously and directly.
+       ``hist_tready`` and ``res_tvalid`` use the earliest core reset stage.
+     - bench ``reset_core``, ``reset_fabric``
+   * - R-4
+     - With every AHB-Lite input registered at the pin, the data-phase
+       response comes from state older than the transfer, and one stale value
+       cannot give an IDLE its zero-wait OKAY, a read its data and an early
+       ERROR its first cycle.
+     - high
+     - Address-phase inputs are decoded into the response registers in the
+       same cycle, within the 2.0 ns budget.
+     - bench ``ahb`` with the protocol monitor
+   * - R-5
+     - A toggle handshake left at an odd count by a fabric reset makes the
+       core apply cleared values; a core that re-fetches on its own reset can
+       copy a half-written configuration; a multi-bit patch count cleared by
+       a core reset is read as a mix of old and new bits.
+     - medium
+     - Four-phase level handshakes for apply and patch done; staged values
+       survive a fabric reset; after a core reset the core is unconfigured
+       until an apply; the patch count lives in the fabric domain.
+     - bench ``reset_core``, ``reset_fabric``
+   * - R-6
+     - At the cut through a column of four state banks the band as first
+       drawn (99 um) offers about 1,600 horizontal tracks after the global
+       router's reduction, against 1,560 to 2,080 crossing wires.
+     - high
+     - The band grows to about 120 um, the die to about 570 x 233 um, and
+       each state bank keeps its registers on the centre side.
+     - top global route, overflow and congestion map (*planned*)
+   * - R-7
+     - With free-running SRAM clocks the sixteen macros draw about 84 mW
+       (1.345 pJ a clock edge plus the stated power), about 3.5 W/mm2 over
+       the cluster, and a 50 um bump pitch then exceeds the top's 2% IR
+       share.
+     - high
+     - Each SRAM clock is gated by its access strobe, bumps stand at most
+       40 um apart and feed the straps under their pads, and the grid stops
+       at the keep-out.
+     - IR check on the first placed top with the macro powers (*planned*)
+   * - R-8
+     - A tile of 81,000 synthesized cells passes a size ceiling of twice the
+       estimate, and four such tiles do not fit a row.
+     - medium
+     - No change to the ceiling. ``NUM_CANDIDATES`` is set at the first
+       synthesis against the 27,000-cell estimate, and the outline is fixed
+       at RTL freeze.
+     - first synthesis cell counts in the run records
+   * - R-9
+     - A core reset during a pending apply leaves the core waiting for the
+       request to fall and the fabric waiting for an acknowledge, so the core
+       stays unconfigured. The patch done handshake locks the same way under
+       a fabric reset.
+     - high
+     - Only the requesting side waits for idle after its own reset. The
+       responding side answers any request that it finds high.
+     - bench ``reset_core``, ``reset_fabric``
+   * - R-10
+     - After a core reset in mid-load, or after one patch of 1,023 beats, a
+       source that was not reset keeps its position, and every later patch
+       is built from the end of one patch and the start of the next.
+     - high
+     - ``hist_tlast`` ends every patch. An early one discards the partial
+       patch, and a missing one discards the patch and every beat through
+       the next ``hist_tlast``.
+     - bench ``malformed``, ``reset_core``
+   * - R-11
+     - With overlapping patches the core always holds a patch, so "between
+       patches" either never comes, or lets the new configuration reach the
+       last pixels of the running patch, or is left to each of the RTL,
+       the model and the software to choose.
+     - medium
+     - One copy point: just before a patch's first pass, or at once when the
+       core holds no patch. The patch whose first pass follows uses the new
+       configuration.
+     - bench ``apply_during_patch``
+   * - R-12
+     - A response fixed in the address phase misses the write just ahead of
+       it: a template write behind an apply is answered OKAY and changes a
+       staged value while the request is high, a read behind a write returns
+       the old value, and a pass count of zero is answered before its data
+       is seen.
+     - high
+     - Every write takes one wait state, its data is checked and committed
+       at the end of that cycle, and the next transfer is decoded against
+       the updated registers.
+     - bench ``ahb``
