@@ -372,7 +372,7 @@ A transfer ends with ERROR, and changes nothing, when:
 - it writes ``ID``, ``STATUS`` or ``PATCH_COUNT``;
 - it writes a staged register, or writes 1 to ``APPLY``, while
   ``APPLY_PENDING`` is set;
-- it writes 0 to ``PASSES``.
+- it writes ``PASSES`` with bits 5 to 0 all 0.
 
 A write of 0 to ``APPLY`` ends with OKAY and changes nothing.
 

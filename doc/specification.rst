@@ -139,7 +139,8 @@ Each pass visits every pixel once. For a pixel in pass p, with N =
    - pass 0: pos[c] = floor(c x 24 / (N - 1)), spread over the whole range
    - later passes: base = clamp((d >> 8) - floor(N / 2), 0, 25 - N), and
      pos[c] = base + c, consecutive bins centred on the current depth and
-     moved inward at the ends of the range
+     moved inward at the ends of the range (for an even N the window holds
+     one bin more below the current depth than above it)
 
 4. Correlation and window sum:
 
@@ -180,9 +181,14 @@ u[i] of the start values:
 5. z' = clamp(x[i] + k, 0, 6144)
 6. u' = clamp(u[i] + d'[i] - z', -32768, 32767)
 
-The pixel's new state is {u', z', a', d'}. Every value that a pixel's step
-reads was written by the previous pass, so the result of a pass does not
-depend on the order in which its lines are processed.
+The pixel's new state is {u', z', a', d'}. A pixel's steps read the state
+written by the previous pass and the new depths d' of its own line, so the
+result of a pass does not depend on the order in which its lines are
+processed.
+
+Every state that a pass writes has \|u\| at most 16 L, so x, q and u' stay
+inside their clamps for every state a pass can write. Those clamps, and the
+widths above, still define the result for any 16-bit state word.
 
 Lines and passes
 ~~~~~~~~~~~~~~~~
