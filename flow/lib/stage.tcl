@@ -1,0 +1,109 @@
+proc read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(SC_LEF) {
+    read_lef $lef
+  }
+
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc set_layout_rules {} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(SET_RC_TCL)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  read_sdc $::env(SDC_FILE)
+  set_layout_rules
+}
+
+proc save_stage {stage {with_def 0}} {
+  write_db $::env(RESULTS_DIR)/$stage.odb
+  if {$with_def} {
+    write_def $::env(RESULTS_DIR)/$stage.def
+  }
+}
+
+proc logic_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type eq "CORE_WELLTAP" || $type eq "CORE_SPACER" || [string match *DECAP* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc cell_share {pattern} {
+  set count 0
+  set cells [logic_cells]
+  foreach inst $cells {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return [list $count [llength $cells]]
+}
+
+proc core_utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {100.0 * $used / $core_area}]
+}
+
+# figures of a stage, one "name value" line each, and the worst paths beside them
+proc report_stage {stage} {
+  set reports $::env(REPORTS_DIR)
+  file mkdir $reports
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  lassign [cell_share $::env(SLVT_CELL_PATTERN)] slvt cells
+
+  set figures [list \
+    die_um [format "%.3f x %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]] \
+    core_um [format "%.3f x %.3f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]] \
+    utilization_pct [format "%.1f" [core_utilization]] \
+    cells $cells \
+    slvt_pct [format "%.1f" [expr {100.0 * $slvt / $cells}]]]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend figures \
+      setup_wns_${corner}_ps [format "%.1f" [expr {1e12 * [sta::worst_slack_scene $scene max]}]] \
+      setup_tns_${corner}_ps [format "%.1f" [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]] \
+      hold_wns_${corner}_ps [format "%.1f" [expr {1e12 * [sta::worst_slack_scene $scene min]}]] \
+      hold_tns_${corner}_ps [format "%.1f" [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+
+  set stream [open $reports/$stage.figures w]
+  foreach {name value} $figures {
+    puts $stream "$name $value"
+    puts "$stage $name $value"
+  }
+  close $stream
+
+  report_checks -scenes slow -path_delay max -group_path_count 20 -fields {fanout capacitance} > $reports/$stage.setup_paths
+  report_checks -scenes fast -path_delay min -group_path_count 20 > $reports/$stage.hold_paths
+}
