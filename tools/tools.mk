@@ -1,0 +1,35 @@
+# gatesyn synthesizes, laypnr places and routes, poppy simulates and eqcheck
+# proves netlists equal to the RTL
+
+SYNTH := gatesyn
+ROUTER := laypnr -no_init -no_splash -threads $(THREADS) -exit
+SIM := poppy sim
+VERILATE := poppy verilate
+EQUIV := eqcheck
+
+# a stage is redone when the version of its tool changes
+SYNTH_VERSION := $(shell gatesyn --version)
+ROUTER_VERSION := $(shell laypnr --version)
+SIM_VERSION := $(shell poppy --version)
+EQUIV_VERSION := $(shell eqcheck --version)
+
+SYNTH_SCRIPT := tools/synth.tcl
+EQUIV_SCRIPT := tools/equiv.tcl
+EQUIV_JOB := tools/equiv.yaml.in
+
+# $(call synthesize,TOP,SDC,RTL,NETLIST,DIR[,BLACKBOXES[,MACRO_LIBS[,MACRO_LEFS]]])
+# writes NETLIST, and the stages, reports and log into DIR; DIR/summary.txt
+# gathers cells by threshold voltage, slack and the estimate of the layout
+synthesize = rm -rf $(5)/stages && mkdir -p $(5) && \
+	SYNTH_TOP='$(1)' SYNTH_SDC='$(2)' SYNTH_RTL='$(3)' SYNTH_NETLIST='$(4)' SYNTH_DIR='$(5)' \
+	SYNTH_BLACKBOXES='$(6)' SYNTH_MACRO_LIBS='$(7)' \
+	SYNTH_LIBS='$(LIB_SS)' SYNTH_LEFS='$(TECH_LEF) $(SC_LEFS) $(8)' SYNTH_RC='$(SET_RC)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(THREADS)' \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(5)/synth.log 2>&1 || { tail -n 40 $(5)/synth.log; exit 1; }; \
+	{ grep -h 'FLOW-04[0-2]' $(5)/synth.log || true; } | sed 's/^Note: /estimate /' >> $(5)/summary.txt
+
+# $(call prove_equal,TOP,RTL,NETLIST,DIR,CLOCKS[,BLACKBOXES[,MACRO_LIBS[,STAGES]]])
+# exits 0 only on a proof; the verdict stands in DIR/verdict.txt
+prove_equal = tclsh $(EQUIV_SCRIPT) -top '$(1)' -rtl '$(2)' -netlist '$(3)' -dir '$(4)' \
+	-clocks '$(5)' -blackboxes '$(6)' -macro_libs '$(7)' -stages '$(8)' \
+	-libs '$(LIB_SS)' -job $(EQUIV_JOB) -threads $(THREADS)
