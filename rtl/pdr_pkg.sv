@@ -19,7 +19,7 @@ package pdr_pkg;
 
   // cycles from the tile input register capturing a pixel's first word
   // to the tile output register presenting that pixel's state word
-  localparam int TILE_LATENCY = 40;
+  localparam int TILE_LATENCY = 32;
 
   // fixed-point limits of the state
   localparam int DEPTH_MAX = MAX_START_BIN * 256;

@@ -1,0 +1,163 @@
+module pdr_line_smoother
+  import pdr_pkg::*;
+(
+  input  logic               clk,
+  input  logic               reset_n,
+  input  logic [2:0]         phase,
+  input  logic               slot_start,
+  input  logic signed [15:0] dual,
+  input  logic               result_valid,
+  input  logic               result_line_start,
+  input  logic               result_line_end,
+  input  logic [4:0]         new_position,
+  input  logic [15:0]        new_reflectivity,
+  input  logic [7:0]         limit,
+  output logic               state_load,
+  output logic               state_valid,
+  output logic [63:0]        state_word
+);
+
+  // dual kept until the depth step ends
+  logic signed [15:0] dual_slot2;
+  logic signed [15:0] dual_slot3;
+
+  always_ff @(posedge clk) begin
+    if (slot_start) begin
+      dual_slot2 <= dual;
+      dual_slot3 <= dual_slot2;
+    end
+  end
+
+  // line value x = clamp(d' + u)
+  logic signed [16:0] depth_plus_dual;
+  logic signed [15:0] line_value_new;
+
+  assign depth_plus_dual = signed'({4'b0000, new_position, 8'h00}) + 17'(dual_slot3);
+
+  always_comb begin
+    if (depth_plus_dual > 17'sd32767) begin
+      line_value_new = 16'sd32767;
+    end else if (depth_plus_dual < -17'sd32768) begin
+      line_value_new = -16'sd32768;
+    end else begin
+      line_value_new = depth_plus_dual[15:0];
+    end
+  end
+
+  // the pixel waits one slot for the line value of its successor
+  logic               shift_enable;
+  logic signed [15:0] line_value_next;
+  logic signed [15:0] line_value;
+  logic signed [15:0] line_value_previous;
+  logic               pending_valid;
+  logic               pending_line_start;
+  logic               pending_line_end;
+  logic [4:0]         pending_position;
+  logic [15:0]        pending_reflectivity;
+  logic signed [15:0] pending_dual;
+  logic               current_valid;
+  logic               current_line_start;
+  logic               current_line_end;
+  logic [4:0]         current_position;
+  logic [15:0]        current_reflectivity;
+  logic signed [15:0] current_dual;
+
+  assign shift_enable = (phase == 3'd3);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_valid <= 1'b0;
+      current_valid <= 1'b0;
+    end else if (shift_enable) begin
+      pending_valid <= result_valid;
+      current_valid <= pending_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift_enable) begin
+      line_value_next <= line_value_new;
+      line_value <= line_value_next;
+      line_value_previous <= line_value;
+      pending_line_start <= result_line_start;
+      pending_line_end <= result_line_end;
+      pending_position <= new_position;
+      pending_reflectivity <= new_reflectivity;
+      pending_dual <= dual_slot3;
+      current_line_start <= pending_line_start;
+      current_line_end <= pending_line_end;
+      current_position <= pending_position;
+      current_reflectivity <= pending_reflectivity;
+      current_dual <= pending_dual;
+    end
+  end
+
+  // neighbours, mirrored at the line ends
+  logic signed [15:0] left;
+  logic signed [15:0] right;
+  logic signed [17:0] neighbour_difference;
+  logic signed [16:0] half_difference;
+
+  assign left = current_line_start ? line_value_next : line_value_previous;
+  assign right = current_line_end ? line_value_previous : line_value_next;
+
+  // m - x computed as (left + right - 2x) >> 1, which is exact
+  assign neighbour_difference = 18'(left) + 18'(right) - signed'({line_value[15], line_value, 1'b0});
+
+  always_ff @(posedge clk) begin
+    half_difference <= neighbour_difference[17:1];
+  end
+
+  // clipped correction
+  logic signed [12:0] correction_limit;
+  logic signed [12:0] correction;
+
+  assign correction_limit = signed'({1'b0, limit, 4'b0000});
+
+  always_ff @(posedge clk) begin
+    if (half_difference > 17'(correction_limit)) begin
+      correction <= correction_limit;
+    end else if (half_difference < -17'(correction_limit)) begin
+      correction <= -correction_limit;
+    end else begin
+      correction <= half_difference[12:0];
+    end
+  end
+
+  // new consensus
+  logic signed [16:0] corrected_value;
+  logic [12:0]        new_consensus;
+
+  assign corrected_value = 17'(line_value) + 17'(correction);
+
+  always_ff @(posedge clk) begin
+    if (corrected_value < 0) begin
+      new_consensus <= 13'd0;
+    end else if (corrected_value > 17'sd6144) begin
+      new_consensus <= 13'd6144;
+    end else begin
+      new_consensus <= corrected_value[12:0];
+    end
+  end
+
+  // new dual
+  logic signed [17:0] dual_sum;
+  logic signed [15:0] new_dual;
+
+  assign dual_sum = 18'(current_dual) + signed'({5'b00000, current_position, 8'h00}) - signed'({5'b00000, new_consensus});
+
+  always_comb begin
+    if (dual_sum > 18'sd32767) begin
+      new_dual = 16'sd32767;
+    end else if (dual_sum < -18'sd32768) begin
+      new_dual = -16'sd32768;
+    end else begin
+      new_dual = dual_sum[15:0];
+    end
+  end
+
+  assign state_load = (phase == 3'd7);
+  assign state_valid = current_valid;
+  assign state_word = {new_dual, 3'b000, new_consensus, current_reflectivity, 3'b000, current_position, 8'h00};
+
+endmodule
