@@ -1,0 +1,144 @@
+THREADS ?= 8
+BUILD := build
+SIGNOFF := signoff
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all FORCE synth pdr_tile-synth pdr_top-synth equiv pdr_tile-equiv pdr_tile-equiv-placed \
+	early pdr_tile-early pdr_top-early checks ci signoff handoff
+FORCE:
+
+include tools/tools.mk
+
+# Stages are redone by the content of their inputs, not by dates, because the
+# build folder outlives the checkout. A stage depends on a stamp, which
+# $(STAMP) rewrites only when a file or text in it has changed:
+#   $(eval $(call stamp_rule,STAMP,FILES,TEXTS))
+STAMP := scripts/stamp.sh
+define stamp_rule
+$(1): FORCE
+	@$$(STAMP) $$@ $(2) -- $(3)
+endef
+
+# kit
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+VT_LIST := RVT LVT SLVT
+asap7_libs = $(strip $(foreach vt,$(VT_LIST), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+LIB_SS := $(call asap7_libs,SS)
+LIB_TT := $(call asap7_libs,TT)
+LIB_FF := $(call asap7_libs,FF)
+MEMORY_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_128x64.lib
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+SC_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MEMORY_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
+SET_RC := $(PLATFORM)/setRC.tcl
+
+# weak cells as the platform bars them, and flip-flops without a scan twin
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
+
+# scan flip-flops come in only by the layout's swap
+SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*_ASAP7*
+
+# sources, without the simulation models
+PDR_TILE_RTL := rtl/pdr_pkg.sv $(sort $(wildcard rtl/pdr_tile*.sv)) \
+	$(wildcard rtl/pdr_weight_gen.sv rtl/pdr_correlator.sv rtl/pdr_depth_select.sv rtl/pdr_line_smoother.sv) \
+	rtl/pdr_clock_gate.sv
+PDR_TOP_RTL := rtl/pdr_pkg.sv $(filter-out rtl/pdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# constraints
+PDR_TILE_SDC := constraints/pdr_tile_func.sdc
+PDR_TILE_SHIFT_SDC := constraints/pdr_tile_shift.sdc
+PDR_TOP_SDC := constraints/pdr_top_func.sdc
+PDR_TOP_SHIFT_SDC := constraints/pdr_top_shift.sdc
+SDC_COMMON := constraints/pdr_common.sdc
+
+# synthesized netlists
+PDR_TILE_SYNTH := $(BUILD)/pdr_tile/synth
+PDR_TOP_SYNTH := $(BUILD)/pdr_top/synth
+PDR_TILE_NETLIST := $(PDR_TILE_SYNTH)/pdr_tile.v
+PDR_TOP_NETLIST := $(PDR_TOP_SYNTH)/pdr_top.v
+
+# The layout fragments set PDR_TILE_LIB_SS and PDR_TILE_LEF (the tile's slow
+# timing view and abstract, which the top's synthesis reads once they exist),
+# PDR_TILE_PLACED_NETLIST and PDR_*_EARLY_INPUT (the last netlist and the
+# database of the flow that CI runs), and add to the lists below.
+CI_TARGETS ?=
+SIGNOFF_TARGETS ?=
+HANDOFF_FILES ?=
+
+-include flow/pdr_tile/pdr_tile.mk
+-include flow/pdr_top/pdr_top.mk
+
+all: synth
+
+# synthesis
+synth: pdr_tile-synth pdr_top-synth
+pdr_tile-synth: $(PDR_TILE_NETLIST)
+pdr_top-synth: $(PDR_TOP_NETLIST)
+
+$(eval $(call stamp_rule,$(PDR_TILE_SYNTH).hash, \
+	$(PDR_TILE_RTL) $(PDR_TILE_SDC) $(SDC_COMMON) $(SYNTH_SCRIPT) tools/tools.mk, \
+	'$(SYNTH_VERSION)' '$(LIB_SS)' '$(TECH_LEF) $(SC_LEFS) $(SET_RC)' '$(SYNTH_DONT_USE)'))
+
+$(PDR_TILE_NETLIST): $(PDR_TILE_SYNTH).hash
+	$(call synthesize,pdr_tile,$(PDR_TILE_SDC),$(PDR_TILE_RTL),$@,$(PDR_TILE_SYNTH))
+	@cat $(PDR_TILE_SYNTH)/summary.txt
+
+pdr_top_tile_views := $(wildcard $(PDR_TILE_LIB_SS) $(PDR_TILE_LEF))
+
+$(eval $(call stamp_rule,$(PDR_TOP_SYNTH).hash, \
+	$(PDR_TOP_RTL) $(PDR_TOP_SDC) $(SDC_COMMON) $(SYNTH_SCRIPT) tools/tools.mk $(pdr_top_tile_views), \
+	'$(SYNTH_VERSION)' '$(LIB_SS) $(MEMORY_LIBS)' '$(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(SET_RC)' \
+	'$(SYNTH_DONT_USE)'))
+
+$(PDR_TOP_NETLIST): $(PDR_TOP_SYNTH).hash
+	$(call synthesize,pdr_top,$(PDR_TOP_SDC),$(PDR_TOP_RTL),$@,$(PDR_TOP_SYNTH),pdr_tile, \
+		$(MEMORY_LIBS) $(filter %.lib,$(pdr_top_tile_views)),$(MEMORY_LEFS) $(filter %.lef,$(pdr_top_tile_views)))
+	@cat $(PDR_TOP_SYNTH)/summary.txt
+
+# equivalence of the tile's netlists with its RTL
+equiv: pdr_tile-equiv
+pdr_tile-equiv: $(BUILD)/pdr_tile/equiv/synth/proved
+pdr_tile-equiv-placed: $(BUILD)/pdr_tile/equiv/placed/proved
+
+$(eval $(call stamp_rule,$(BUILD)/pdr_tile/equiv.hash, \
+	$(PDR_TILE_RTL) $(EQUIV_SCRIPT) $(EQUIV_JOB) tools/tools.mk, '$(EQUIV_VERSION)' '$(LIB_SS)'))
+
+$(BUILD)/pdr_tile/equiv/synth/proved: $(BUILD)/pdr_tile/equiv.hash $(PDR_TILE_NETLIST)
+	$(call prove_equal,pdr_tile,$(PDR_TILE_RTL),$(PDR_TILE_NETLIST),$(@D),clk,,,$(PDR_TILE_SYNTH)/stages)
+	@touch $@
+
+$(BUILD)/pdr_tile/equiv/placed/proved: $(BUILD)/pdr_tile/equiv.hash $(PDR_TILE_NETLIST) $(PDR_TILE_PLACED_NETLIST)
+	@test -n "$(PDR_TILE_PLACED_NETLIST)" || { echo "the tile's layout sets no PDR_TILE_PLACED_NETLIST"; exit 1; }
+	$(call prove_equal,pdr_tile,$(PDR_TILE_RTL),$(PDR_TILE_PLACED_NETLIST),$(@D),clk,,,$(PDR_TILE_SYNTH)/stages)
+	@touch $@
+
+# constraints and taps of each level before routing, on the placed database
+# where the layout names one, else on the synthesized netlist
+early: pdr_tile-early pdr_top-early
+
+pdr_tile-early: $(or $(PDR_TILE_EARLY_INPUT),$(PDR_TILE_NETLIST))
+	$(SIGNOFF) run signoff/pdr_tile.toml --early $<
+
+pdr_top-early: $(or $(PDR_TOP_EARLY_INPUT),$(PDR_TOP_NETLIST))
+	$(SIGNOFF) run signoff/pdr_top.toml --early $<
+
+# continuous integration
+checks:
+	$(SIGNOFF) run signoff/pdr_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/pdr_tile.toml --only lock,design,bench
+
+ci: checks $(CI_TARGETS) $(if $(PDR_TILE_PLACED_NETLIST),pdr_tile-equiv-placed,pdr_tile-equiv) early
+
+# every level from a clean checkout to its GDS, then the sign-off
+signoff: $(SIGNOFF_TARGETS)
+	$(SIGNOFF) run signoff/pdr_tile.toml
+	$(SIGNOFF) run signoff/pdr_top.toml
+
+handoff: $(HANDOFF_FILES)
