@@ -2,7 +2,7 @@ module pdr_correlator
   import pdr_pkg::*;
 (
   input  logic               clk,
-  input  logic [2:0]         phase,
+  input  logic [7:0]         phase_strobe,
   input  logic               first_pass,
   input  logic [4:0]         candidate_base,
   input  logic [255:0]       histogram,
@@ -17,13 +17,13 @@ module pdr_correlator
   logic index_load;
   logic sum_start;
 
-  assign index_load = (phase == 3'd3);
-  assign sum_start = (phase == 3'd6);
+  assign index_load = phase_strobe[3];
+  assign sum_start = phase_strobe[6];
 
   for (genvar lane = 0; lane < NUM_CANDIDATES; lane++) begin : g_lane
 
     localparam logic [4:0] SPREAD_POSITION = 5'((lane * MAX_START_BIN) / (NUM_CANDIDATES - 1));
-    localparam logic [2:0] PENALTY_PHASE = 3'((7 + lane / 2) % 8);
+    localparam int PENALTY_PHASE = (7 + lane / 2) % 8;
 
     logic [4:0]         start_position;
     logic [4:0]         bin_index;
@@ -71,7 +71,7 @@ module pdr_correlator
       assign penalty = penalty_odd;
     end
 
-    assign penalty_term = (phase == PENALTY_PHASE) ? penalty : 18'd0;
+    assign penalty_term = phase_strobe[PENALTY_PHASE] ? penalty : 18'd0;
     assign score_base = sum_start ? 19'sd0 : score[lane];
     assign window_base = sum_start ? 11'd0 : window_sum[lane];
 

@@ -3,6 +3,7 @@ module pdr_depth_select
 (
   input  logic               clk,
   input  logic [2:0]         phase,
+  input  logic [7:0]         phase_strobe,
   input  logic               slot_start,
   input  logic               first_pass,
   input  logic               result_first_pass,
@@ -56,7 +57,7 @@ module pdr_depth_select
   assign dual_less_consensus = 18'(dual) - signed'({2'b00, consensus});
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd1) begin
+    if (phase_strobe[1]) begin
       candidate_base <= clamped_base;
       penalty_offset <= dual_less_consensus[17:4];
     end

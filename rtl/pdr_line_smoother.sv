@@ -3,7 +3,7 @@ module pdr_line_smoother
 (
   input  logic               clk,
   input  logic               reset_n,
-  input  logic [2:0]         phase,
+  input  logic [7:0]         phase_strobe,
   input  logic               slot_start,
   input  logic signed [15:0] dual,
   input  logic               result_valid,
@@ -62,7 +62,7 @@ module pdr_line_smoother
   logic [15:0]        current_reflectivity;
   logic signed [15:0] current_dual;
 
-  assign shift_enable = (phase == 3'd3);
+  assign shift_enable = phase_strobe[3];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -156,7 +156,7 @@ module pdr_line_smoother
     end
   end
 
-  assign state_load = (phase == 3'd7);
+  assign state_load = phase_strobe[7];
   assign state_valid = current_valid;
   assign state_word = {new_dual, 3'b000, new_consensus, current_reflectivity, 3'b000, current_position, 8'h00};
 

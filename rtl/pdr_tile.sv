@@ -34,6 +34,7 @@ module pdr_tile
   logic [255:0]       histogram;
   logic [2:0]         phase;
   logic               slot_start;
+  logic [7:0]         phase_strobe;
   logic               hist_high_load;
   logic               hist_buffer_load;
   logic               weight_load;
@@ -96,6 +97,7 @@ module pdr_tile
     .in_first_pass   (in_first_pass),
     .phase           (phase),
     .slot_start      (slot_start),
+    .phase_strobe    (phase_strobe),
     .hist_high_load  (hist_high_load),
     .hist_buffer_load(hist_buffer_load),
     .weight_load     (weight_load),
@@ -119,7 +121,7 @@ module pdr_tile
 
   pdr_correlator u_correlator (
     .clk           (clk),
-    .phase         (phase),
+    .phase_strobe  (phase_strobe),
     .first_pass    (slot1_first_pass),
     .candidate_base(candidate_base),
     .histogram     (histogram),
@@ -133,6 +135,7 @@ module pdr_tile
   pdr_depth_select u_select (
     .clk              (clk),
     .phase            (phase),
+    .phase_strobe     (phase_strobe),
     .slot_start       (slot_start),
     .first_pass       (slot1_first_pass),
     .result_first_pass(slot3_first_pass),
@@ -153,7 +156,7 @@ module pdr_tile
   pdr_line_smoother u_smoother (
     .clk              (clk),
     .reset_n          (reset_n),
-    .phase            (phase),
+    .phase_strobe     (phase_strobe),
     .slot_start       (slot_start),
     .dual             (dual),
     .result_valid     (slot3_valid),

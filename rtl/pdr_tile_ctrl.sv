@@ -8,6 +8,7 @@ module pdr_tile_ctrl
   input  logic       in_first_pass,
   output logic [2:0] phase,
   output logic       slot_start,
+  output logic [7:0] phase_strobe,
   output logic       hist_high_load,
   output logic       hist_buffer_load,
   output logic       weight_load,
@@ -29,6 +30,16 @@ module pdr_tile_ctrl
       phase_count <= 3'd0;
     end else begin
       phase_count <= phase + 3'd1;
+    end
+  end
+
+  // decoded phase, registered for its fanout
+  // it lags a realignment by one cycle, so it serves only steps from cycle 1 of a pixel on
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      phase_strobe <= 8'd0;
+    end else begin
+      phase_strobe <= 8'd1 << (phase + 3'd1);
     end
   end
 
