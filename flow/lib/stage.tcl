@@ -1,15 +1,15 @@
-proc read_libraries {} {
+# corners slow and fast read SLOW_LIB_FILES and FAST_LIB_FILES
+proc read_libraries {{corners {slow fast}}} {
   read_lef $::env(TECH_LEF)
   foreach lef $::env(SC_LEF) {
     read_lef $lef
   }
 
-  define_corners slow fast
-  foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -20,10 +20,72 @@ proc set_layout_rules {} {
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
-proc load_stage {stage} {
+proc note_unmatched {command code result operation} {
+  if {$code != 0 || $::checking_query} {
+    return
+  }
+  set ::checking_query 1
+  set query [lindex $command 0]
+  set words [lrange $command 1 end]
+  if {[llength $result] == 0} {
+    lappend ::unmatched_queries $command
+  } elseif {[lsearch -glob $words -*] < 0} {
+    foreach pattern [concat {*}$words] {
+      if {[llength [$query -quiet $pattern]] == 0} {
+        lappend ::unmatched_queries "$query $pattern"
+      }
+    }
+  }
+  set ::checking_query 0
+}
+
+# a query in the constraints that matches nothing stops the stage
+proc read_constraints {file} {
+  set ::unmatched_queries {}
+  set ::checking_query 0
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  foreach query $queries {
+    trace add execution $query leave note_unmatched
+  }
+  read_sdc $file
+  foreach query $queries {
+    trace remove execution $query leave note_unmatched
+  }
+  if {[llength $::unmatched_queries] > 0} {
+    error "constraints match nothing: [join $::unmatched_queries {; }]"
+  }
+}
+
+# unconstrained endpoints, unclocked registers, loops and unconnected
+# supply pins stop the stage
+proc check_stage {} {
+  if {![check_setup -verbose]} {
+    error "the constraints leave gaps"
+  }
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are unconnected"
+  }
+}
+
+proc load_stage {stage {clock_tree_built 0}} {
   read_libraries
   read_db $::env(RESULTS_DIR)/$stage.odb
-  read_sdc $::env(SDC_FILE)
+  set ::clock_tree_built $clock_tree_built
+  read_constraints $::env(SDC_FILE)
+  foreach port $::free_inputs {
+    unset_case_analysis [get_ports $port]
+  }
+  if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_layout_rules
 }
 
@@ -88,7 +150,7 @@ proc report_stage {stage} {
     utilization_pct [format "%.1f" [core_utilization]] \
     cells $cells \
     slvt_pct [format "%.1f" [expr {100.0 * $slvt / $cells}]]]
-  foreach corner {slow fast} {
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
     set scene [sta::find_scene $corner]
     lappend figures \
       setup_wns_${corner}_ps [format "%.1f" [expr {1e12 * [sta::worst_slack_scene $scene max]}]] \
@@ -104,6 +166,6 @@ proc report_stage {stage} {
   }
   close $stream
 
-  report_checks -scenes slow -path_delay max -group_path_count 20 -fields {fanout capacitance} > $reports/$stage.setup_paths
-  report_checks -scenes fast -path_delay min -group_path_count 20 > $reports/$stage.hold_paths
+  report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance} > $reports/$stage.setup_paths
+  report_checks -path_delay min -group_path_count 20 > $reports/$stage.hold_paths
 }

@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 2_power
+
+# a first placement by wire length only, to order the scan chains
+set density 0.72
+global_placement -density $density
+
+# two chains in 4 um columns, one in each half of the tile
+stitch_scan_chains {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} scan_en {} INVx2 BUFx2 4.0 \
+  $::env(RESULTS_DIR)/scan_chains.txt
+build_buffer_tree scan_en BUFx4f_ASAP7_75t_R 40
+
+# the timing-driven placement removes buffers it did not make, so the scan
+# tree and chain ends are held until it is done
+set scan_cells [get_cells {scan_en_tree_* scan_out_driver_*}]
+set_dont_touch $scan_cells
+global_placement -timing_driven -density $density
+unset_dont_touch $scan_cells
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+check_stage
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place 1
+write_verilog -remove_cells $::env(TAP_CELL_NAME) $::env(RESULTS_DIR)/3_place.v
+exit
