@@ -1,7 +1,7 @@
 package pdr_pkg;
 
   // candidate depths searched per pixel and pass
-  localparam int NUM_CANDIDATES = 9;
+  localparam int NUM_CANDIDATES = 13;
 
   // patch geometry
   localparam int PATCH_SIZE = 32;
