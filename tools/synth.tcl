@@ -25,6 +25,13 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# a second build only counts cells by unit: it keeps the module borders but
+# optimizes across them, so its cells are those of the flat build
+set units [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)}]
+if {$units} {
+  set_keep_hierarchy -all -across
+}
+
 set options [list -top $top]
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend options -blackbox $module
@@ -38,6 +45,46 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# cells of each instance of the top, counted through the kept modules
+proc unit_cells {type} {
+  if {![info exists ::modules($type)]} {
+    return 1
+  }
+  set sum 0
+  foreach {child instance} $::children($type) {
+    incr sum [unit_cells $child]
+  }
+  return $sum
+}
+
+if {$units} {
+  synthesize
+  write_netlist $dir/units.v
+  set file [open $dir/units.v]
+  set module ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^module\s+\\?(\S+?)\s*\(} $line -> module]} {
+      set modules($module) 1
+      set children($module) {}
+    } elseif {$module ne "" && [regexp {^\s+\\?(\S+)\s+\\?(\S+)\s+\($} $line -> type instance]} {
+      lappend children($module) $type $instance
+    }
+  }
+  close $file
+  set report [open $dir/units.txt w]
+  set glue 0
+  foreach {type instance} $children($top) {
+    if {[info exists modules($type)]} {
+      puts $report "unit $instance [unit_cells $type]"
+    } else {
+      incr glue
+    }
+  }
+  puts $report "unit - $glue"
+  close $report
+  exit 0
+}
+
 synthesize -stages $dir/stages
 write_netlist $::env(SYNTH_NETLIST)
 write_register_record $dir/registers.tsv
@@ -47,7 +94,7 @@ report_cell_usage > $dir/cells.txt
 report_checks -path_count 20 > $dir/paths.txt
 report_estimate > $dir/estimate.txt
 
-# cells by threshold voltage and by unit
+# cells by threshold voltage
 set total 0
 foreach flavor {SLVT LVT RVT} {
   set count($flavor) 0
@@ -60,9 +107,6 @@ foreach cell [get_cells *] {
   }
   incr total
   incr count([dict get {SL SLVT L LVT R RVT} $tag])
-  set name [get_full_name $cell]
-  set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "-"}]
-  incr units($unit)
 }
 
 set summary [open $dir/summary.txt w]
@@ -76,7 +120,4 @@ foreach master [lsort [array names macros]] {
 }
 puts $summary [format "worst_slack_ps %.1f" [worst_slack -max]]
 puts $summary [format "total_negative_slack_ps %.1f" [total_negative_slack -max]]
-foreach unit [lsort [array names units]] {
-  puts $summary "unit $unit $units($unit)"
-}
 close $summary

@@ -13,20 +13,25 @@ ROUTER_VERSION := $(shell laypnr --version)
 SIM_VERSION := $(shell poppy --version)
 EQUIV_VERSION := $(shell eqcheck --version)
 
+# synthesis gives the same netlist at any thread count
+SYNTH_THREADS := 8
 SYNTH_SCRIPT := tools/synth.tcl
 EQUIV_SCRIPT := tools/equiv.tcl
 EQUIV_JOB := tools/equiv.yaml.in
 
 # $(call synthesize,TOP,SDC,RTL,NETLIST,DIR[,BLACKBOXES[,MACRO_LIBS[,MACRO_LEFS]]])
 # writes NETLIST, and the stages, reports and log into DIR; DIR/summary.txt
-# gathers cells by threshold voltage, slack and the estimate of the layout
+# gathers cells by threshold voltage and by unit, slack and the estimate of
+# the layout
 synthesize = rm -rf $(5)/stages && mkdir -p $(5) && \
-	SYNTH_TOP='$(1)' SYNTH_SDC='$(2)' SYNTH_RTL='$(3)' SYNTH_NETLIST='$(4)' SYNTH_DIR='$(5)' \
+	export SYNTH_TOP='$(1)' SYNTH_SDC='$(2)' SYNTH_RTL='$(3)' SYNTH_NETLIST='$(4)' SYNTH_DIR='$(5)' \
 	SYNTH_BLACKBOXES='$(6)' SYNTH_MACRO_LIBS='$(7)' \
 	SYNTH_LIBS='$(LIB_SS)' SYNTH_LEFS='$(TECH_LEF) $(SC_LEFS) $(8)' SYNTH_RC='$(SET_RC)' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(THREADS)' \
-	$(SYNTH) $(SYNTH_SCRIPT) > $(5)/synth.log 2>&1 || { tail -n 40 $(5)/synth.log; exit 1; }; \
-	{ grep -h 'FLOW-04[0-2]' $(5)/synth.log || true; } | sed 's/^Note: /estimate /' >> $(5)/summary.txt
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(SYNTH_THREADS)' && \
+	{ $(SYNTH) $(SYNTH_SCRIPT) > $(5)/synth.log 2>&1 || { tail -n 40 $(5)/synth.log; exit 1; }; } && \
+	{ SYNTH_UNITS=1 $(SYNTH) $(SYNTH_SCRIPT) > $(5)/units.log 2>&1 || { tail -n 40 $(5)/units.log; exit 1; }; } && \
+	{ grep -h 'FLOW-04[0-2]' $(5)/synth.log || true; } | sed 's/^Note: /estimate /' >> $(5)/summary.txt && \
+	cat $(5)/units.txt >> $(5)/summary.txt
 
 # $(call prove_equal,TOP,RTL,NETLIST,DIR,CLOCKS[,BLACKBOXES[,MACRO_LIBS[,STAGES]]])
 # exits 0 only on a proof; the verdict stands in DIR/verdict.txt
