@@ -45,11 +45,10 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7*
 # scan flip-flops come in only by the layout's swap
 SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*_ASAP7*
 
-# sources, without the simulation models
-PDR_TILE_RTL := rtl/pdr_pkg.sv $(sort $(wildcard rtl/pdr_tile*.sv)) \
-	$(wildcard rtl/pdr_weight_gen.sv rtl/pdr_correlator.sv rtl/pdr_depth_select.sv rtl/pdr_line_smoother.sv) \
-	rtl/pdr_clock_gate.sv
-PDR_TOP_RTL := rtl/pdr_pkg.sv $(filter-out rtl/pdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# sources as the design files list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PDR_TILE_RTL := $(call design_files,designs/pdr_tile.json)
+PDR_TOP_RTL := $(call design_files,design.json)
 
 # constraints
 PDR_TILE_SDC := constraints/pdr_tile_func.sdc
