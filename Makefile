@@ -64,9 +64,11 @@ PDR_TILE_NETLIST := $(PDR_TILE_SYNTH)/pdr_tile.v
 PDR_TOP_NETLIST := $(PDR_TOP_SYNTH)/pdr_top.v
 
 # The layout fragments set PDR_TILE_LIB_SS and PDR_TILE_LEF (the tile's slow
-# timing view and abstract, which the top's synthesis reads once they exist),
+# timing view and abstract, which the top's synthesis waits for and reads),
 # PDR_TILE_PLACED_NETLIST and PDR_*_EARLY_INPUT (the last netlist and the
-# database of the flow that CI runs), and add to the lists below.
+# database of the flow that CI runs), and add to the lists below. The top is
+# synthesized against the tile's RTL ports alone with
+#   make pdr_top-synth PDR_TILE_LIB_SS= PDR_TILE_LEF=
 CI_TARGETS ?=
 SIGNOFF_TARGETS ?=
 HANDOFF_FILES ?=
@@ -89,7 +91,8 @@ $(PDR_TILE_NETLIST): $(PDR_TILE_SYNTH).hash
 	$(call synthesize,pdr_tile,$(PDR_TILE_SDC),$(PDR_TILE_RTL),$@,$(PDR_TILE_SYNTH))
 	@cat $(PDR_TILE_SYNTH)/summary.txt
 
-pdr_top_tile_views := $(wildcard $(PDR_TILE_LIB_SS) $(PDR_TILE_LEF))
+pdr_top_tile_views := $(strip $(PDR_TILE_LIB_SS) $(PDR_TILE_LEF))
+$(PDR_TOP_SYNTH).hash: $(pdr_top_tile_views)
 
 $(eval $(call stamp_rule,$(PDR_TOP_SYNTH).hash, \
 	$(PDR_TOP_RTL) $(PDR_TOP_SDC) $(SDC_COMMON) $(SYNTH_SCRIPT) tools/tools.mk $(pdr_top_tile_views), \
