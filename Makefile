@@ -10,9 +10,9 @@ FORCE:
 
 include tools/tools.mk
 
-# Stages are redone by the content of their inputs, not by dates, because the
-# build folder outlives the checkout. A stage depends on a stamp, which
-# $(STAMP) rewrites only when a file or text in it has changed:
+# a stage depends on a stamp that $(STAMP) rewrites only when the content of
+# one of its files or texts changes, because the build folder outlives the
+# checkout and the dates of its files say nothing
 #   $(eval $(call stamp_rule,STAMP,FILES,TEXTS))
 STAMP := scripts/stamp.sh
 define stamp_rule
@@ -63,11 +63,11 @@ PDR_TOP_SYNTH := $(BUILD)/pdr_top/synth
 PDR_TILE_NETLIST := $(PDR_TILE_SYNTH)/pdr_tile.v
 PDR_TOP_NETLIST := $(PDR_TOP_SYNTH)/pdr_top.v
 
-# The layout fragments set PDR_TILE_LIB_SS and PDR_TILE_LEF (the tile's slow
+# the layout fragments set PDR_TILE_LIB_SS and PDR_TILE_LEF (the tile's slow
 # timing view and abstract, which the top's synthesis waits for and reads),
 # PDR_TILE_PLACED_NETLIST and PDR_*_EARLY_INPUT (the last netlist and the
-# database of the flow that CI runs), and add to the lists below. The top is
-# synthesized against the tile's RTL ports alone with
+# database of the flow that CI runs), and add to the lists below, and the top
+# is synthesized against the tile's RTL ports alone by
 #   make pdr_top-synth PDR_TILE_LIB_SS= PDR_TILE_LEF=
 CI_TARGETS ?=
 SIGNOFF_TARGETS ?=
