@@ -19,11 +19,13 @@ proc split_by_location {iterms max_fanout} {
 }
 
 # a placed buffer tree on a high-fanout net, built level by level from the
-# loads up, each buffer at the centre of the pins that it drives
+# loads up, each buffer at the centre of the pins that it drives; returns
+# the buffers
 proc build_buffer_tree {net_name buffer max_fanout} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
   set net [$block findNet $net_name]
+  set added {}
   set level 0
   while {1} {
     set loads {}
@@ -54,9 +56,11 @@ proc build_buffer_tree {net_name buffer max_fanout} {
       connect_pin $gate Y $branch
       $gate setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
       $gate setPlacementStatus PLACED
+      lappend added $name
       incr index
     }
     puts "buffer tree: $net_name level $level, $index buffers"
     incr level
   }
+  return $added
 }

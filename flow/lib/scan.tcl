@@ -164,7 +164,8 @@ proc order_chain {flops column_width toward_higher_x} {
 
 # chains by location: flops are split into vertical strips, one a chain,
 # from low x to high x, and each chain turns back toward its ports
-proc stitch_scan_chains {scan_in_ports scan_out_ports scan_enable avoid_end_patterns inverter buffer column_width chain_file} {
+# returns the cells that it adds
+proc stitch_scan_chains {scan_in_ports scan_out_ports scan_enable avoid_end_patterns inverter column_width chain_file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -179,6 +180,7 @@ proc stitch_scan_chains {scan_in_ports scan_out_ports scan_enable avoid_end_patt
   set chains [llength $scan_in_ports]
   set total [llength $flops]
   set enable_net [port_net $scan_enable]
+  set added {}
 
   set stream [open $chain_file w]
   puts $stream "# chain position instance inversions"
@@ -227,20 +229,24 @@ proc stitch_scan_chains {scan_in_ports scan_out_ports scan_enable avoid_end_patt
       remove_dead_drivers [list $old_net]
     }
     set length [llength $order]
-    set end_cell [expr {$length % 2 ? $inverter : $buffer}]
-    set suffix [lindex [scan_twin_suffix [[[lindex $order end] getMaster] getName]] 0]
-    set gate [odb::dbInst_create $block [$db findMaster ${end_cell}_$suffix] scan_out_driver_$chain]
-    set out_net [odb::dbNet_create $block scan_out_net_$chain]
-    connect_pin $gate A $previous
-    connect_pin $gate Y $out_net
-    $out_bterm connect $out_net
-    lassign [inst_center [lindex $order end]] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    if {$length % 2} {
+      set suffix [scan_twin_suffix [[[lindex $order end] getMaster] getName]]
+      set gate [odb::dbInst_create $block [$db findMaster ${inverter}_$suffix] scan_out_inverter_$chain]
+      set out_net [odb::dbNet_create $block scan_out_net_$chain]
+      connect_pin $gate A $previous
+      connect_pin $gate Y $out_net
+      lassign [inst_center [lindex $order end]] x y
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      lappend added [$gate getName]
+      set previous $out_net
+    }
+    $out_bterm connect $previous
 
     puts "scan: chain $chain from $in_port to $out_port, $length flops"
   }
   close $stream
+  return $added
 }
 
 proc scan_twin_suffix {master_name} {

@@ -7,13 +7,17 @@ set density 0.72
 global_placement -density $density
 
 # two chains in 4 um columns, one in each half of the tile
-stitch_scan_chains {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} scan_en {} INVx2 BUFx2 4.0 \
-  $::env(RESULTS_DIR)/scan_chains.txt
-build_buffer_tree scan_en BUFx4f_ASAP7_75t_R 40
+set scan_cells [stitch_scan_chains {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} scan_en {} INVx2 4.0 \
+  $::env(RESULTS_DIR)/scan_chains.txt]
+lappend scan_cells {*}[build_buffer_tree scan_en BUFx4f_ASAP7_75t_R 40]
 
-# the timing-driven placement removes buffers it did not make, so the scan
-# tree and chain ends are held until it is done
-set scan_cells [get_cells {scan_en_tree_* scan_out_driver_*}]
+# a buffer on every port, so that the top meets one known pin load and each
+# port path starts or ends in a single cell
+buffer_ports -inputs -outputs
+
+# the timing-driven placement removes buffers that it did not make, so the
+# scan tree and the chains' end inverters are held until it is done
+set scan_cells [get_cells $scan_cells]
 set_dont_touch $scan_cells
 global_placement -timing_driven -density $density
 unset_dont_touch $scan_cells
