@@ -1,0 +1,190 @@
+# the clock port that reaches a pin through clock gates and buffers, or ""
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next [$driver findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$driver findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# a chain must not end on the first stage of a synchronizer
+proc move_end {order avoid_end_patterns} {
+  set end [expr {[llength $order] - 1}]
+  while {$end > 0 && [matches_any [[lindex $order $end] getName] $avoid_end_patterns]} {
+    incr end -1
+  }
+  return [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+}
+
+# flops in order from a start net: each SI takes the previous QN
+proc link_flops {order start enable_net chain stream} {
+  set block [ord::get_db_block]
+  set previous $start
+  set position 0
+  foreach flop $order {
+    connect_pin $flop SE $enable_net
+    connect_pin $flop SI $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$flop getName]_scan]
+      connect_pin $flop QN $previous
+    }
+    puts $stream "$chain $position [$flop getName]"
+    incr position
+  }
+  return $previous
+}
+
+# the port is taken off its tie and driven from the chain's last net; a chain
+# with an odd count of inverting flops ends in an inverter, so that it shifts
+# its data out true
+proc drive_scan_out {port net inversions location inverter buffer chain} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set old_net [$bterm getNet]
+  if {$old_net ne "NULL"} {
+    $bterm disconnect
+    remove_dead_drivers [list $old_net]
+  }
+  set cell [expr {$inversions % 2 ? $inverter : $buffer}]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $cell] scan_out_driver_$chain]
+  set out_net [odb::dbNet_create $block scan_out_net_$chain]
+  connect_pin $gate A $net
+  connect_pin $gate Y $out_net
+  $bterm connect $out_net
+  $gate setLocation {*}$location
+  $gate setPlacementStatus PLACED
+}
+
+proc reconnect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old_net [$iterm getNet]
+  if {$old_net ne "NULL"} {
+    $iterm disconnect
+    remove_dead_drivers [list $old_net]
+  }
+  $iterm connect $net
+}
+
+# Core chain t runs from scan_in[t] out through half of a share of the top's
+# core flops to tile t, through both chains of the tile, leaves the tile
+# through a lockup latch, and comes back through the other half to
+# scan_out[t], so that no port or tile pin is joined to another by a long
+# wire. The shares are the core flops split into four columns of equal
+# count, west to east, and each column into a north half (tile t) and a south
+# half (tile t + 4). Chain 8 holds the fabric flops.
+proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patterns latch inverter buffer column_width chain_file} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set enable_net [port_net $scan_enable]
+  set width [expr {round($column_width * $dbu)}]
+
+  set core {}
+  set fabric {}
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source eq $core_clock} {
+      lappend core [list [lindex [inst_center $inst] 0] $inst]
+    } elseif {$source eq $fabric_clock} {
+      lappend fabric $inst
+    } else {
+      error "scan flop [$inst getName] is clocked from neither $core_clock nor $fabric_clock"
+    }
+  }
+
+  set shares {}
+  set core [lsort -integer -index 0 $core]
+  set total [llength $core]
+  for {set column 0} {$column < 4} {incr column} {
+    set members {}
+    foreach entry [lrange $core [expr {$column * $total / 4}] [expr {($column + 1) * $total / 4 - 1}]] {
+      set inst [lindex $entry 1]
+      lappend members [list [lindex [inst_center $inst] 1] $inst]
+    }
+    set members [lmap entry [lsort -integer -index 0 $members] {lindex $entry 1}]
+    set half [expr {[llength $members] / 2}]
+    dict set shares [expr {$column + 4}] [lrange $members 0 [expr {$half - 1}]]
+    dict set shares $column [lrange $members $half end]
+  }
+
+  set stream [open $chain_file w]
+  puts $stream "# chain position instance"
+  foreach tile $tiles {
+    regexp {[0-9]+} [$tile getName] chain
+
+    # out along the lower half of the share and back along the upper half
+    set share [dict get $shares $chain]
+    set order [order_chain $share $width 1]
+    set ys [lsort -integer [lmap flop $share {lindex [inst_center $flop] 1}]]
+    set middle [lindex $ys [expr {[llength $ys] / 2}]]
+    set turn 0
+    foreach flop $share {
+      if {[lindex [inst_center $flop] 1] < $middle} {
+        incr turn
+      }
+    }
+    set outward [lrange $order 0 [expr {$turn - 1}]]
+    set back [move_end [lrange $order $turn end] $avoid_end_patterns]
+
+    set entry [link_flops $outward [port_net "scan_in\[$chain\]"] $enable_net $chain $stream]
+    reconnect_pin $tile {scan_in[0]} $entry
+    set between [[$tile findITerm {scan_out[0]}] getNet]
+    if {$between eq "NULL"} {
+      set between [odb::dbNet_create $block [$tile getName]_scan_between]
+      connect_pin $tile {scan_out[0]} $between
+    }
+    reconnect_pin $tile {scan_in[1]} $between
+    set exit [[$tile findITerm {scan_out[1]}] getNet]
+    if {$exit eq "NULL"} {
+      set exit [odb::dbNet_create $block [$tile getName]_scan_exit]
+      connect_pin $tile {scan_out[1]} $exit
+    }
+    puts $stream "$chain tile [$tile getName]"
+
+    # the latch holds the tile's last bit through the low phase, so the top's
+    # next flop captures it whatever the skew between the two trees
+    set lockup [odb::dbInst_create $block [$db findMaster $latch] scan_lockup_$chain]
+    set latched [odb::dbNet_create $block scan_lockup_net_$chain]
+    connect_pin $lockup D $exit
+    connect_pin $lockup CLK [[$tile findITerm clk] getNet]
+    connect_pin $lockup Q $latched
+    set box [[$tile findITerm {scan_out[1]}] getBBox]
+    $lockup setLocation [$box xMin] [$box yMin]
+    $lockup setPlacementStatus PLACED
+    puts $stream "$chain lockup [$lockup getName]"
+
+    set last [link_flops $back $latched $enable_net $chain $stream]
+    drive_scan_out "scan_out\[$chain\]" $last [llength $share] [inst_center [lindex $back end]] $inverter $buffer $chain
+    puts "scan: chain $chain through [llength $outward] top flops, [$tile getName] and [llength $back] top flops"
+  }
+
+  set order [move_end [order_chain $fabric $width 1] $avoid_end_patterns]
+  set last [link_flops $order [port_net {scan_in[8]}] $enable_net 8 $stream]
+  drive_scan_out {scan_out[8]} $last [llength $order] [inst_center [lindex $order end]] $inverter $buffer 8
+  puts "scan: chain 8 through [llength $order] fabric flops"
+  close $stream
+}

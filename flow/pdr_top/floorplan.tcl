@@ -1,0 +1,275 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_libraries
+read_verilog $::env(SYNTH_NETLIST_FILES)
+link_design $::env(DESIGN_NAME)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.270
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      regexp {[0-9]+} [$inst getName] index
+      lappend found [list $index $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+# tile abstract
+set tiles [instances_of $block pdr_tile]
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
+set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
+if {[llength $tiles] != 8} {
+  error "expected 8 tiles, found [llength $tiles]"
+}
+
+# the orientations below need every tile port on the lower edge, in the right half
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$mterm getBBox]
+  if {[$box yMin] > 0 || [$box xMin] < [$tile_master getWidth] / 2} {
+    error "tile port [$mterm getName] is not on the right half of the lower edge"
+  }
+}
+
+# die: tile rows at the north and south edges, the band between them
+set end_strip 45.0
+set tile_channel 8.0
+set band_height 120.0
+set die_width [snap_up [expr {2 * $end_strip + 4 * $tile_width + 3 * $tile_channel}] $site_width]
+set die_height [snap_up [expr {2 * $tile_height + $band_height}] $row_height]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+set_layout_rules
+set centre_x [expr {$die_width / 2}]
+set centre_y [expr {$die_height / 2}]
+set band_bottom $tile_height
+set band_top [expr {$die_height - $tile_height}]
+
+# tiles 0 to 3 north and 4 to 7 south, ports toward the band and the centre line
+foreach index {0 1 2 3} {
+  set x [expr {$end_strip + $index * ($tile_width + $tile_channel)}]
+  set north_orient [expr {$index < 2 ? "R0" : "MY"}]
+  set south_orient [expr {$index < 2 ? "MX" : "R180"}]
+  place_macro -macro_name [[lindex $tiles $index] getName] \
+    -location [list [snap $x $site_width] [expr {$die_height - $tile_height}]] -orientation $north_orient
+  place_macro -macro_name [[lindex $tiles [expr {$index + 4}]] getName] \
+    -location [list [snap $x $site_width] 0] -orientation $south_orient
+}
+
+# memories: state columns beside the centre, histogram pairs outside them
+set hist_banks [instances_of $block fakeram_256x128]
+set state_banks [instances_of $block fakeram7_128x64]
+set hist_master [[lindex $hist_banks 0] getMaster]
+set state_master [[lindex $state_banks 0] getMaster]
+set hist_width [expr {[$hist_master getWidth] / double($dbu)}]
+set hist_height [expr {[$hist_master getHeight] / double($dbu)}]
+set state_width [expr {[$state_master getWidth] / double($dbu)}]
+set state_height [expr {[$state_master getHeight] / double($dbu)}]
+
+set centre_width 44.0
+set bank_gap 4.0
+set feeder_channel 12.0
+set state_gap 2.16
+# memory pins sit on M4 tracks when the origin is on a multiple of 2.16 um
+set macro_y_step 2.16
+
+# state banks 0 to 3 west (pins east), 4 to 7 east (pins west), stacked from the south
+set column_height [expr {4 * $state_height + 3 * $state_gap}]
+set column_bottom [snap [expr {$centre_y - $column_height / 2}] $macro_y_step]
+set state_west_x [expr {$centre_x - $centre_width / 2 - $state_width}]
+set state_east_x [expr {$centre_x + $centre_width / 2}]
+foreach index {0 1 2 3} {
+  set y [expr {$column_bottom + $index * ($state_height + $state_gap)}]
+  place_macro -macro_name [[lindex $state_banks $index] getName] \
+    -location [list [snap $state_west_x $site_width] $y] -orientation MY
+  place_macro -macro_name [[lindex $state_banks [expr {$index + 4}]] getName] \
+    -location [list [snap $state_east_x $site_width] $y] -orientation R0
+}
+
+# histogram pairs: MY then R0, pins facing the feeder channel between them
+set hist_y [snap [expr {$centre_y - $hist_height / 2}] $macro_y_step]
+set pair_width [expr {2 * $hist_width + $feeder_channel}]
+set inner_west [expr {$state_west_x - $bank_gap - $pair_width}]
+set outer_west [expr {$inner_west - $bank_gap - $pair_width}]
+set inner_east [expr {$state_east_x + $state_width + $bank_gap}]
+set outer_east [expr {$inner_east + $pair_width + $bank_gap}]
+set pair_origins [list $outer_west $inner_west $inner_east $outer_east]
+foreach pair {0 1 2 3} {
+  set x [lindex $pair_origins $pair]
+  place_macro -macro_name [[lindex $hist_banks [expr {2 * $pair}]] getName] \
+    -location [list [snap $x $site_width] $hist_y] -orientation MY
+  place_macro -macro_name [[lindex $hist_banks [expr {2 * $pair + 1}]] getName] \
+    -location [list [snap [expr {$x + $hist_width + $feeder_channel}] $site_width] $hist_y] -orientation R0
+}
+set cluster_west $outer_west
+set cluster_east [expr {$outer_east + $pair_width}]
+
+foreach inst [concat $tiles $hist_banks $state_banks] {
+  $inst setPlacementStatus FIRM
+}
+
+# fences for the registers that the data flow puts at the edges and in the
+# feeder channels; other cells may still enter them
+proc fence {name box patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![matches_any [$inst getName] $patterns]} {
+      continue
+    }
+    $region addInst $inst
+    incr members
+  }
+  puts "fence $name: $members cells in $box"
+}
+
+# stream input and AHB-Lite in the west strip, the result output in the east strip
+set west_strip [list 0 0 [expr {$end_strip - 1}] $die_height]
+set east_strip [list [expr {$die_width - $end_strip + 1}] $band_bottom $die_width $band_top]
+fence west $west_strip {u_hist_ingress.* u_ahb_regs.*}
+fence east $east_strip {u_result_egress.res_* u_result_egress.gen_entry* u_result_egress.*_pointer_q*
+  u_result_egress.count_q* u_result_egress.readout_credit* u_result_egress.*_delay_q*}
+
+# each histogram pair's output registers and write registers in its channel
+foreach pair {0 1 2 3} {
+  set west_bank [lindex $hist_banks [expr {2 * $pair}]]
+  set east_bank [lindex $hist_banks [expr {2 * $pair + 1}]]
+  set x1 [expr {[[$west_bank getBBox] xMax] / double($dbu)}]
+  set x2 [expr {[[$east_bank getBBox] xMin] / double($dbu)}]
+  set patterns {}
+  foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    lappend patterns u_hist_bank$bank.* u_feeder$bank.hist_* u_feeder$bank.u_hist_*
+  }
+  fence channel$pair [list $x1 $hist_y $x2 [expr {$hist_y + $hist_height}]] $patterns
+}
+
+# TSV keep-out: 4% of the die, 58 um tall, west of the cluster and centred in the band
+set keepout_height 58.0
+set keepout_gap 4.0
+set keepout_width [expr {0.04 * $die_width * $die_height / $keepout_height}]
+set keepout_x2 [snap [expr {$cluster_west - $keepout_gap}] $site_width]
+set keepout_x1 [snap [expr {$keepout_x2 - $keepout_width}] $site_width]
+set keepout_y1 [snap [expr {$centre_y - $keepout_height / 2}] $row_height]
+set keepout_y2 [snap [expr {$centre_y + $keepout_height / 2}] $row_height]
+set keepout [list $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]
+create_blockage -region $keepout
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [$tech findLayer $name] \
+    [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}] \
+    [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]
+}
+
+# no rows, and so no cells or taps, under the keep-out and in the channels between tiles
+proc cut_rows_in {block box} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= $y1 || [$bounds yMin] >= $y2 || [$bounds xMax] <= $x1 || [$bounds xMin] >= $x2} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set name [$row getName]
+    set west_sites [expr {($x1 - $origin_x) / $site_width}]
+    set east_x [expr {$origin_x + int(ceil(double($x2 - $origin_x) / $site_width)) * $site_width}]
+    set east_sites [expr {([$bounds xMax] - $east_x) / $site_width}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
+# rails that end at the keep-out edge would be cut off from the grid, so the rows stop short of it
+set row_margin 1.08
+cut_rows_in $block [list [expr {$keepout_x1 - $row_margin}] [expr {$keepout_y1 - $row_margin}] \
+  [expr {$keepout_x2 + $row_margin}] [expr {$keepout_y2 + $row_margin}]]
+foreach index {0 1 2} {
+  set x1 [expr {[[[lindex $tiles $index] getBBox] xMax] / double($dbu)}]
+  set x2 [expr {[[[lindex $tiles [expr {$index + 1}]] getBBox] xMin] / double($dbu)}]
+  cut_rows_in $block [list $x1 $band_top $x2 $die_height]
+  cut_rows_in $block [list $x1 0 $x2 $band_bottom]
+}
+
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x 1.08 -halo_width_y 0.81
+
+# ports on M4 of the west and east edges: the stream input, reset and clock
+# in the band, AHB-Lite north of it and scan south of it; results in the band
+set pin_length 0.192
+set stream_pins [sorted_ports {rst_n hist_tvalid hist_tlast hist_tready}]
+set data_bits [sorted_ports hist_tdata*]
+# the holding register takes bit k or bit k + 128, so those two pins stand together
+foreach low [lrange $data_bits 0 127] high [lrange $data_bits 128 255] {
+  lappend stream_pins $low $high
+}
+# the clock enters just north of the keep-out, so that its way to the centre is clear
+set clock_slot [expr {int([llength $stream_pins] * ($keepout_y2 + 2 - $band_bottom) / $band_height)}]
+set stream_pins [linsert $stream_pins $clock_slot clk]
+place_edge_pins $stream_pins M4 left [expr {$band_bottom + 1}] [expr {$band_top - 1}] $pin_length
+
+set ahb_pins [concat {ahb_hclk ahb_hresetn ahb_hsel ahb_hwrite ahb_hready} \
+  [sorted_ports {ahb_htrans* ahb_hsize* ahb_hburst* ahb_hprot*}] [sorted_ports ahb_haddr*] \
+  [sorted_ports ahb_hwdata*] [sorted_ports ahb_hrdata*] {ahb_hreadyout ahb_hresp}]
+place_edge_pins $ahb_pins M4 left [expr {$band_top + 1}] [expr {$die_height - 1}] $pin_length
+
+set scan_pins {scan_en}
+foreach in [sorted_ports scan_in*] out [sorted_ports scan_out*] {
+  lappend scan_pins $in $out
+}
+place_edge_pins $scan_pins M4 left 1 [expr {$band_bottom - 1}] $pin_length
+
+set result_pins [concat {res_tready res_tvalid res_tlast} [sorted_ports res_tdata*]]
+place_edge_pins $result_pins M4 right [expr {$band_bottom + 1}] [expr {$band_top - 1}] $pin_length
+
+# every port placed
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no place on the floorplan"
+  }
+}
+
+# record of the floorplan
+puts "die $die_width x $die_height um, band $band_bottom to $band_top um"
+puts "keep-out $keepout, [format %.2f [expr {100.0 * ($keepout_x2 - $keepout_x1) * ($keepout_y2 - $keepout_y1) / ($die_width * $die_height)}]]% of the die"
+foreach inst [concat $tiles $hist_banks $state_banks] {
+  set box [$inst getBBox]
+  puts [format "%-40s %-6s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+swap_scan_flops {} INVx2
+
+read_sdc $::env(SDC_FILE)
+report_stage 1_floorplan
+save_stage 1_floorplan 1
+exit

@@ -1,0 +1,113 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 1_floorplan
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# supplies of cells, memories and tiles
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bumps: each rail on a 40 um lattice, the two rails staggered by 20 um in x and y
+set bump_step 20.0
+set bump_pad 12.0
+set bump_x0 [expr {fmod($die_width, $bump_step) / 2 + $bump_step / 2}]
+set bump_y0 [expr {fmod($die_height, $bump_step) / 2 + $bump_step / 2}]
+
+# M9 pairs on a 10 um pitch put one strap of each rail under every pad
+set m9_width 2.4
+set m9_pitch 10.0
+set m9_offset [expr {fmod($bump_x0 - 2.5 - $m9_width / 2, $m9_pitch)}]
+# M8 pairs every 10.8 um (40 rows) cross every memory with both rails; their
+# stacked vias down to M5 take the M6 tracks under them
+set m8_width 0.6
+set m8_pitch 10.8
+set m8_offset 2.4
+
+# cell rows, M5 straps, and the top mesh on M8 and M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# M5 pairs every 5.4 um, so that every feeder channel beside the memories has both rails
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# the deck wants wider cut spacing above M6 than the default arrays give
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# memories: M5 straps over their M4 supply pins
+define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram7_128x64} \
+  -voltage_domains CORE -halo {1.0 0.54 1.0 0.54} -starts_with POWER
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 1.08 -pitch 2.4 -offset 1.0
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# tiles: their M6 supply pins joined straight to the M9 straps above them
+define_pdn_grid -name tiles -macro -cells pdr_tile -voltage_domains CORE -starts_with POWER
+add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch {0.114 0.114}
+
+pdngen -failed_via_report $::env(REPORTS_DIR)/2_power_failed_vias.txt
+
+# bump feed points on the M9 straps under each pad, for the IR analysis and the sign-off
+set keepout {}
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M9"} {
+    set box [$obstruction getBBox]
+    set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc strap_centres {block net layer x1 x2 y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set centres {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} {
+        continue
+      }
+      set centre [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+      if {$centre > $x1 && $centre < $x2 && $y > [$wire yMin] / double($dbu) && $y < [$wire yMax] / double($dbu)} {
+        lappend centres $centre
+      }
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
+set sources [open $::env(RESULTS_DIR)/bump_sources.txt w]
+set bump_count [dict create VDD 0 VSS 0]
+for {set row 0} {$bump_y0 + $row * $bump_step < $die_height - $bump_step / 4} {incr row} {
+  set y [expr {$bump_y0 + $row * $bump_step}]
+  for {set column 0} {$bump_x0 + $column * $bump_step < $die_width - $bump_step / 4} {incr column} {
+    set x [expr {$bump_x0 + $column * $bump_step}]
+    set net [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
+    set half [expr {$bump_pad / 2}]
+    lassign $keepout kx1 ky1 kx2 ky2
+    if {($x + $half) * $dbu > $kx1 && ($x - $half) * $dbu < $kx2 && ($y + $half) * $dbu > $ky1 && ($y - $half) * $dbu < $ky2} {
+      continue
+    }
+    dict incr bump_count $net
+    foreach centre [strap_centres $block $net M9 [expr {$x - $half}] [expr {$x + $half}] $y] {
+      foreach offset {-4.0 0.0 4.0} {
+        puts $sources [format "%s M9 %.3f %.3f" $net $centre [expr {$y + $offset}]]
+      }
+    }
+  }
+}
+close $sources
+puts "bumps: [dict get $bump_count VDD] VDD and [dict get $bump_count VSS] VSS, pitch [expr {2 * $bump_step}] um per rail"
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage 2_power 1
+exit
