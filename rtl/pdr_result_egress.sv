@@ -35,7 +35,12 @@ module pdr_result_egress
   logic [POINTER_BITS-1:0]                     write_pointer_q;
   logic [POINTER_BITS-1:0]                     read_pointer_q;
   logic [POINTER_BITS:0]                       count_q;
+  logic                                        advance;
+  logic                                        filled;
   logic                                        pop;
+  logic [POINTER_BITS:0]                       count_kept;
+  logic [POINTER_BITS:0]                       count_popped;
+  logic [POINTER_BITS-1:0]                     read_pointer_popped;
   logic [STATE_BITS:0]                         head;
 
   // read-out tags, from the address register to the macro output register
@@ -100,7 +105,15 @@ module pdr_result_egress
   end
 
   assign head = entry_q[read_pointer_q];
-  assign pop = (count_q != '0) & (!res_tvalid | res_tready);
+
+  // res_tready only selects between next values prepared from registers, to
+  // keep the path from its pin short
+  assign advance = !res_tvalid | res_tready;
+  assign filled = count_q != '0;
+  assign pop = advance & filled;
+  assign count_kept = count_q + (POINTER_BITS + 1)'(select_valid_q);
+  assign count_popped = count_kept - (POINTER_BITS + 1)'(1);
+  assign read_pointer_popped = read_pointer_q + POINTER_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,8 +124,8 @@ module pdr_result_egress
       patch_done <= 1'b0;
     end else begin
       write_pointer_q <= write_pointer_q + POINTER_BITS'(select_valid_q);
-      read_pointer_q <= read_pointer_q + POINTER_BITS'(pop);
-      count_q <= count_q + (POINTER_BITS + 1)'(select_valid_q) - (POINTER_BITS + 1)'(pop);
+      read_pointer_q <= pop ? read_pointer_popped : read_pointer_q;
+      count_q <= pop ? count_popped : count_kept;
       readout_credit <= pop;
       patch_done <= res_tvalid & res_tready & res_tlast;
     end
@@ -122,15 +135,13 @@ module pdr_result_egress
   always_ff @(posedge clk) begin
     if (!rst_port_n) begin
       res_tvalid <= 1'b0;
-    end else if (pop) begin
-      res_tvalid <= 1'b1;
-    end else if (res_tready) begin
-      res_tvalid <= 1'b0;
+    end else if (advance) begin
+      res_tvalid <= filled;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (advance) begin
       res_tlast <= head[STATE_BITS];
       res_tdata <= head[STATE_BITS-1:0];
     end
