@@ -1,0 +1,44 @@
+include = "signoff/pdr_tile.limits.toml"
+design = "designs/pdr_tile.json"
+
+[files]
+synth = "build/pdr_tile/synth/pdr_tile.v"
+def = "build/pdr_tile/final/pdr_tile.def"
+gds = "build/pdr_tile/final/pdr_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pdr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdr_tile_shift.sdc"]
+
+# the top spends its own cycle on the wire, so 60% of the period lies outside
+[[timing.port]]
+name = ["fwd_*", "cfg_*", "ret_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.5625]
+output_ns = [0.0, 0.5625]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by location after placement"
