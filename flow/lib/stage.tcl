@@ -135,7 +135,7 @@ proc core_utilization {} {
 }
 
 # figures of a stage, one "name value" line each, and the worst paths beside them
-proc report_stage {stage} {
+proc report_stage {stage {more {}}} {
   set reports $::env(REPORTS_DIR)
   file mkdir $reports
   set block [ord::get_db_block]
@@ -149,7 +149,7 @@ proc report_stage {stage} {
     core_um [format "%.3f x %.3f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]] \
     utilization_pct [format "%.1f" [core_utilization]] \
     cells $cells \
-    slvt_pct [format "%.1f" [expr {100.0 * $slvt / $cells}]]]
+    slvt_pct [format "%.1f" [expr {100.0 * $slvt / $cells}]] {*}$more]
   foreach corner [lmap scene [sta::scenes] {$scene name}] {
     set scene [sta::find_scene $corner]
     lappend figures \

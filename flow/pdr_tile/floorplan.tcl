@@ -57,7 +57,8 @@ set ports [concat \
 if {[llength $ports] != [llength [get_ports *]]} {
   error "pin order leaves out [expr {[llength [get_ports *]] - [llength $ports]}] ports"
 }
-place_edge_pins $ports M5 bottom [expr {$die_width / 2}] [expr {$die_width - $margin_x}] 0.192
+set port_span [list [expr {$die_width / 2}] [expr {$die_width - $margin_x}]]
+place_edge_pins $ports M5 bottom {*}$port_span 0.192
 
 # taps every 50 um in each row, staggered by row, so no cell is further
 # than 25 um from a tap along either of its wells (the kit's limit is 30)
@@ -67,6 +68,6 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
 swap_scan_flops {} INVx2
 
 read_constraints $::env(SDC_FILE)
-report_stage 1_floorplan
+report_stage 1_floorplan [list port_edge south port_layer M5 port_span_um [format "%.3f %.3f" {*}$port_span]]
 save_stage 1_floorplan
 exit

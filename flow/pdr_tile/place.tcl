@@ -15,11 +15,12 @@ lappend scan_cells {*}[build_buffer_tree scan_en BUFx4f_ASAP7_75t_R 40]
 # port path starts or ends in a single cell
 buffer_ports -inputs -outputs
 
-# the timing-driven placement removes buffers that it did not make, so the
-# scan tree and the chains' end inverters are held until it is done
+# placement for timing goes on from the first one, so the chains keep their
+# order; it removes buffers that it did not make, so the scan tree and the
+# chains' end inverters are held until it is done
 set scan_cells [get_cells $scan_cells]
 set_dont_touch $scan_cells
-global_placement -timing_driven -density $density
+global_placement -timing_driven -skip_initial_place -density $density
 unset_dont_touch $scan_cells
 
 estimate_parasitics -placement
