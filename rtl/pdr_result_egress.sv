@@ -140,9 +140,10 @@ module pdr_result_egress
     end
   end
 
+  // res_tlast is known from reset on, also while no beat is held
   always_ff @(posedge clk) begin
     if (advance) begin
-      res_tlast <= head[STATE_BITS];
+      res_tlast <= filled & head[STATE_BITS];
       res_tdata <= head[STATE_BITS-1:0];
     end
   end
