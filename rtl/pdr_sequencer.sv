@@ -54,6 +54,7 @@ module pdr_sequencer
   logic [9:0]                readout_pixel_q;
   logic [3:0]                credits_q;
   logic                      readout_issue;
+  logic                      readout_end;
   logic                      unsent_q;
   logic                      idle;
   logic                      ready_to_start;
@@ -118,17 +119,21 @@ module pdr_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_active_q <= 1'b0;
-      read_cycle_q <= 10'd0;
-      read_pass_q <= 6'd0;
     end else if (start) begin
       read_active_q <= 1'b1;
+    end else if (read_active_q & (read_cycle_q == 10'd1023)) begin
+      read_active_q <= !read_last_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
       read_cycle_q <= 10'd0;
       read_pass_q <= 6'd0;
     end else if (read_active_q) begin
       read_cycle_q <= read_cycle_q + 10'd1;
       if (read_cycle_q == 10'd1023) begin
         read_pass_q <= read_pass_q + 6'd1;
-        read_active_q <= !read_last_pass;
       end
     end
   end
@@ -137,42 +142,54 @@ module pdr_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_active_q <= 1'b0;
-      write_cycle_q <= 10'd0;
-      write_pass_q <= 6'd0;
     end else if (write_begin) begin
       write_active_q <= 1'b1;
+    end else if (write_active_q & (write_cycle_q == 10'd1023)) begin
+      write_active_q <= !write_last_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_begin) begin
       write_cycle_q <= 10'd0;
       write_pass_q <= 6'd0;
     end else if (write_active_q) begin
       write_cycle_q <= write_cycle_q + 10'd1;
       if (write_cycle_q == 10'd1023) begin
         write_pass_q <= write_pass_q + 6'd1;
-        write_active_q <= !write_last_pass;
       end
     end
   end
 
   // read-out in raster order, one read per free skid buffer entry
+  assign readout_end = readout_issue & (readout_pixel_q == 10'd1023);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readout_active_q <= 1'b0;
+    end else if (readout_begin) begin
+      readout_active_q <= 1'b1;
+    end else if (readout_end) begin
+      readout_active_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (readout_begin) begin
       readout_pixel_q <= 10'd0;
+    end else if (readout_issue) begin
+      readout_pixel_q <= readout_pixel_q + 10'd1;
+    end
+  end
+
+  // the last results may still wait in the egress after the last read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       unsent_q <= 1'b0;
-    end else begin
-      if (readout_begin) begin
-        readout_active_q <= 1'b1;
-        readout_pixel_q <= 10'd0;
-      end else if (readout_issue) begin
-        readout_pixel_q <= readout_pixel_q + 10'd1;
-        if (readout_pixel_q == 10'd1023) begin
-          readout_active_q <= 1'b0;
-        end
-      end
-      if (readout_issue & (readout_pixel_q == 10'd1023)) begin
-        unsent_q <= 1'b1;
-      end else if (patch_done) begin
-        unsent_q <= 1'b0;
-      end
+    end else if (readout_end) begin
+      unsent_q <= 1'b1;
+    end else if (patch_done) begin
+      unsent_q <= 1'b0;
     end
   end
 
