@@ -112,7 +112,7 @@ module pdr_hist_ingress
   end
 
   // The pixel number of an accepted beat is known one cycle late, so
-  // hist_tready falls whenever the next beat could be pixel 1,023.
+  // hist_tready falls as soon as pixel 1,023 may have been accepted.
   assign may_fill = (last_pixel_q & (beat | hist_tready)) | (before_last_pixel_q & beat & hist_tready);
   assign ready_next = rst_n & cfg_configured & load_enable & !patch_loaded & !may_fill;
 
