@@ -239,9 +239,10 @@ which is unique within the bank.
      - a: {u, z, a, d}, d at bits 15 to 0
 
 Both macros are single-ported, without a write mask. A read returns the word
-as it was before a write in the same cycle. Each wrapper holds the address and
-write-data registers, an output register and a clock gate that opens only in
-cycles that access the macro. The behavioural model of each macro is the
+as it was before a write in the same cycle. The bank feeder of each bank pair
+holds the address and write-data registers and the enables. Each wrapper
+holds the macro's output register and a clock gate that opens only in cycles
+that access the macro. The behavioural model of each macro is the
 project's own (``rtl/models``): a write replaces the word.
 
 Skew
@@ -293,7 +294,9 @@ pixel together with the pixel's state word in one cycle, and the histogram
 word 2a + 1 in the next cycle. Each bank therefore serves one state read, two
 histogram reads and one state write per slot. The state write carries the
 result of a pixel that entered the tile ``TILE_LATENCY`` cycles earlier and
-is rotated back by that pixel's position.
+is rotated back by that pixel's position. The centre holds each returned
+word for a whole slot, and a write that would fall on the slot's state-read
+cycle is made one cycle later.
 
 Throughput
 ~~~~~~~~~~
