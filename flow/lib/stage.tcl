@@ -75,17 +75,25 @@ proc check_stage {} {
   }
 }
 
-proc load_stage {stage {clock_tree_built 0}} {
-  read_libraries
-  read_db $::env(RESULTS_DIR)/$stage.odb
+# the stage's constraints; inputs named in ::free_inputs lose their case
+# analysis, and once the tree is built, port delays count from its arrival
+proc read_stage_constraints {clock_tree_built} {
   set ::clock_tree_built $clock_tree_built
   read_constraints $::env(SDC_FILE)
-  foreach port $::free_inputs {
-    unset_case_analysis [get_ports $port]
+  if {[info exists ::free_inputs]} {
+    foreach port $::free_inputs {
+      unset_case_analysis [get_ports $port]
+    }
   }
   if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+}
+
+proc load_stage {stage {clock_tree_built 0}} {
+  read_libraries
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  read_stage_constraints $clock_tree_built
   set_layout_rules
 }
 

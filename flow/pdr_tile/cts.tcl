@@ -10,12 +10,7 @@ clock_tree_synthesis -sink_clustering_enable \
 
 # port delays count from the tree's mean arrival at the port registers once
 # the tree exists, so the constraints are read again
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-foreach port $::free_inputs {
-  unset_case_analysis [get_ports $port]
-}
-set_propagated_clock [all_clocks]
+read_stage_constraints 1
 
 estimate_parasitics -placement
 repair_clock_nets

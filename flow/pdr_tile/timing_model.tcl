@@ -11,14 +11,9 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 # before the tree the view has ideal clocks and placement wires
 set routed [expr {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"}]
 set ::sdc_no_drivers 1
-set ::clock_tree_built $routed
-read_constraints $::env(SDC_FILE)
-foreach port $::free_inputs {
-  unset_case_analysis [get_ports $port]
-}
+read_stage_constraints $routed
 set_layout_rules
 if {$routed} {
-  set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
