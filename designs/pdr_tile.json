@@ -41,6 +41,8 @@
       "rtl/pdr_state_bank.sv",
       "rtl/pdr_sync2.sv",
       "rtl/pdr_top.sv",
+      "rtl/models/fakeram_256x128.sv",
+      "rtl/models/fakeram7_128x64.sv",
       "tb/pdr_tb_pkg.sv",
       "tb/pdr_tb_ahb_master.sv",
       "tb/pdr_tb_ahb_monitor.sv",

@@ -40,9 +40,11 @@ proc build_buffer_tree {net_name buffer max_fanout} {
 
     set index 0
     foreach group [split_by_location $loads $max_fanout] {
+      # a buffer and its net never share a name, since a Verilog netlist
+      # keeps cells and nets in one name space
       set name ${net_name}_tree_${level}_$index
       set gate [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${net_name}_branch_${level}_$index]
       set x 0
       set y 0
       foreach iterm $group {
