@@ -23,17 +23,25 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {$cell_area * 100.0 / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area * $aspect_ratio) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
 
-# margins of whole sites and rows keep the rows on the platform's M2 tracks
+# the die is the 2:1 rectangle, with margins of whole sites and rows that keep
+# the rows on the platform's M2 tracks; the rows are the fewest whose core
+# holds the cells at the utilization
 set margin 1.08
 set margin_x [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set rows [expr {int(floor(sqrt($core_area * $aspect_ratio) / $row_height)) - 8}]
+while {1} {
+  set die_height [expr {$rows * $row_height + 2 * $margin_y}]
+  set die_width [expr {$die_height / $aspect_ratio}]
+  set sites [expr {int(floor(($die_width - 2 * $margin_x) / $site_width + 1e-6))}]
+  if {$sites * $site_width * $rows * $row_height >= $core_area} {
+    break
+  }
+  incr rows
+}
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
