@@ -86,14 +86,15 @@ proc reconnect_pin {inst pin net} {
   $iterm connect $net
 }
 
-# Core chain t runs from scan_in[t] out through half of a share of the top's
-# core flops to tile t, through both chains of the tile, leaves the tile
-# through a lockup latch, and comes back through the other half to
-# scan_out[t], so that no port or tile pin is joined to another by a long
-# wire. The shares are the core flops split into four columns of equal
-# count, west to east, and each column into a north half (tile t) and a south
-# half (tile t + 4). Chain 8 holds the fabric flops.
-proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patterns latch inverter buffer column_width chain_file} {
+# Core chain t starts and ends in the west strip beside the scan ports: from
+# scan_in[t] through a head of west-strip flops, out through half of the
+# chain's share of the other core flops to tile t, through both chains of the
+# tile, out of the tile through a lockup latch, back through the other half of
+# the share and a tail of west-strip flops to scan_out[t]. The shares are the
+# core flops east of the strip in four columns of equal count, west to east,
+# each column split into a north half (tile t) and a south half (tile t + 4).
+# Chain 8 holds the fabric flops.
+proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patterns latch inverter buffer column_width west_strip chain_file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -101,14 +102,18 @@ proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patt
   set width [expr {round($column_width * $dbu)}]
 
   set core {}
+  set west {}
   set fabric {}
   foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} {
       continue
     }
     set source [clock_source [$inst findITerm CLK]]
-    if {$source eq $core_clock} {
-      lappend core [list [lindex [inst_center $inst] 0] $inst]
+    lassign [inst_center $inst] x y
+    if {$source eq $core_clock && $x < $west_strip * $dbu} {
+      lappend west [list $y $inst]
+    } elseif {$source eq $core_clock} {
+      lappend core [list $x $inst]
     } elseif {$source eq $fabric_clock} {
       lappend fabric $inst
     } else {
@@ -131,10 +136,19 @@ proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patt
     dict set shares $column [lrange $members $half end]
   }
 
+  # sixteen slices of the west strip from south to north, a head and a tail a chain
+  set west [lmap entry [lsort -integer -index 0 $west] {lindex $entry 1}]
+  set ends {}
+  for {set slice 0} {$slice < 16} {incr slice} {
+    lappend ends [lrange $west [expr {$slice * [llength $west] / 16}] [expr {($slice + 1) * [llength $west] / 16 - 1}]]
+  }
+
   set stream [open $chain_file w]
   puts $stream "# chain position instance"
   foreach tile $tiles {
     regexp {[0-9]+} [$tile getName] chain
+    set head [lindex $ends [expr {2 * $chain}]]
+    set tail [lreverse [lindex $ends [expr {2 * $chain + 1}]]]
 
     # out along the lower half of the share and back along the upper half
     set share [dict get $shares $chain]
@@ -147,8 +161,8 @@ proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patt
         incr turn
       }
     }
-    set outward [lrange $order 0 [expr {$turn - 1}]]
-    set back [move_end [lrange $order $turn end] $avoid_end_patterns]
+    set outward [concat $head [lrange $order 0 [expr {$turn - 1}]]]
+    set back [move_end [concat [lrange $order $turn end] $tail] $avoid_end_patterns]
 
     set entry [link_flops $outward [port_net "scan_in\[$chain\]"] $enable_net $chain $stream]
     reconnect_pin $tile {scan_in[0]} $entry
@@ -178,7 +192,8 @@ proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patt
     puts $stream "$chain lockup [$lockup getName]"
 
     set last [link_flops $back $latched $enable_net $chain $stream]
-    drive_scan_out "scan_out\[$chain\]" $last [llength $share] [inst_center [lindex $back end]] $inverter $buffer $chain
+    drive_scan_out "scan_out\[$chain\]" $last [expr {[llength $outward] + [llength $back]}] \
+      [inst_center [lindex $back end]] $inverter $buffer $chain
     puts "scan: chain $chain through [llength $outward] top flops, [$tile getName] and [llength $back] top flops"
   }
 

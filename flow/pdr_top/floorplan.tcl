@@ -49,33 +49,7 @@ foreach mterm [$tile_master getMTerms] {
   }
 }
 
-# die: tile rows at the north and south edges, the band between them
-set end_strip 45.0
-set tile_channel 8.0
-set band_height 120.0
-set die_width [snap_up [expr {2 * $end_strip + 4 * $tile_width + 3 * $tile_channel}] $site_width]
-set die_height [snap_up [expr {2 * $tile_height + $band_height}] $row_height]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site $::env(PLACE_SITE)
-source $::env(MAKE_TRACKS)
-set_layout_rules
-set centre_x [expr {$die_width / 2}]
-set centre_y [expr {$die_height / 2}]
-set band_bottom $tile_height
-set band_top [expr {$die_height - $tile_height}]
-
-# tiles 0 to 3 north and 4 to 7 south, ports toward the band and the centre line
-foreach index {0 1 2 3} {
-  set x [expr {$end_strip + $index * ($tile_width + $tile_channel)}]
-  set north_orient [expr {$index < 2 ? "R0" : "MY"}]
-  set south_orient [expr {$index < 2 ? "MX" : "R180"}]
-  place_macro -macro_name [[lindex $tiles $index] getName] \
-    -location [list [snap $x $site_width] [expr {$die_height - $tile_height}]] -orientation $north_orient
-  place_macro -macro_name [[lindex $tiles [expr {$index + 4}]] getName] \
-    -location [list [snap $x $site_width] 0] -orientation $south_orient
-}
-
-# memories: state columns beside the centre, histogram pairs outside them
+# memories
 set hist_banks [instances_of $block fakeram_256x128]
 set state_banks [instances_of $block fakeram7_128x64]
 set hist_master [[lindex $hist_banks 0] getMaster]
@@ -85,10 +59,51 @@ set hist_height [expr {[$hist_master getHeight] / double($dbu)}]
 set state_width [expr {[$state_master getWidth] / double($dbu)}]
 set state_height [expr {[$state_master getHeight] / double($dbu)}]
 
-set centre_width 44.0
-set bank_gap 4.0
-set feeder_channel 12.0
-set state_gap 2.16
+# The die is as wide as the larger of the tile row with its end strips and
+# the band's content: the west strip, the keep-out with its margins and half
+# the memory cluster, west of the centre line. The keep-out's width grows with
+# the die (4% of it at a height of 58 um), so the band's share is solved for.
+set end_strip 45.0
+set tile_channel 8.0
+# at 120 um the global route overflowed beside the state columns by 886
+# tracks, at 128 um by 80
+set band_height 128.0
+set keepout_height 58.0
+set keepout_margin 5.0
+set keepout_gap 4.0
+set centre_width 56.0
+set bank_gap 3.0
+set feeder_channel 10.0
+# the state banks abut, which leaves the strips above and below each column
+# their full height
+set state_gap 0.0
+set cluster_half [expr {$centre_width / 2 + $state_width + 2 * $bank_gap + 2 * (2 * $hist_width + $feeder_channel)}]
+set die_height [snap_up [expr {2 * $tile_height + $band_height}] $row_height]
+set tile_row [expr {4 * $tile_width + 3 * $tile_channel}]
+set band_half [expr {$end_strip + $keepout_margin + $keepout_gap + $cluster_half}]
+set band_width [expr {2 * $band_half / (1 - 2 * 0.04 * $die_height / $keepout_height)}]
+set die_width [snap_up [expr {max($tile_row + 2 * $end_strip, $band_width)}] $site_width]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+set_layout_rules
+set centre_x [expr {$die_width / 2}]
+set centre_y [expr {$die_height / 2}]
+set band_bottom $tile_height
+set band_top [expr {$die_height - $tile_height}]
+set tile_start [expr {$centre_x - $tile_row / 2}]
+
+# tiles 0 to 3 north and 4 to 7 south, ports toward the band and the centre line
+foreach index {0 1 2 3} {
+  set x [expr {$tile_start + $index * ($tile_width + $tile_channel)}]
+  set north_orient [expr {$index < 2 ? "R0" : "MY"}]
+  set south_orient [expr {$index < 2 ? "MX" : "R180"}]
+  place_macro -macro_name [[lindex $tiles $index] getName] \
+    -location [list [snap $x $site_width] [expr {$die_height - $tile_height}]] -orientation $north_orient
+  place_macro -macro_name [[lindex $tiles [expr {$index + 4}]] getName] \
+    -location [list [snap $x $site_width] 0] -orientation $south_orient
+}
+
 # memory pins sit on M4 tracks when the origin is on a multiple of 2.16 um
 set macro_y_step 2.16
 
@@ -105,7 +120,10 @@ foreach index {0 1 2 3} {
     -location [list [snap $state_east_x $site_width] $y] -orientation R0
 }
 
-# histogram pairs: MY then R0, pins facing the feeder channel between them
+# histogram pairs, pins facing the feeder channel between them. The read
+# pins lie in the lower part of each memory, and their 512 wires a side
+# cross the state column to the centre; the inner pairs are turned over
+# (R180 and MX), so that half of them cross above the middle and half below
 set hist_y [snap [expr {$centre_y - $hist_height / 2}] $macro_y_step]
 set pair_width [expr {2 * $hist_width + $feeder_channel}]
 set inner_west [expr {$state_west_x - $bank_gap - $pair_width}]
@@ -113,12 +131,14 @@ set outer_west [expr {$inner_west - $bank_gap - $pair_width}]
 set inner_east [expr {$state_east_x + $state_width + $bank_gap}]
 set outer_east [expr {$inner_east + $pair_width + $bank_gap}]
 set pair_origins [list $outer_west $inner_west $inner_east $outer_east]
+set pair_orients {{MY R0} {R180 MX} {R180 MX} {MY R0}}
 foreach pair {0 1 2 3} {
   set x [lindex $pair_origins $pair]
+  lassign [lindex $pair_orients $pair] west_orient east_orient
   place_macro -macro_name [[lindex $hist_banks [expr {2 * $pair}]] getName] \
-    -location [list [snap $x $site_width] $hist_y] -orientation MY
+    -location [list [snap $x $site_width] $hist_y] -orientation $west_orient
   place_macro -macro_name [[lindex $hist_banks [expr {2 * $pair + 1}]] getName] \
-    -location [list [snap [expr {$x + $hist_width + $feeder_channel}] $site_width] $hist_y] -orientation R0
+    -location [list [snap [expr {$x + $hist_width + $feeder_channel}] $site_width] $hist_y] -orientation $east_orient
 }
 set cluster_west $outer_west
 set cluster_east [expr {$outer_east + $pair_width}]
@@ -127,31 +147,65 @@ foreach inst [concat $tiles $hist_banks $state_banks] {
   $inst setPlacementStatus FIRM
 }
 
+# the scan twins replace the flops before the fences take them by name
+swap_scan_flops {} INVx2
+
 # fences for the registers that the data flow puts at the edges and in the
-# feeder channels; other cells may still enter them
-proc fence {name box patterns} {
+# feeder channels; the placer keeps all other cells out of them
+proc fence {name box insts} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
+  $region setRegionType SUGGESTED
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![matches_any [$inst getName] $patterns]} {
-      continue
-    }
+  foreach inst $insts {
     $region addInst $inst
-    incr members
   }
-  puts "fence $name: $members cells in $box"
+  puts "fence $name: [llength $insts] cells in $box"
 }
 
-# stream input and AHB-Lite in the west strip, the result output in the east strip
-set west_strip [list 0 0 [expr {$end_strip - 1}] $die_height]
-set east_strip [list [expr {$die_width - $end_strip + 1}] $band_bottom $die_width $band_top]
-fence west $west_strip {u_hist_ingress.* u_ahb_regs.*}
-fence east $east_strip {u_result_egress.res_* u_result_egress.gen_entry* u_result_egress.*_pointer_q*
-  u_result_egress.count_q* u_result_egress.readout_credit* u_result_egress.*_delay_q*}
+proc named {patterns {except {}}} {
+  set skip [dict create]
+  foreach inst $except {
+    dict set skip $inst 1
+  }
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [matches_any [$inst getName] $patterns] && ![dict exists $skip $inst]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# the flops that capture an input port or drive an output port, through
+# buffers and inverters
+proc port_registers {ports} {
+  set found {}
+  foreach port $ports {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_scan_flop $inst] && $pin in {D QN}} {
+          lappend found $inst
+        } elseif {[llength [$inst getITerms]] <= 4 && [$inst findITerm A] ne "NULL"} {
+          set next [[$inst findITerm [expr {[$iterm isOutputSignal] ? "A" : "Y"}]] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# the stream input's control and AHB-Lite in the west strip; the write
+# holding register stays free, to stand between the input registers and the
+# farthest feeder
+fence west [list 0 0 [expr {$end_strip - 1}] $die_height] \
+  [named {u_hist_ingress.* u_ahb_regs.*} [concat [named {u_hist_ingress.load_second*}] [port_registers [sorted_ports hist_t*]]]]
 
 # each histogram pair's output registers and write registers in its channel
 foreach pair {0 1 2 3} {
@@ -163,12 +217,10 @@ foreach pair {0 1 2 3} {
   foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
     lappend patterns u_hist_bank$bank.* u_feeder$bank.hist_* u_feeder$bank.u_hist_*
   }
-  fence channel$pair [list $x1 $hist_y $x2 [expr {$hist_y + $hist_height}]] $patterns
+  fence channel$pair [list $x1 $hist_y $x2 [expr {$hist_y + $hist_height}]] [named $patterns]
 }
 
-# TSV keep-out: 4% of the die, 58 um tall, west of the cluster and centred in the band
-set keepout_height 58.0
-set keepout_gap 4.0
+# TSV keep-out: 4% of the die, west of the cluster and centred in the band
 set keepout_width [expr {0.04 * $die_width * $die_height / $keepout_height}]
 set keepout_x2 [snap [expr {$cluster_west - $keepout_gap}] $site_width]
 set keepout_x1 [snap [expr {$keepout_x2 - $keepout_width}] $site_width]
@@ -248,8 +300,80 @@ foreach in [sorted_ports scan_in*] out [sorted_ports scan_out*] {
 }
 place_edge_pins $scan_pins M4 left 1 [expr {$band_bottom - 1}] $pin_length
 
-set result_pins [concat {res_tready res_tvalid res_tlast} [sorted_ports res_tdata*]]
+# res_tready reaches every output register through the skid control, so it
+# stands in the middle of the group
+set result_bits [sorted_ports res_tdata*]
+set result_pins [concat [lrange $result_bits 0 31] {res_tvalid res_tready res_tlast} [lrange $result_bits 32 end]]
 place_edge_pins $result_pins M4 right [expr {$band_bottom + 1}] [expr {$band_top - 1}] $pin_length
+
+# each stream port's register on the row beside its pin, nearest the edge
+proc place_beside_pins {ports edge} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set occupied [dict create]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {($edge eq "left" && [$box xMin] == [$die xMin]) || ($edge eq "right" && [$box xMax] == [$die xMax])} {
+      dict set rows [$box yMin] $row
+      dict set occupied [$box yMin] {}
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+      set box [$inst getBBox]
+      if {[dict exists $occupied [$box yMin]]} {
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+  foreach port $ports {
+    set pin_y [lindex [[$block findBTerm $port] getFirstPinLocation] 2]
+    set near [lsort -integer -index 1 [lmap y $row_ys {list $y [expr {abs($y - $pin_y)}]}]]
+    foreach register [port_registers [list $port]] {
+      set width [[$register getMaster] getWidth]
+      set done 0
+      foreach entry [lrange $near 0 11] {
+        set y [lindex $entry 0]
+        set row [dict get $rows $y]
+        set site [[$row getSite] getWidth]
+        set box [$row getBBox]
+        for {set step 0} {$step < 200 && !$done} {incr step} {
+          if {$edge eq "left"} {
+            set x1 [expr {[$box xMin] + $step * $site}]
+          } else {
+            set x1 [expr {[$box xMax] - $width - $step * $site}]
+          }
+          set x2 [expr {$x1 + $width}]
+          set free 1
+          foreach span [dict get $occupied $y] {
+            if {$x1 < [lindex $span 1] && $x2 > [lindex $span 0]} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            $register setOrient [$row getOrient]
+            $register setLocation $x1 $y
+            $register setPlacementStatus FIRM
+            dict lappend occupied $y [list $x1 $x2]
+            set done 1
+          }
+        }
+        if {$done} {
+          break
+        }
+      }
+      if {!$done} {
+        error "no room beside the pin of $port for [$register getName]"
+      }
+    }
+  }
+}
+
+place_beside_pins [sorted_ports {hist_t*}] left
+place_beside_pins [sorted_ports {res_t*}] right
 
 # every port placed
 foreach bterm [$block getBTerms] {
@@ -266,8 +390,6 @@ foreach inst [concat $tiles $hist_banks $state_banks] {
   puts [format "%-40s %-6s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
-
-swap_scan_flops {} INVx2
 
 read_sdc $::env(SDC_FILE)
 report_stage 1_floorplan

@@ -4,20 +4,21 @@ load_stage 3_place
 relax_scan_enable
 
 # activity and powers are estimates until the workload's activity and the
-# tile's own run exist: 10% toggle rate, the stated memory powers on top of
-# the memories' own, and 10 mW a tile
+# tile's own run exist: 10% toggle rate, 10 mW a tile, and for each memory the
+# stated power on top of its own, whose gated clock runs in a quarter of the
+# cycles (each bank is read or written twice in an eight-cycle slot)
 set_power_activity -global -activity 0.1
 set_power_activity -input -activity 0.1
 estimate_parasitics -placement
 set added_power [dict create fakeram_256x128 3.0e-3 fakeram7_128x64 1.5e-3 pdr_tile 10.0e-3]
-set total 0.0
+set own_share [dict create fakeram_256x128 0.25 fakeram7_128x64 0.25 pdr_tile 0.0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $added_power $master]} {
     continue
   }
   set own [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::find_scene slow]] 3]
-  set power [expr {$own + [dict get $added_power $master]}]
+  set power [expr {[dict get $own_share $master] * $own + [dict get $added_power $master]}]
   set_pdnsim_inst_power -inst [$inst getName] -power $power -corner slow
 }
 report_power -corner slow > $::env(REPORTS_DIR)/ir_power.txt

@@ -5,27 +5,41 @@ load_stage 2_power
 relax_scan_enable
 
 # a first placement by wire length only, to order the scan chains
-global_placement -density $::env(PLACE_DENSITY)
+set density $::env(PLACE_DENSITY)
+global_placement -density $density
 
 set tiles [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
   expr {[[$inst getMaster] getName] eq "pdr_tile" ? $inst : [continue]}
 }]]
+# the chains begin and end in the west strip, west of the tiles
+set west_strip [expr {[[[lindex $tiles 0] getBBox] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 stitch_top_chains $tiles clk ahb_hclk scan_en {*.stage1*} DLLx1_ASAP7_75t_R \
-  INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R 10.0 $::env(RESULTS_DIR)/scan_chains.txt
-build_buffer_tree scan_en BUFx4f_ASAP7_75t_R 40
+  INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R 10.0 $west_strip $::env(RESULTS_DIR)/scan_chains.txt
+set scan_cells [concat [build_buffer_tree scan_en BUFx4f_ASAP7_75t_R 40] \
+  [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match scan_out_driver_* [$inst getName]] || [string match scan_lockup_* [$inst getName]] ?
+      [$inst getName] : [continue]}
+  }]]
 
-# the timing-driven placement removes buffers it did not make, so the scan
-# tree and chain ends are held until it is done
-set scan_cells [get_cells {scan_en_tree_* scan_out_driver_* scan_lockup_*}]
+# placement for timing goes on from the first one, so the chains keep their
+# order; it removes buffers that it did not make, so the scan tree, the
+# lockup latches and the chain ends are held until it is done
+set scan_cells [get_cells $scan_cells]
 set_dont_touch $scan_cells
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -skip_initial_place -density $density
 unset_dont_touch $scan_cells
 
 estimate_parasitics -placement
 repair_design
+
+# the long wires of the band, buffered for slew by the placer, are
+# buffered again for time
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 global_connect
+check_stage
 
 # the paths that miss, for the RTL
 estimate_parasitics -placement

@@ -26,7 +26,7 @@ set m9_pitch 10.0
 set m9_offset [expr {fmod($bump_x0 - 2.5 - $m9_width / 2, $m9_pitch)}]
 # M8 pairs every 10.8 um (40 rows) cross every memory with both rails; their
 # stacked vias down to M5 take the M6 tracks under them
-set m8_width 0.6
+set m8_width 0.3
 set m8_pitch 10.8
 set m8_offset 2.4
 
