@@ -1,0 +1,99 @@
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+STA := sta -no_init -no_splash -threads 1 -exit
+
+# pdr_sync2 names its first flop stage1, and SLVT cells end in _SL
+SYNC_FIRST_STAGE := *.stage1*
+SLVT_CELLS := *_ASAP7_75t_SL
+
+KIT_MODELS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+MEMORY_MODELS := rtl/models/fakeram_256x128.sv rtl/models/fakeram7_128x64.sv
+
+# the newest of the given files that exist
+newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
+
+# runs a check with its log under $(CHECKS), prints its verdict lines, and
+# the end of the log when it stops without one
+#   $(call run_check,LOG,COMMAND)
+run_check = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL) ' $(1) || tail -n 20 $(1); exit $$status; }
+
+.PHONY: check-layout check-layout-tile check-layout-top check-scan check-scan-tile check-scan-top \
+  check-xprop check-flat
+CI_TARGETS += check-layout check-scan check-xprop
+
+# floorplan, pins, layers, keep-out, orientations, threshold voltages and
+# chains of each placed level; the top's only once it has been placed
+check-layout: check-layout-tile check-layout-top
+
+check-layout-tile: $(pdr_tile_build)/3_place.odb
+	@$(call run_check,$(CHECKS)/layout/pdr_tile.log, \
+	  LAYOUT=$< SYNTH_NETLIST=$(PDR_TILE_NETLIST) FLOORPLAN_FIGURES=$(pdr_tile_build)/reports/1_floorplan.figures \
+	  SCAN_CHAINS=$(pdr_tile_build)/scan_chains.txt MIN_ROUTING_LAYER=$(pdr_tile_env.MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(pdr_tile_env.MAX_ROUTING_LAYER) SLVT_CELLS='$(SLVT_CELLS)' \
+	  SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' $(CHECK_ROUTER) scripts/tile_layout.tcl)
+
+# the top's layout settings are exported only to targets under its build
+# folder, so its check runs under a name there; it writes nothing there
+pdr_top_layout_check := $(pdr_top_build)/reports/check-layout
+.PHONY: $(pdr_top_layout_check)
+check-layout-top: $(pdr_top_layout_check)
+$(pdr_top_layout_check):
+	@if [ ! -f $(pdr_top_build)/3_place.odb ]; then echo "check-layout: the top has no placed database yet"; else \
+	  $(call run_check,$(CHECKS)/layout/pdr_top.log, \
+	  LAYOUT=$(pdr_top_build)/3_place.odb SCAN_CHAINS=$(pdr_top_build)/scan_chains.txt \
+	  TILE_SCAN_CHAINS=$(pdr_tile_build)/scan_chains.txt TILE_LEF=$(PDR_TILE_LEF) SLVT_CELLS='$(SLVT_CELLS)' \
+	  SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' $(CHECK_ROUTER) scripts/top_layout.tcl); fi
+
+# a pattern shifted through every chain of the newest stitched netlist of
+# each level; the top's netlist is written from its newest database
+pdr_tile_scan_netlist = $(call newest,$(pdr_tile_build)/6_eco.v $(pdr_tile_build)/3_place.v)
+pdr_top_scan_layout = $(call newest,$(addprefix $(pdr_top_build)/,6_eco.odb 5_route.odb 4_cts.odb 3_place.odb))
+scan_shift = python3 scripts/scan_shift.py --router '$(CHECK_ROUTER)' --models $(KIT_MODELS) $(MEMORY_MODELS)
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile: $(pdr_tile_build)/3_place.v
+	@$(call run_check,$(CHECKS)/scan/pdr_tile.log, \
+	  TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEFS)' $(scan_shift) --design pdr_tile --layout $(pdr_tile_scan_netlist) \
+	  --record $(pdr_tile_build)/scan_chains.txt --chains 2 --clocks clk --out $(CHECKS)/scan/pdr_tile \
+	  --sim '$(call netlist_sim,$(CHECKS)/scan/pdr_tile/files.f,scan_bench)')
+
+check-scan-top: $(pdr_tile_build)/3_place.v
+	@if [ -z "$(pdr_top_scan_layout)" ]; then echo "check-scan: the top has no stitched database yet"; else \
+	  $(call run_check,$(CHECKS)/scan/pdr_top.log, \
+	  TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEFS)' $(scan_shift) --design pdr_top --layout $(pdr_top_scan_layout) \
+	  --record $(pdr_top_build)/scan_chains.txt --chains 9 --clocks clk ahb_hclk \
+	  --block pdr_tile $(pdr_tile_scan_netlist) $(pdr_tile_build)/scan_chains.txt 2 --out $(CHECKS)/scan/pdr_top \
+	  --sim '$(call netlist_sim,$(CHECKS)/scan/pdr_top/files.f,scan_bench)'); fi
+
+# the RTL top under the bench's reset sequence, in four states
+check-xprop:
+	@$(call run_check,$(CHECKS)/xprop.log, \
+	  python3 scripts/xprop.py --design design.json --models rtl/models/ICGx1_ASAP7_75t_R.sv $(MEMORY_MODELS) \
+	  --out $(CHECKS)/xprop --sim '$(call rtl_sim,$(CHECKS)/xprop/files.f,pdr_tb pdr_xprop_monitor)')
+
+# flat timing of the top with every tile, from the sign-off's netlists and
+# parasitics of both levels, one mode and corner a session (make -k -j3)
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+flat_libs.SS := $(LIB_SS) $(MEMORY_LIBS)
+flat_libs.FF := $(LIB_FF) $(MEMORY_LIBS)
+flat_spefs = $(SIGNOFF_OUT)/pdr_top/parasitics/$(1).spef \
+  $(foreach tile,0 1 2 3 4 5 6 7,$(SIGNOFF_OUT)/pdr_tile/parasitics/$(1).spef=u_tile$(tile))
+SIGNOFF_OUT := $(BUILD)/signoff
+flat_targets := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),check-flat-$(mode)-$(corner)))
+.PHONY: $(flat_targets)
+check-flat: $(flat_targets)
+
+$(flat_targets): check-flat-%:
+	@$(call run_check,$(CHECKS)/flat/$*.log, \
+	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	  FLAT_LIBS='$(flat_libs.$(word 2,$(subst -, ,$*)))' \
+	  FLAT_NETLISTS='$(SIGNOFF_OUT)/pdr_tile/layout/final.v $(SIGNOFF_OUT)/pdr_top/layout/final.v' \
+	  FLAT_SPEFS='$(call flat_spefs,$(word 2,$(subst -, ,$*)))' \
+	  FLAT_SDC=constraints/pdr_top_$(word 1,$(subst -, ,$*)).sdc FLAT_REPORTS=$(CHECKS)/flat/$* \
+	  $(STA) scripts/flat_timing.tcl)
