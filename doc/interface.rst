@@ -354,7 +354,8 @@ A transfer starts in an address phase with ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY transfers, and cycles
 without ``ahb_hsel``, get a zero-wait OKAY. ``ahb_hburst`` and ``ahb_hprot``
 are ignored, so a burst acts as its single transfers. ``ahb_hreadyout`` is
-high while ``ahb_hresetn`` is low.
+high from the first rising edge of ``ahb_hclk`` at which ``ahb_hresetn`` is
+low.
 
 A read gets its data with a zero-wait OKAY. A write always takes one wait
 state: its data is checked and committed at the end of the first data-phase

@@ -27,7 +27,7 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "pdr_tile"
 lef = "build/pdr_tile/views/pdr_tile.lef"
 gds = "build/pdr_tile/final/pdr_tile.gds"
-lib = { slow = "build/pdr_tile/views/pdr_tile_ss.lib", fast = "build/pdr_tile/views/pdr_tile_ff.lib", typical = "build/pdr_tile/views/pdr_tile_tt.lib" }
+lib = { slow = "build/pdr_tile/views/pdr_tile_slow.lib", fast = "build/pdr_tile/views/pdr_tile_fast.lib", typical = "build/pdr_tile/views/pdr_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

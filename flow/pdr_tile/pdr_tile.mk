@@ -14,6 +14,7 @@ pdr_tile_env.TECH_LEF := $(TECH_LEF)
 pdr_tile_env.SC_LEF := $(SC_LEFS)
 pdr_tile_env.SLOW_LIB_FILES := $(LIB_SS)
 pdr_tile_env.FAST_LIB_FILES := $(LIB_FF)
+pdr_tile_env.TYPICAL_LIB_FILES := $(LIB_TT)
 pdr_tile_env.SET_RC_TCL := $(SET_RC)
 pdr_tile_env.MAKE_TRACKS := $(PLATFORM)/openRoad/make_tracks.tcl
 pdr_tile_env.RCX_RULES := $(PLATFORM)/rcx_patterns.rules
@@ -75,6 +76,7 @@ PDR_TILE_TIMING_STAGE ?= 6_eco
 PDR_TILE_LEF := $(pdr_tile_build)/views/pdr_tile.lef
 PDR_TILE_LIB_SS := $(pdr_tile_build)/views/pdr_tile_slow.lib
 PDR_TILE_LIB_FF := $(pdr_tile_build)/views/pdr_tile_fast.lib
+PDR_TILE_LIB_TT := $(pdr_tile_build)/views/pdr_tile_typical.lib
 
 $(eval $(call stamp_rule,$(pdr_tile_build)/views.hash, \
   $(pdr_tile_flow)/abstract.tcl $(pdr_tile_flow)/timing_model.tcl $(pdr_tile_scripts) $(PDR_TILE_SDC) $(SDC_COMMON), \
@@ -118,5 +120,5 @@ pdr_tile-place: $(pdr_tile_build)/3_place.odb
 pdr_tile-cts: $(pdr_tile_build)/4_cts.odb
 pdr_tile-route: $(pdr_tile_build)/6_eco.odb
 pdr_tile-final: $(pdr_tile_build)/final/pdr_tile.def $(pdr_tile_build)/final/pdr_tile.gds
-pdr_tile-views: $(PDR_TILE_LEF) $(PDR_TILE_LIB_SS) $(PDR_TILE_LIB_FF)
+pdr_tile-views: $(PDR_TILE_LEF) $(PDR_TILE_LIB_SS) $(PDR_TILE_LIB_FF) $(PDR_TILE_LIB_TT)
 pdr_tile-image: $(pdr_tile_build)/3_place.png
