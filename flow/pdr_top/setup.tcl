@@ -7,10 +7,10 @@ foreach file {stage pins scan buffer_tree} {
 # the sign-off fixes it in each mode
 set free_inputs {scan_en}
 
-# scan_en is static in the functional mode and moves at the 10 ns shift clock
-# in the shift mode; left free for hold repair, its setup is taken over ten
-# core periods, and its hold at the launch edge
+# scan_en is static in the functional mode and is timed at the 10 ns shift
+# clock by the sign-off's shift mode; the flow leaves it free for hold
+# repair only, so its setup paths, which would otherwise be timed as crossings
+# and at the core period, are not timed here
 proc relax_scan_enable {} {
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }

@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 3_place
+relax_scan_enable
+
+# the tree runs on M5 from the west edge to the centre; its wires are estimated there
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -max_skew 40
+
+# port delays count from the tree's mean arrival at the port registers once
+# the tree exists, so the constraints are read again
+read_stage_constraints 1
+relax_scan_enable
+
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# 10 ps of hold margin, which flat timing with the tiles takes back
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+check_stage
+
+estimate_parasitics -placement
+report_clock_skew > $::env(REPORTS_DIR)/4_cts.skew
+report_stage 4_cts
+save_stage 4_cts 1
+exit
