@@ -145,3 +145,15 @@ signoff: $(SIGNOFF_TARGETS)
 	$(SIGNOFF) run signoff/pdr_top.toml
 
 handoff: $(HANDOFF_FILES)
+
+# small pictures of the placed levels for the README and the run records,
+# committed under runs/images and made anew by this target
+PICTURE_WIDTH ?= 800
+draw_picture = mkdir -p runs/images && QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' PICTURE_LEFS='$(2)' \
+	PICTURE_DEF='$(1)' PICTURE_FILE='$(3)' PICTURE_WIDTH='$(PICTURE_WIDTH)' \
+	openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1
+
+.PHONY: pictures
+pictures:
+	$(call draw_picture,$(BUILD)/pdr_tile/3_place.def,$(SC_LEFS),runs/images/pdr_tile_place.png)
+	$(call draw_picture,$(BUILD)/pdr_top/3_place.def,$(SC_LEFS) $(MEMORY_LEFS) $(PDR_TILE_LEF),runs/images/pdr_top_place.png)
