@@ -133,9 +133,12 @@ pdr_top-early: $(or $(PDR_TOP_EARLY_INPUT),$(PDR_TOP_NETLIST))
 	$(SIGNOFF) run signoff/pdr_top.toml --early $<
 
 # continuous integration
+# the top's mutants are drawn over every module, the tile's included; the
+# tile's own draw runs with its whole sign-off
 checks:
-	$(SIGNOFF) run signoff/pdr_top.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/pdr_tile.toml --only lock,design,bench
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	$(SIGNOFF) run signoff/pdr_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_pdr_top
+	$(SIGNOFF) run signoff/pdr_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_pdr_tile
 
 ci: checks $(CI_TARGETS) $(if $(PDR_TILE_PLACED_NETLIST),pdr_tile-equiv-placed,pdr_tile-equiv) early
 
