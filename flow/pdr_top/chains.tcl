@@ -36,11 +36,12 @@ proc move_end {order avoid_end_patterns} {
   return [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 }
 
-# flops in order from a start net: each SI takes the previous QN
-proc link_flops {order start enable_net chain stream} {
+# flops in order from a start net: each SI takes the previous QN; the
+# record counts positions on from the given one
+proc link_flops {order start enable_net chain stream position_name} {
+  upvar $position_name position
   set block [ord::get_db_block]
   set previous $start
-  set position 0
   foreach flop $order {
     connect_pin $flop SE $enable_net
     connect_pin $flop SI $previous
@@ -164,7 +165,8 @@ proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patt
     set outward [concat $head [lrange $order 0 [expr {$turn - 1}]]]
     set back [move_end [concat [lrange $order $turn end] $tail] $avoid_end_patterns]
 
-    set entry [link_flops $outward [port_net "scan_in\[$chain\]"] $enable_net $chain $stream]
+    set position 0
+    set entry [link_flops $outward [port_net "scan_in\[$chain\]"] $enable_net $chain $stream position]
     reconnect_pin $tile {scan_in[0]} $entry
     set between [[$tile findITerm {scan_out[0]}] getNet]
     if {$between eq "NULL"} {
@@ -177,7 +179,8 @@ proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patt
       set exit [odb::dbNet_create $block [$tile getName]_scan_exit]
       connect_pin $tile {scan_out[1]} $exit
     }
-    puts $stream "$chain tile [$tile getName]"
+    puts $stream "$chain $position [$tile getName]"
+    incr position
 
     # the latch holds the tile's last bit through the low phase, so the top's
     # next flop captures it whatever the skew between the two trees
@@ -189,16 +192,18 @@ proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patt
     set box [[$tile findITerm {scan_out[1]}] getBBox]
     $lockup setLocation [$box xMin] [$box yMin]
     $lockup setPlacementStatus PLACED
-    puts $stream "$chain lockup [$lockup getName]"
+    puts $stream "$chain $position [$lockup getName]"
+    incr position
 
-    set last [link_flops $back $latched $enable_net $chain $stream]
+    set last [link_flops $back $latched $enable_net $chain $stream position]
     drive_scan_out "scan_out\[$chain\]" $last [expr {[llength $outward] + [llength $back]}] \
       [inst_center [lindex $back end]] $inverter $buffer $chain
     puts "scan: chain $chain through [llength $outward] top flops, [$tile getName] and [llength $back] top flops"
   }
 
   set order [move_end [order_chain $fabric $width 1] $avoid_end_patterns]
-  set last [link_flops $order [port_net {scan_in[8]}] $enable_net 8 $stream]
+  set position 0
+  set last [link_flops $order [port_net {scan_in[8]}] $enable_net 8 $stream position]
   drive_scan_out {scan_out[8]} $last [llength $order] [inst_center [lindex $order end]] $inverter $buffer 8
   puts "scan: chain 8 through [llength $order] fabric flops"
   close $stream

@@ -35,8 +35,8 @@ $(pdr_top_targets): export PLACE_SITE = asap7sc7p5t
 $(pdr_top_targets): export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 $(pdr_top_targets): export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 $(pdr_top_targets): export SLVT_CELL_PATTERN = *_ASAP7_75t_SL
-$(pdr_top_targets): export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
-  DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+$(pdr_top_targets): export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 $(pdr_top_targets): export MIN_ROUTING_LAYER = M2
 $(pdr_top_targets): export MIN_CLK_ROUTING_LAYER = M4
 $(pdr_top_targets): export MAX_ROUTING_LAYER = M7

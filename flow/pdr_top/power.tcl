@@ -107,6 +107,21 @@ for {set row 0} {$bump_y0 + $row * $bump_step < $die_height - $bump_step / 4} {i
 close $sources
 puts "bumps: [dict get $bump_count VDD] VDD and [dict get $bump_count VSS] VSS, pitch [expr {2 * $bump_step}] um per rail"
 
+# the same feed points as the sign-off's power sources
+set stream [open $::env(RESULTS_DIR)/bump_sources.txt]
+set points [dict create VDD {} VSS {}]
+while {[gets $stream line] >= 0} {
+  lassign $line net layer x y
+  dict lappend points $net "\[\"$layer\", $x, $y\]"
+}
+close $stream
+set toml [open $::env(RESULTS_DIR)/power_sources.toml w]
+puts $toml "\[power\]"
+foreach net {VDD VSS} {
+  puts $toml "sources.$net = \[[join [dict get $points $net] {, }]\]"
+}
+close $toml
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage 2_power 1
