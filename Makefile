@@ -129,7 +129,8 @@ early: pdr_tile-early pdr_top-early
 pdr_tile-early: $(or $(PDR_TILE_EARLY_INPUT),$(PDR_TILE_NETLIST))
 	$(SIGNOFF) run signoff/pdr_tile.toml --early $<
 
-pdr_top-early: $(or $(PDR_TOP_EARLY_INPUT),$(PDR_TOP_NETLIST))
+# the top's run reads the tile's timing views at every corner
+pdr_top-early: $(or $(PDR_TOP_EARLY_INPUT),$(PDR_TOP_NETLIST)) pdr_tile-views
 	$(SIGNOFF) run signoff/pdr_top.toml --early $<
 
 # continuous integration
@@ -142,10 +143,14 @@ checks:
 
 ci: checks $(CI_TARGETS) $(if $(PDR_TILE_PLACED_NETLIST),pdr_tile-equiv-placed,pdr_tile-equiv) early
 
-# every level from a clean checkout to its GDS, then the sign-off
+# every level from a clean checkout to its GDS, then the sign-off and the
+# project's own checks; each runs even when one before it has failed
 signoff: $(SIGNOFF_TARGETS)
-	$(SIGNOFF) run signoff/pdr_tile.toml
-	$(SIGNOFF) run signoff/pdr_top.toml
+	status=0; \
+	$(SIGNOFF) run signoff/pdr_tile.toml || status=1; \
+	$(SIGNOFF) run signoff/pdr_top.toml || status=1; \
+	$(MAKE) -k check-layout check-scan check-xprop check-flat || status=1; \
+	exit $$status
 
 handoff: $(HANDOFF_FILES)
 
