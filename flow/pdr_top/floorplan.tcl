@@ -65,18 +65,20 @@ set state_height [expr {[$state_master getHeight] / double($dbu)}]
 # the die (4% of it at a height of 58 um), so the band's share is solved for.
 set end_strip 45.0
 set tile_channel 8.0
-# at 120 um the global route overflowed beside the state columns by 886
-# tracks, at 128 um by 80
-set band_height 128.0
+# the band is taller than the 120 um first planned: on the tile's abstract
+# the global route overflowed by 886 tracks at 120 um, and by 23 to 1,197
+# over three placement seeds at 128 um, but by 66 and 67 at 136 um
+set band_height 136.0
 set keepout_height 58.0
 set keepout_margin 5.0
 set keepout_gap 4.0
 set centre_width 56.0
 set bank_gap 3.0
 set feeder_channel 10.0
-# the state banks abut, which leaves the strips above and below each column
-# their full height
-set state_gap 0.0
+# the state banks stand 0.48 um apart, on the M4 tracks: abutted, the router
+# could not keep spacing to the pins at their common edge, and a wider gap
+# takes height from the strips above and below each column
+set state_gap 0.48
 set cluster_half [expr {$centre_width / 2 + $state_width + 2 * $bank_gap + 2 * (2 * $hist_width + $feeder_channel)}]
 set die_height [snap_up [expr {2 * $tile_height + $band_height}] $row_height]
 set tile_row [expr {4 * $tile_width + 3 * $tile_channel}]

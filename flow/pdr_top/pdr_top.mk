@@ -8,6 +8,7 @@ PDR_TOP_SDC ?= constraints/pdr_top_func.sdc
 PDR_TILE_LEF ?= build/pdr_tile/views/pdr_tile.lef
 PDR_TILE_LIB_SS ?= build/pdr_tile/views/pdr_tile_slow.lib
 PDR_TILE_LIB_FF ?= build/pdr_tile/views/pdr_tile_fast.lib
+PDR_TILE_GDS ?= build/pdr_tile/final/pdr_tile.gds
 
 # Liberty of every threshold voltage at one corner (SS or FF)
 pdr_top_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(pdr_top_platform)/lib/NLDM/asap7sc7p5t_, \
@@ -76,12 +77,27 @@ $(pdr_top_build)/reports/congestion.txt: $(pdr_top_build)/3_place.odb $(pdr_top_
 $(pdr_top_build)/reports/ir.txt: $(pdr_top_build)/3_place.odb $(pdr_top_flow)/ir.tcl
 	$(call pdr_top_stage,ir,ir)
 
+# the routed top for sign-off, with the kit's cell layouts and the tile's merged in
+$(pdr_top_build)/final/pdr_top.def: $(pdr_top_build)/6_eco.odb
+	@mkdir -p $(@D)
+	cp $(pdr_top_build)/6_eco.def $@
+
+$(pdr_top_build)/final/pdr_top.gds: $(pdr_top_build)/final/pdr_top.def $(PDR_TILE_GDS) flow/lib/def_to_gds.py
+	klayout -zz -r flow/lib/def_to_gds.py -rd def_file=$< -rd gds_file=$@ \
+	  -rd tech=$(pdr_top_platform)/KLayout/asap7.lyt \
+	  -rd lefs='$(pdr_top_platform)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(pdr_top_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(pdr_top_memory_lefs) $(PDR_TILE_LEF)' \
+	  -rd cells='$(foreach vt,R L SL,$(pdr_top_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PDR_TILE_GDS)' \
+	  > $(pdr_top_build)/logs/gds.log 2>&1 || { tail -n 20 $(pdr_top_build)/logs/gds.log; exit 1; }
+
+SIGNOFF_TARGETS += pdr_top-final
+
 # pictures from the DEF of a stage
 $(pdr_top_build)/%.png: $(pdr_top_build)/%.odb $(pdr_top_flow)/image.tcl
 	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) \
 	  -exit $(pdr_top_flow)/image.tcl > $(pdr_top_build)/logs/$*_image.log 2>&1
 
-.PHONY: pdr_top-floorplan pdr_top-place pdr_top-congestion pdr_top-ir pdr_top-images pdr_top-cts pdr_top-route
+.PHONY: pdr_top-floorplan pdr_top-place pdr_top-congestion pdr_top-ir pdr_top-images pdr_top-cts pdr_top-route \
+  pdr_top-final
 pdr_top-floorplan: $(pdr_top_build)/2_power.odb
 pdr_top-place: $(pdr_top_build)/3_place.odb
 pdr_top-congestion: $(pdr_top_build)/reports/congestion.txt
@@ -89,3 +105,4 @@ pdr_top-ir: $(pdr_top_build)/reports/ir.txt
 pdr_top-images: $(pdr_top_build)/1_floorplan.png $(pdr_top_build)/3_place.png
 pdr_top-cts: $(pdr_top_build)/4_cts.odb
 pdr_top-route: $(pdr_top_build)/6_eco.odb
+pdr_top-final: $(pdr_top_build)/final/pdr_top.def $(pdr_top_build)/final/pdr_top.gds
