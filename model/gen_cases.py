@@ -65,6 +65,21 @@ CASES = {
 }
 
 
+# one tile's share of a case, for the tile's own testbench: the patches and
+# their passes in the order the tile receives them, and whether one more pass
+# follows that starts from random state words
+TILE = 3
+TILE_VECTORS = {
+    "workload": [dict(patch=0, passes=4, random_pass=False), dict(patch=1, passes=2, random_pass=False)],
+    "extreme_high": [dict(patch=0, passes=4, random_pass=True), dict(patch=2, passes=2, random_pass=False)],
+}
+
+# flags of a tile record
+PASS_START = 1
+FIRST_PASS = 2
+PATCH_START = 4
+
+
 def registers(config):
     template = config["template"]
     low = sum(template[j] << 8 * j for j in range(4))
@@ -116,6 +131,41 @@ def histograms(rng, patch):
     return np.minimum(rng.poisson(rate), 255)
 
 
+def tile_pixels(pass_index):
+    return [p for k in range(4) for p in model.line_pixels(pass_index, TILE + 8 * k)]
+
+
+def random_word(rng):
+    return int(rng.integers(0, 1 << 64, dtype=np.uint64))
+
+
+def tile_records(config, bins, passes, random_pass, count, rng):
+    # pass 0 ignores the state word, so it carries random bits
+    states = [None] * model.PIXELS
+    starts = [random_word(rng) for p in range(model.PIXELS)]
+    pass_count = passes + 1 if random_pass else passes
+    lines = []
+    for pass_index in range(pass_count):
+        if pass_index == passes:
+            starts = [random_word(rng) for p in range(model.PIXELS)]
+            states = [model.unpack_state(word) for word in starts]
+        new_states = model.run_pass(config, bins, states, pass_index, count)
+        for n, p in enumerate(tile_pixels(pass_index)):
+            flags = 0
+            if n == 0:
+                flags |= PASS_START
+                if pass_index == 0:
+                    flags |= PATCH_START
+            if pass_index == 0:
+                flags |= FIRST_PASS
+            low = sum(bins[p][k] << 8 * k for k in range(16))
+            high = sum(bins[p][16 + k] << 8 * k for k in range(16))
+            lines.append(f"{flags:x}{starts[p]:016x}{low:032x}{high:032x}{model.pack_state(new_states[p]):016x}\n")
+        states = new_states
+        starts = [model.pack_state(state) for state in new_states]
+    return lines
+
+
 def write_case(name, config, patches, count, seed):
     rng = np.random.default_rng(seed)
     case_dir = ROOT / "tests" / "cases" / name
@@ -124,15 +174,27 @@ def write_case(name, config, patches, count, seed):
     hist_lines = []
     result_lines = []
     model.clamp_counts.clear()
+    patch_bins = []
     for patch in patches:
         bins = [[int(v) for v in row] for row in histograms(rng, patch)]
+        patch_bins.append(bins)
         hist_lines += [f"{sum(h[k] << 8 * k for k in range(model.BINS)):064x}\n" for h in bins]
         result_lines += [f"{word:016x}\n" for word in model.run_patch(register_values, bins, count)]
     config_lines = [f"{value:08x}\n" for value in register_values + [len(patches)]]
     (case_dir / "config.hex").write_text(HEADER + "".join(config_lines))
     (case_dir / "hist.hex").write_text(HEADER + "".join(hist_lines))
     (case_dir / "result.hex").write_text(HEADER + "".join(result_lines))
-    return dict(model.clamp_counts)
+    counts = dict(model.clamp_counts)
+
+    # record: flags, first word (state and bins 0 to 15), bins 16 to 31, new state
+    if name in TILE_VECTORS:
+        tile_rng = np.random.default_rng([seed, TILE])
+        settings = model.config_from_registers(register_values)
+        tile_lines = []
+        for part in TILE_VECTORS[name]:
+            tile_lines += tile_records(settings, patch_bins[part["patch"]], part["passes"], part["random_pass"], count, tile_rng)
+        (case_dir / f"tile{TILE}.hex").write_text(HEADER + "".join(tile_lines))
+    return counts
 
 
 def main():
