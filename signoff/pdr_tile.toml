@@ -47,3 +47,8 @@ reason = "scan flip-flops are swapped in and stitched by location after placemen
 what = "unread_input"
 names = ["fwd_data[128]", "fwd_data[129]", "fwd_data[130]", "fwd_data[131]", "fwd_data[132]", "fwd_data[133]", "fwd_data[134]", "fwd_data[135]"]
 reason = "the low byte of the stored depth; a depth is always a whole bin, so only bits 15 to 8 carry it"
+
+[[extra_bench]]
+top = "pdr_tile_tb"
+files = ["tb/pdr_tile_tb.sv"]
+plusargs = ["+test=passes", "+test=reset", "+test=extreme", "+test=short_gap"]
