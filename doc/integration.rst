@@ -9,7 +9,8 @@ page gives what the SoC must provide around the macro.
 Views
 -----
 
-``make handoff`` builds the views into ``build/handoff/``:
+The hand-off views listed below are planned and not yet built; ``make
+handoff`` has no recipe for them so far.
 
 .. list-table::
    :header-rows: 1

@@ -63,9 +63,13 @@ Mutants left seven survivors. Two are the penalty clamp at plus or minus
 times the correction limit). The others are a position bit and a shift
 enable of the line smoother, the holding-register load of histogram word 1,
 the output's load strobe, a reset value of the slot control, and the load
-condition of the reflectivity register. Tests for them are being added; each
-stays listed until a test catches it or its effect at the ports is shown to
-be nil.
+condition of the reflectivity register. None changes the top's ports. The
+tile bench (``tb/pdr_tile_tb.sv``), which checks the tile's own ports in
+every cycle, catches all of them but the smoother's position bit. Its
+``short_gap`` run fails on the unchanged RTL: a patch that starts 5 cycles
+after the last pixel, off the slot grid, delays the three results in flight
+by 5 cycles. The top never starts a patch so soon, but the interface does
+not forbid it, so the run stays in as a listed miss.
 
 The DRC deck ran on 36 of the die's 45 windows, as sign-off draws them; the
 other nine were not checked in this run. Power rests on the workload's
