@@ -59,9 +59,32 @@ proc read_constraints {file} {
 # unconstrained endpoints, unclocked registers, loops and unconnected
 # supply pins stop the stage
 proc check_stage {} {
-  if {![check_setup -verbose]} {
+  set checks {-no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks}
+  if {![check_setup -verbose {*}$checks]} {
     error "the constraints leave gaps"
   }
+
+  # an asynchronous input has a maximum delay in place of an input delay
+  set asynchronous [expr {[info exists ::asynchronous_inputs] ? $::asynchronous_inputs : {}}]
+  set listing [file join $::env(REPORTS_DIR) input_delays.txt]
+  check_setup -verbose -no_input_delay > $listing
+  set missing {}
+  set stream [open $listing]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^  (\S+)$} $line -> port]} {
+      if {$port ni $asynchronous} {
+        lappend missing $port
+      }
+    } elseif {$line ne "" && ![regexp {^\[WARNING [A-Z]+-[0-9]+\] } $line] && ![regexp {^Warning: There (is|are) [0-9]+ input ports? missing set_input_delay\.$} $line]} {
+      close $stream
+      error "unread line in $listing: $line"
+    }
+  }
+  close $stream
+  if {[llength $missing] > 0} {
+    error "inputs without an input delay: [join $missing {, }]"
+  }
+
   set open 0
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {

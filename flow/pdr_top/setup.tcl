@@ -7,6 +7,9 @@ foreach file {stage pins scan buffer_tree} {
 # the sign-off fixes it in each mode
 set free_inputs {scan_en}
 
+# the core reset is bounded by a maximum delay into its synchronizer
+set asynchronous_inputs {rst_n}
+
 # scan_en is static in the functional mode and is timed at the 10 ns shift
 # clock by the sign-off's shift mode; the flow leaves it free for hold
 # repair only, so its setup paths, which would otherwise be timed as crossings
