@@ -56,33 +56,58 @@ proc read_constraints {file} {
   }
 }
 
+# names that a check of the constraints lists, one file a check; a line that
+# is neither a count nor a name stops the stage
+proc constraint_gaps {check} {
+  set listing [file join $::env(REPORTS_DIR) check_setup$check.txt]
+  check_setup -verbose $check > $listing
+  set names {}
+  set stream [open $listing]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^  (\S+)$} $line -> name]} {
+      lappend names $name
+    } elseif {$line ne "" && ![regexp {^\[WARNING [A-Z]+-[0-9]+\] } $line] && ![regexp {^Warning: There (is|are) [0-9]+ } $line]} {
+      close $stream
+      error "unread line in $listing: $line"
+    }
+  }
+  close $stream
+  return $names
+}
+
+proc unloaded_input {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port eq "NULL" || [$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [[$port getNet] getITerms]] == 0}]
+}
+
 # unconstrained endpoints, unclocked registers, loops and unconnected
 # supply pins stop the stage
 proc check_stage {} {
-  set checks {-no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks}
+  set checks {-no_output_delay -multiple_clock -no_clock -loops -generated_clocks}
   if {![check_setup -verbose {*}$checks]} {
     error "the constraints leave gaps"
   }
 
   # an asynchronous input has a maximum delay in place of an input delay
   set asynchronous [expr {[info exists ::asynchronous_inputs] ? $::asynchronous_inputs : {}}]
-  set listing [file join $::env(REPORTS_DIR) input_delays.txt]
-  check_setup -verbose -no_input_delay > $listing
-  set missing {}
-  set stream [open $listing]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^  (\S+)$} $line -> port]} {
-      if {$port ni $asynchronous} {
-        lappend missing $port
-      }
-    } elseif {$line ne "" && ![regexp {^\[WARNING [A-Z]+-[0-9]+\] } $line] && ![regexp {^Warning: There (is|are) [0-9]+ input ports? missing set_input_delay\.$} $line]} {
-      close $stream
-      error "unread line in $listing: $line"
+  set gaps {}
+  foreach port [constraint_gaps -no_input_delay] {
+    if {$port ni $asynchronous} {
+      lappend gaps "$port has no input delay"
     }
   }
-  close $stream
-  if {[llength $missing] > 0} {
-    error "inputs without an input delay: [join $missing {, }]"
+
+  # once clocks are propagated the timer lists unread inputs as endpoints
+  foreach endpoint [constraint_gaps -unconstrained_endpoints] {
+    if {![unloaded_input $endpoint]} {
+      lappend gaps "$endpoint is not timed"
+    }
+  }
+  if {[llength $gaps] > 0} {
+    error "the constraints leave gaps: [join $gaps {, }]"
   }
 
   set open 0
