@@ -92,7 +92,7 @@ $(pdr_top_build)/final/pdr_top.gds: $(pdr_top_build)/final/pdr_top.def $(PDR_TIL
 	klayout -zz -r flow/lib/def_to_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lefs='$(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(PDR_TILE_LEF)' \
 	  -rd cells='$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PDR_TILE_GDS)' \
-	  > $(pdr_top_build)/logs/gds.log 2>&1 || { tail -n 20 $(pdr_top_build)/logs/gds.log; exit 1; }
+	  -rd abstract_cells='fakeram_256x128 fakeram7_128x64' > $(pdr_top_build)/logs/gds.log 2>&1 || { tail -n 20 $(pdr_top_build)/logs/gds.log; exit 1; }
 
 SIGNOFF_TARGETS += pdr_top-final
 
