@@ -1,4 +1,4 @@
-include = "signoff/pdr_top.limits.toml"
+include = ["signoff/pdr_top.limits.toml", "signoff/pdr_top.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -34,3 +34,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.apply_acknowledge", "u_cfg_sync.apply_request", "u_cfg_sync.busy_core", "u_cfg_sync.cfg_configured", "u_cfg_sync.done_acknowledge", "u_cfg_sync.done_request", "u_cfg_sync.stream_error"]
+reason = "request and acknowledge of the configuration copy and the patch count, and status levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the asynchronous core reset is asserted at once and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.staged_template", "u_ahb_regs.staged_penalty", "u_ahb_regs.staged_passes", "u_ahb_regs.staged_limit", "u_ahb_regs.staged_init_refl", "u_ahb_regs.staged_background"]
+to = ["u_cfg_sync.cfg_template", "u_cfg_sync.cfg_penalty", "u_cfg_sync.cfg_passes", "u_cfg_sync.cfg_limit", "u_cfg_sync.cfg_init_refl", "u_cfg_sync.cfg_background"]
+reason = "the staged registers are copied only while the synchronized apply request is high, and the fabric refuses staged writes until the copy is acknowledged"

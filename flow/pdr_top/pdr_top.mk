@@ -94,7 +94,14 @@ $(pdr_top_build)/final/pdr_top.gds: $(pdr_top_build)/final/pdr_top.def $(PDR_TIL
 	  -rd cells='$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PDR_TILE_GDS)' \
 	  -rd abstract_cells='fakeram_256x128 fakeram7_128x64' > $(pdr_top_build)/logs/gds.log 2>&1 || { tail -n 20 $(pdr_top_build)/logs/gds.log; exit 1; }
 
-SIGNOFF_TARGETS += pdr_top-final
+# the sign-off reads the bumps' feed points from a committed copy, which must
+# match the grid that the flow built
+.PHONY: pdr_top-power-sources
+pdr_top-power-sources: $(pdr_top_build)/2_power.odb
+	@cmp -s $(pdr_top_build)/power_sources.toml signoff/pdr_top.power.toml || \
+	  { echo "signoff/pdr_top.power.toml differs from $(pdr_top_build)/power_sources.toml; copy it over"; exit 1; }
+
+SIGNOFF_TARGETS += pdr_top-final pdr_top-power-sources
 
 # pictures from the DEF of a stage
 $(pdr_top_build)/%.png: $(pdr_top_build)/%.odb $(pdr_top_flow)/image.tcl
