@@ -386,7 +386,8 @@ captured the first word. The units are:
    * - ``pdr_tile_output``
      - output register of the new state word
    * - ``pdr_tile_ctrl``
-     - slot counter, position along the line, first pass
+     - step strobes timed from each pixel's first word, position along the
+       line, first pass
 
 The tile counts positions itself from ``fwd_pass_start``, which comes with
 the first pixel of each pass: the n-th pixel of a pass (n = 0 to 127) is at

@@ -1,29 +1,29 @@
 module pdr_correlator
   import pdr_pkg::*;
 (
-  input  logic               clk,
-  input  logic [7:0]         phase_strobe,
-  input  logic               first_pass,
-  input  logic [4:0]         candidate_base,
-  input  logic [255:0]       histogram,
-  input  logic [6:0]         weight,
-  input  logic [17:0]        penalty_even,
-  input  logic [17:0]        penalty_odd,
-  output logic signed [18:0] score [NUM_CANDIDATES],
-  output logic [10:0]        window_sum [NUM_CANDIDATES]
+  input  logic                    clk,
+  input  logic [TILE_LATENCY-1:0] pixel_cycle,
+  input  logic                    first_pass,
+  input  logic [4:0]              candidate_base,
+  input  logic [255:0]            histogram,
+  input  logic [6:0]              weight,
+  input  logic [17:0]             penalty_even,
+  input  logic [17:0]             penalty_odd,
+  output logic signed [18:0]      score [NUM_CANDIDATES],
+  output logic [10:0]             window_sum [NUM_CANDIDATES]
 );
 
-  // lane schedule by slot phase: index 3, bin select 4, product 5, sums 6
+  // lane schedule by pixel cycle: index 3, bin select 4, product 5, sums 6 to 13
   logic index_load;
   logic sum_start;
 
-  assign index_load = phase_strobe[3];
-  assign sum_start = phase_strobe[6];
+  assign index_load = pixel_cycle[3];
+  assign sum_start = pixel_cycle[6];
 
   for (genvar lane = 0; lane < NUM_CANDIDATES; lane++) begin : g_lane
 
     localparam logic [4:0] SPREAD_POSITION = 5'((lane * MAX_START_BIN) / (NUM_CANDIDATES - 1));
-    localparam int PENALTY_PHASE = (7 + lane / 2) % 8;
+    localparam int PENALTY_CYCLE = 7 + lane / 2;
 
     logic [4:0]         start_position;
     logic [4:0]         bin_index;
@@ -71,7 +71,7 @@ module pdr_correlator
       assign penalty = penalty_odd;
     end
 
-    assign penalty_term = phase_strobe[PENALTY_PHASE] ? penalty : 18'd0;
+    assign penalty_term = pixel_cycle[PENALTY_CYCLE] ? penalty : 18'd0;
     assign score_base = sum_start ? 19'sd0 : score[lane];
     assign window_base = sum_start ? 11'd0 : window_sum[lane];
 

@@ -1,24 +1,23 @@
 module pdr_depth_select
   import pdr_pkg::*;
 (
-  input  logic               clk,
-  input  logic [2:0]         phase,
-  input  logic [7:0]         phase_strobe,
-  input  logic               slot_start,
-  input  logic               first_pass,
-  input  logic               result_first_pass,
-  input  logic [7:0]         depth_bin,
-  input  logic [15:0]        reflectivity,
-  input  logic [15:0]        consensus,
-  input  logic signed [15:0] dual,
-  input  logic [7:0]         penalty_weight,
-  input  logic signed [18:0] score [NUM_CANDIDATES],
-  input  logic [10:0]        window_sum [NUM_CANDIDATES],
-  output logic [4:0]         candidate_base,
-  output logic [17:0]        penalty_even,
-  output logic [17:0]        penalty_odd,
-  output logic [4:0]         new_position,
-  output logic [15:0]        new_reflectivity
+  input  logic                    clk,
+  input  logic [2:0]              phase,
+  input  logic [TILE_LATENCY-1:0] pixel_cycle,
+  input  logic                    first_pass,
+  input  logic                    result_first_pass,
+  input  logic [7:0]              depth_bin,
+  input  logic [15:0]             reflectivity,
+  input  logic [15:0]             consensus,
+  input  logic signed [15:0]      dual,
+  input  logic [7:0]              penalty_weight,
+  input  logic signed [18:0]      score [NUM_CANDIDATES],
+  input  logic [10:0]             window_sum [NUM_CANDIDATES],
+  output logic [4:0]              candidate_base,
+  output logic [17:0]             penalty_even,
+  output logic [17:0]             penalty_odd,
+  output logic [4:0]              new_position,
+  output logic [15:0]             new_reflectivity
 );
 
   localparam int HALF_SPAN = NUM_CANDIDATES / 2;
@@ -57,7 +56,7 @@ module pdr_depth_select
   assign dual_less_consensus = 18'(dual) - signed'({2'b00, consensus});
 
   always_ff @(posedge clk) begin
-    if (phase_strobe[1]) begin
+    if (pixel_cycle[1]) begin
       candidate_base <= clamped_base;
       penalty_offset <= dual_less_consensus[17:4];
     end
@@ -187,17 +186,22 @@ module pdr_depth_select
     end
   end
 
-  // pixel values kept for the result, one slot each
+  // pixel values kept for the result, handed on in cycles 8 and 16 of their pixel
   logic [15:0] reflectivity_slot2;
   logic [15:0] reflectivity_slot3;
   logic [4:0]  base_slot2;
   logic [4:0]  base_slot3;
 
   always_ff @(posedge clk) begin
-    if (slot_start) begin
+    if (pixel_cycle[8]) begin
       reflectivity_slot2 <= reflectivity;
-      reflectivity_slot3 <= reflectivity_slot2;
       base_slot2 <= candidate_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pixel_cycle[16]) begin
+      reflectivity_slot3 <= reflectivity_slot2;
       base_slot3 <= base_slot2;
     end
   end

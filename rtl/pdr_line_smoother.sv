@@ -1,20 +1,16 @@
 module pdr_line_smoother
   import pdr_pkg::*;
 (
-  input  logic               clk,
-  input  logic               reset_n,
-  input  logic [7:0]         phase_strobe,
-  input  logic               slot_start,
-  input  logic signed [15:0] dual,
-  input  logic               result_valid,
-  input  logic               result_line_start,
-  input  logic               result_line_end,
-  input  logic [4:0]         new_position,
-  input  logic [15:0]        new_reflectivity,
-  input  logic [7:0]         limit,
-  output logic               state_load,
-  output logic               state_valid,
-  output logic [63:0]        state_word
+  input  logic                    clk,
+  input  logic [TILE_LATENCY-1:0] pixel_cycle,
+  input  logic signed [15:0]      dual,
+  input  logic                    result_line_start,
+  input  logic                    result_line_end,
+  input  logic [4:0]              new_position,
+  input  logic [15:0]             new_reflectivity,
+  input  logic [7:0]              limit,
+  output logic                    state_load,
+  output logic [63:0]             state_word
 );
 
   // dual kept until the depth step ends
@@ -22,8 +18,13 @@ module pdr_line_smoother
   logic signed [15:0] dual_slot3;
 
   always_ff @(posedge clk) begin
-    if (slot_start) begin
+    if (pixel_cycle[8]) begin
       dual_slot2 <= dual;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pixel_cycle[16]) begin
       dual_slot3 <= dual_slot2;
     end
   end
@@ -45,45 +46,41 @@ module pdr_line_smoother
   end
 
   // the pixel waits one slot for the line value of its successor
-  logic               shift_enable;
+  // it enters in its cycle 19 and moves on in its cycle 27, which is cycle 19 of its successor on the line
+  logic               pending_load;
+  logic               current_load;
   logic signed [15:0] line_value_next;
   logic signed [15:0] line_value;
   logic signed [15:0] line_value_previous;
-  logic               pending_valid;
   logic               pending_line_start;
   logic               pending_line_end;
   logic [4:0]         pending_position;
   logic [15:0]        pending_reflectivity;
   logic signed [15:0] pending_dual;
-  logic               current_valid;
   logic               current_line_start;
   logic               current_line_end;
   logic [4:0]         current_position;
   logic [15:0]        current_reflectivity;
   logic signed [15:0] current_dual;
 
-  assign shift_enable = phase_strobe[3];
+  assign pending_load = pixel_cycle[19];
+  assign current_load = pixel_cycle[27];
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pending_valid <= 1'b0;
-      current_valid <= 1'b0;
-    end else if (shift_enable) begin
-      pending_valid <= result_valid;
-      current_valid <= pending_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (shift_enable) begin
+    if (pending_load) begin
       line_value_next <= line_value_new;
-      line_value <= line_value_next;
-      line_value_previous <= line_value;
       pending_line_start <= result_line_start;
       pending_line_end <= result_line_end;
       pending_position <= new_position;
       pending_reflectivity <= new_reflectivity;
       pending_dual <= dual_slot3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (current_load) begin
+      line_value <= line_value_next;
+      line_value_previous <= line_value;
       current_line_start <= pending_line_start;
       current_line_end <= pending_line_end;
       current_position <= pending_position;
@@ -156,8 +153,7 @@ module pdr_line_smoother
     end
   end
 
-  assign state_load = phase_strobe[7];
-  assign state_valid = current_valid;
+  assign state_load = pixel_cycle[31];
   assign state_word = {new_dual, 3'b000, new_consensus, current_reflectivity, 3'b000, current_position, 8'h00};
 
 endmodule

@@ -19,41 +19,38 @@ module pdr_tile
   output logic [1:0]   scan_out
 );
 
-  logic               reset_n;
-  logic               in_valid;
-  logic               in_pass_start;
-  logic               in_first_pass;
-  logic [63:0]        template;
-  logic [3:0]         background;
-  logic [7:0]         penalty_weight;
-  logic [7:0]         limit;
-  logic [7:0]         depth_bin;
-  logic [15:0]        reflectivity;
-  logic [15:0]        consensus;
-  logic signed [15:0] dual;
-  logic [255:0]       histogram;
-  logic [2:0]         phase;
-  logic               slot_start;
-  logic [7:0]         phase_strobe;
-  logic               hist_high_load;
-  logic               hist_buffer_load;
-  logic               weight_load;
-  logic               slot1_first_pass;
-  logic               slot3_valid;
-  logic               slot3_first_pass;
-  logic               slot3_line_start;
-  logic               slot3_line_end;
-  logic [6:0]         weight;
-  logic [4:0]         candidate_base;
-  logic [17:0]        penalty_even;
-  logic [17:0]        penalty_odd;
-  logic signed [18:0] score [NUM_CANDIDATES];
-  logic [10:0]        window_sum [NUM_CANDIDATES];
-  logic [4:0]         new_position;
-  logic [15:0]        new_reflectivity;
-  logic               state_load;
-  logic               state_valid;
-  logic [63:0]        state_word;
+  logic                    reset_n;
+  logic                    in_valid;
+  logic                    in_pass_start;
+  logic                    in_first_pass;
+  logic [63:0]             template;
+  logic [3:0]              background;
+  logic [7:0]              penalty_weight;
+  logic [7:0]              limit;
+  logic [7:0]              depth_bin;
+  logic [15:0]             reflectivity;
+  logic [15:0]             consensus;
+  logic signed [15:0]      dual;
+  logic [255:0]            histogram;
+  logic [2:0]              phase;
+  logic [TILE_LATENCY-1:0] pixel_cycle;
+  logic                    hist_high_load;
+  logic                    hist_buffer_load;
+  logic                    weight_load;
+  logic                    slot1_first_pass;
+  logic                    slot3_first_pass;
+  logic                    slot3_line_start;
+  logic                    slot3_line_end;
+  logic [6:0]              weight;
+  logic [4:0]              candidate_base;
+  logic [17:0]             penalty_even;
+  logic [17:0]             penalty_odd;
+  logic signed [18:0]      score [NUM_CANDIDATES];
+  logic [10:0]             window_sum [NUM_CANDIDATES];
+  logic [4:0]              new_position;
+  logic [15:0]             new_reflectivity;
+  logic                    state_load;
+  logic [63:0]             state_word;
 
   // chains are stitched in layout
   assign scan_out = 2'b00;
@@ -71,7 +68,6 @@ module pdr_tile
     .cfg_penalty     (cfg_penalty),
     .cfg_limit       (cfg_limit),
     .cfg_init_refl   (cfg_init_refl),
-    .slot_start      (slot_start),
     .hist_high_load  (hist_high_load),
     .hist_buffer_load(hist_buffer_load),
     .reset_n         (reset_n),
@@ -96,13 +92,11 @@ module pdr_tile
     .in_pass_start   (in_pass_start),
     .in_first_pass   (in_first_pass),
     .phase           (phase),
-    .slot_start      (slot_start),
-    .phase_strobe    (phase_strobe),
+    .pixel_cycle     (pixel_cycle),
     .hist_high_load  (hist_high_load),
     .hist_buffer_load(hist_buffer_load),
     .weight_load     (weight_load),
     .slot1_first_pass(slot1_first_pass),
-    .slot3_valid     (slot3_valid),
     .slot3_first_pass(slot3_first_pass),
     .slot3_line_start(slot3_line_start),
     .slot3_line_end  (slot3_line_end)
@@ -121,7 +115,7 @@ module pdr_tile
 
   pdr_correlator u_correlator (
     .clk           (clk),
-    .phase_strobe  (phase_strobe),
+    .pixel_cycle   (pixel_cycle),
     .first_pass    (slot1_first_pass),
     .candidate_base(candidate_base),
     .histogram     (histogram),
@@ -135,8 +129,7 @@ module pdr_tile
   pdr_depth_select u_select (
     .clk              (clk),
     .phase            (phase),
-    .phase_strobe     (phase_strobe),
-    .slot_start       (slot_start),
+    .pixel_cycle      (pixel_cycle),
     .first_pass       (slot1_first_pass),
     .result_first_pass(slot3_first_pass),
     .depth_bin        (depth_bin),
@@ -155,18 +148,14 @@ module pdr_tile
 
   pdr_line_smoother u_smoother (
     .clk              (clk),
-    .reset_n          (reset_n),
-    .phase_strobe     (phase_strobe),
-    .slot_start       (slot_start),
+    .pixel_cycle      (pixel_cycle),
     .dual             (dual),
-    .result_valid     (slot3_valid),
     .result_line_start(slot3_line_start),
     .result_line_end  (slot3_line_end),
     .new_position     (new_position),
     .new_reflectivity (new_reflectivity),
     .limit            (limit),
     .state_load       (state_load),
-    .state_valid      (state_valid),
     .state_word       (state_word)
   );
 
@@ -174,7 +163,6 @@ module pdr_tile
     .clk        (clk),
     .reset_n    (reset_n),
     .state_load (state_load),
-    .state_valid(state_valid),
     .state_word (state_word),
     .ret_valid  (ret_valid),
     .ret_data   (ret_data)

@@ -1,29 +1,27 @@
 module pdr_tile_ctrl
   import pdr_pkg::*;
 (
-  input  logic       clk,
-  input  logic       reset_n,
-  input  logic       in_valid,
-  input  logic       in_pass_start,
-  input  logic       in_first_pass,
-  output logic [2:0] phase,
-  output logic       slot_start,
-  output logic [7:0] phase_strobe,
-  output logic       hist_high_load,
-  output logic       hist_buffer_load,
-  output logic       weight_load,
-  output logic       slot1_first_pass,
-  output logic       slot3_valid,
-  output logic       slot3_first_pass,
-  output logic       slot3_line_start,
-  output logic       slot3_line_end
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    in_valid,
+  input  logic                    in_pass_start,
+  input  logic                    in_first_pass,
+  output logic [2:0]              phase,
+  output logic [TILE_LATENCY-1:0] pixel_cycle,
+  output logic                    hist_high_load,
+  output logic                    hist_buffer_load,
+  output logic                    weight_load,
+  output logic                    slot1_first_pass,
+  output logic                    slot3_first_pass,
+  output logic                    slot3_line_start,
+  output logic                    slot3_line_end
 );
 
-  // slot counter, aligned by every first word so that it also runs on after a pass
+  // phase of the input slot, aligned by every first word
+  // it serves only cycles 0 to 8 of the newest pixel, and reads 0 in cycle 8 whether or not the next pixel starts there
   logic [2:0] phase_count;
 
   assign phase = in_valid ? 3'd0 : phase_count;
-  assign slot_start = (phase == 3'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -33,13 +31,17 @@ module pdr_tile_ctrl
     end
   end
 
-  // decoded phase, registered for its fanout
-  // it lags a realignment by one cycle, so it serves only steps from cycle 1 of a pixel on
+  // cycle strobes, bit k high in cycle k of every pixel
+  // each pixel is timed from its own first word, so a pass may start off the slot grid of the one before
+  logic [TILE_LATENCY-1:1] cycle_delay;
+
+  assign pixel_cycle = {cycle_delay, in_valid};
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      phase_strobe <= 8'd0;
+      cycle_delay <= '0;
     end else begin
-      phase_strobe <= 8'd1 << (phase + 3'd1);
+      cycle_delay <= pixel_cycle[TILE_LATENCY-2:0];
     end
   end
 
@@ -55,9 +57,7 @@ module pdr_tile_ctrl
     end
   end
 
-  // pixel flags, one slot per stage
-  logic slot1_valid;
-  logic slot2_valid;
+  // pixel flags, handed on in cycles 8 and 16 of their pixel
   logic slot1_line_start;
   logic slot1_line_end;
   logic slot2_first_pass;
@@ -65,46 +65,39 @@ module pdr_tile_ctrl
   logic slot2_line_end;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      slot1_valid <= 1'b0;
-      slot2_valid <= 1'b0;
-      slot3_valid <= 1'b0;
-    end else if (slot_start) begin
-      slot1_valid <= in_valid;
-      slot2_valid <= slot1_valid;
-      slot3_valid <= slot2_valid;
+    if (in_valid) begin
+      slot1_first_pass <= in_first_pass;
+      slot1_line_start <= (position == 5'd0);
+      slot1_line_end <= (position == 5'd31);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_start) begin
-      slot1_first_pass <= in_first_pass;
-      slot1_line_start <= (position == 5'd0);
-      slot1_line_end <= (position == 5'd31);
+    if (pixel_cycle[8]) begin
       slot2_first_pass <= slot1_first_pass;
       slot2_line_start <= slot1_line_start;
       slot2_line_end <= slot1_line_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pixel_cycle[16]) begin
       slot3_first_pass <= slot2_first_pass;
       slot3_line_start <= slot2_line_start;
       slot3_line_end <= slot2_line_end;
     end
   end
 
-  // clock-gate enables, registered a cycle ahead
+  // clock-gate enables
   // second histogram word in cycle 1 of a pixel, buffer in cycle 3, weights in cycles 4 to 11
-  logic weight_window;
-
-  assign weight_window = (slot1_valid && (phase >= 3'd3 || phase == 3'd0)) || (slot2_valid && (phase == 3'd1 || phase == 3'd2));
+  assign hist_high_load = pixel_cycle[1];
+  assign hist_buffer_load = pixel_cycle[3];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      hist_high_load <= 1'b0;
-      hist_buffer_load <= 1'b0;
       weight_load <= 1'b0;
     end else begin
-      hist_high_load <= in_valid;
-      hist_buffer_load <= slot1_valid && (phase == 3'd2);
-      weight_load <= weight_window;
+      weight_load <= |pixel_cycle[10:3];
     end
   end
 

@@ -13,7 +13,6 @@ module pdr_tile_input
   input  logic [7:0]         cfg_penalty,
   input  logic [7:0]         cfg_limit,
   input  logic [15:0]        cfg_init_refl,
-  input  logic               slot_start,
   input  logic               hist_high_load,
   input  logic               hist_buffer_load,
   output logic               reset_n,
@@ -61,7 +60,7 @@ module pdr_tile_input
 
   // start values, pass 0 takes the configured ones
   always_ff @(posedge clk) begin
-    if (slot_start) begin
+    if (in_valid) begin
       depth_bin <= in_data[143:136];
       if (in_first_pass) begin
         reflectivity <= init_reflectivity;

@@ -2,7 +2,6 @@ module pdr_tile_output (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        state_load,
-  input  logic        state_valid,
   input  logic [63:0] state_word,
   output logic        ret_valid,
   output logic [63:0] ret_data
@@ -12,7 +11,7 @@ module pdr_tile_output (
     if (!reset_n) begin
       ret_valid <= 1'b0;
     end else begin
-      ret_valid <= state_load && state_valid;
+      ret_valid <= state_load;
     end
   end
 
