@@ -248,6 +248,14 @@ beside its pin. Port budgets allow 60% of the core period outside the tile.
 
 The ``cfg_*`` inputs are static while passes run.
 
+A pixel's first words come exactly 8 cycles apart within a line of 32
+pixels, because the smoothing of a pixel takes its successor's depth in cycle
+27 of the pixel. After the last pixel of a line (position 31) the next first
+word may come any number of cycles later, at least 8, also in the middle of a
+pass or between patches. Each pixel's result comes exactly ``TILE_LATENCY``
+cycles after its first word, whatever the gap before it. The tile bench
+checks this with gaps between patches and after resets (run ``short_gap``).
+
 Register map
 ------------
 
