@@ -75,6 +75,7 @@ HANDOFF_FILES ?=
 
 -include flow/pdr_tile/pdr_tile.mk
 -include flow/pdr_top/pdr_top.mk
+-include flow/pdr_top/handoff.mk
 include scripts/checks.mk
 
 all: synth

@@ -9,8 +9,10 @@ page gives what the SoC must provide around the macro.
 Views
 -----
 
-The hand-off views listed below are planned and not yet built; ``make
-handoff`` has no recipe for them so far.
+``make handoff`` writes the views below into ``build/handoff``. They are
+taken from the routed top after its ECO stage and from the routed tile, and
+they are written again when the top is routed again or when a script, a
+constraint or a setting behind them changes.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +20,7 @@ handoff`` has no recipe for them so far.
    * - View
      - File
    * - layout
-     - ``pdr_top.gds``, with the tile's and the kit's cells merged
+     - ``pdr_top.gds``
    * - abstract
      - ``pdr_top.lef``
    * - netlist
@@ -26,16 +28,56 @@ handoff`` has no recipe for them so far.
    * - parasitics
      - ``pdr_top.spef`` and ``pdr_tile.spef``
    * - constraints
-     - ``pdr_top_func.sdc``, ``pdr_top_shift.sdc``
+     - ``pdr_top_func.sdc`` and ``pdr_top_shift.sdc``, which source
+       ``pdr_common.sdc``
    * - timing
-     - ``pdr_top_slow.lib`` (SS, 0.63 V, 100 C) and ``pdr_top_fast.lib`` (FF),
-       each written in a session of its own
+     - ``pdr_top_slow.lib`` (SS, 0.63 V, 100 C) and ``pdr_top_fast.lib`` (FF)
    * - pin order
-     - ``pdr_top_pins.csv``: port, edge, layer and position
+     - ``pdr_top_pins.csv``
 
-The timing views carry the macro's own insertion delay on ``clk`` and
+The GDS holds the top with the tile's layout and the kit's standard cells
+merged in. The kit has no layout for its memories. ``fakeram_256x128`` and
+``fakeram7_128x64`` are therefore empty cells in it, where the memories' own
+layouts belong.
+
+The abstract closes the whole outline to the chip's wires with an
+obstruction on M1 to M9, which covers the keep-out as well. The signal pins
+are on M4 at the west and east edges. The supply pins ``VDD`` and ``VSS`` are
+the M8 and M9 straps, and the abstract also lists the ends of the M1 and M2
+row rails at the west and east edges as their shapes.
+
+``pdr_top.v`` instantiates ``pdr_tile`` eight times and the memories by
+their kit names, and ``pdr_tile.v`` holds the routed tile. Tap, filler and
+decap cells are left out of both. There is one SPEF for each level, because
+the kit has a single set of extraction rules, which serves both corners. For
+timing across the hierarchy, ``pdr_tile.spef`` is read once for each tile
+instance (``read_spef -path u_tile0`` to ``u_tile7``).
+
+Each timing view is written in a session of its own with only its corner
+loaded, from the routed top with extracted parasitics and the functional
+constraints. The scan enable is left free to keep the arcs of both modes in
+the views. The views carry the macro's own insertion delay on ``clk`` and
 ``ahb_hclk``. They were written from constraints without the ports' driving
-cells, so the SoC's own drivers are timed once.
+cells, so the SoC's own drivers are timed once. The inputs that the macro
+does not read (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``) have no
+arcs.
+
+In the project the port budgets count from the mean clock arrival at the
+registers. The sign-off's procedure ``at_mean_arrival`` finds the register
+nearest that mean each time the constraints are read, and gives its clock
+pin as the reference pin. The hand-off constraints name that pin directly
+and read without the sign-off's procedures. It belongs to the register
+nearest the mean at both corners on the routed top. With one corner loaded,
+the procedure can choose another register. Note that OpenSTA passes no
+rising clock edge through a clock gate whose test enable is held high, so
+with the shift constraints it leaves the registers behind the clock gates
+untimed.
+
+The pin order has one row for each signal port, with its edge, its layer and
+the centre of its pin (``x_um``, ``y_um``) in microns from the lower left
+corner of the die. Rows are sorted by edge in the order west, north, east,
+south, and along each edge from south to north or from west to east. The
+supply pins are given in the abstract only.
 
 Clocks and resets
 -----------------

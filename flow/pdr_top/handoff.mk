@@ -1,0 +1,58 @@
+pdr_top_handoff := $(BUILD)/handoff
+
+# the view scripts read the top's settings and write into the hand-off folder
+$(foreach name,$(pdr_top_env_names), \
+  $(eval $(pdr_top_handoff)/%: export $(name) := $$(pdr_top_env.$(name))))
+$(pdr_top_handoff)/%: export HANDOFF_DIR := $(pdr_top_handoff)
+
+# views are written again when a script, the constraints, a view of the tile,
+# the router or a setting changes, or when the top is routed again
+pdr_top_handoff_scripts := $(addprefix $(pdr_top_flow)/,abstract.tcl timing_model.tcl constraints.tcl pin_order.tcl)
+$(eval $(call stamp_rule,$(pdr_top_build)/handoff.hash, \
+  $(pdr_top_handoff_scripts) $(pdr_top_scripts) $(pdr_top_views) $(PDR_TOP_SDC) $(PDR_TOP_SHIFT_SDC) $(SDC_COMMON), \
+  $(pdr_top_settings)))
+
+$(pdr_top_build)/handoff.hash: $(pdr_top_views)
+
+$(pdr_top_build)/6_eco.spef: $(pdr_top_build)/6_eco.odb
+$(pdr_tile_build)/6_eco.spef: $(pdr_tile_build)/6_eco.odb
+
+# abstract, pin order and timing of the routed top
+$(pdr_top_handoff)/pdr_top.lef: $(pdr_top_build)/handoff.hash $(pdr_top_build)/6_eco.odb
+	@mkdir -p $(@D)
+	$(call pdr_top_stage,abstract,abstract)
+
+$(pdr_top_handoff)/pdr_top_pins.csv: $(pdr_top_build)/handoff.hash $(pdr_top_build)/6_eco.odb
+	@mkdir -p $(@D)
+	$(call pdr_top_stage,pin_order,pin_order)
+
+$(pdr_top_handoff)/pdr_top_%.lib: $(pdr_top_build)/handoff.hash $(pdr_top_build)/6_eco.odb
+	@mkdir -p $(@D)
+	$(call pdr_top_stage,timing_model,timing_model_$*)
+
+$(pdr_top_handoff)/pdr_top_%.lib: export VIEW_CORNER = $*
+
+# each mode's constraints with the reference registers of its port budgets
+# found on the routed top, and the common file that they source
+$(pdr_top_handoff)/pdr_top_%.sdc: constraints/pdr_top_%.sdc $(pdr_top_build)/handoff.hash $(pdr_top_build)/6_eco.odb
+	@mkdir -p $(@D)
+	$(call pdr_top_stage,constraints,constraints_$*)
+
+$(pdr_top_handoff)/pdr_top_%.sdc: export VIEW_CONSTRAINTS = constraints/pdr_top_$*.sdc
+
+# layout, netlists and parasitics as the flow wrote them
+$(pdr_top_handoff)/pdr_common.sdc: $(SDC_COMMON)
+$(pdr_top_handoff)/pdr_top.gds: $(pdr_top_build)/final/pdr_top.gds
+$(pdr_top_handoff)/pdr_top.v: $(pdr_top_build)/6_eco.v
+$(pdr_top_handoff)/pdr_top.spef: $(pdr_top_build)/6_eco.spef
+$(pdr_top_handoff)/pdr_tile.v: $(pdr_tile_build)/6_eco.v
+$(pdr_top_handoff)/pdr_tile.spef: $(pdr_tile_build)/6_eco.spef
+
+pdr_top_handoff_copies := $(addprefix $(pdr_top_handoff)/, \
+  pdr_common.sdc pdr_top.gds pdr_top.v pdr_top.spef pdr_tile.v pdr_tile.spef)
+$(pdr_top_handoff_copies):
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_FILES += $(pdr_top_handoff_copies) $(addprefix $(pdr_top_handoff)/, \
+  pdr_top.lef pdr_top_pins.csv pdr_top_slow.lib pdr_top_fast.lib pdr_top_func.sdc pdr_top_shift.sdc)
