@@ -31,9 +31,19 @@ lib = { slow = "build/pdr_tile/views/pdr_tile_slow.lib", fast = "build/pdr_tile/
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch where each core chain leaves a tile, open while the clock is low, so that the next tile's first flip-flop sees the data half a cycle later"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "every transfer is taken as a single one whatever its burst type, protection is not checked, and sequential and non-sequential transfers are handled alike"
 
 [[crossing]]
 scheme = "synchroniser"

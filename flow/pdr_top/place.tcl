@@ -21,6 +21,10 @@ set scan_cells [concat [build_buffer_tree scan_en BUFx4f_ASAP7_75t_R 40] \
       [$inst getName] : [continue]}
   }]]
 
+# a buffer on every port, so that the SoC meets one known pin load and each
+# port path starts or ends in a single cell
+buffer_ports -inputs -outputs
+
 # placement for timing goes on from the first one, so the chains keep their
 # order; it removes buffers that it did not make, so the scan tree, the
 # lockup latches and the chain ends are held until it is done
