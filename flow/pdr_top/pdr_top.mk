@@ -117,4 +117,5 @@ pdr_top-ir: $(pdr_top_build)/reports/ir.txt
 pdr_top-images: $(pdr_top_build)/1_floorplan.png $(pdr_top_build)/3_place.png
 pdr_top-cts: $(pdr_top_build)/4_cts.odb
 pdr_top-route: $(pdr_top_build)/6_eco.odb
-pdr_top-final: $(pdr_top_build)/final/pdr_top.def $(pdr_top_build)/final/pdr_top.gds
+# the sign-off reads the tile's typical view for power
+pdr_top-final: $(pdr_top_build)/final/pdr_top.def $(pdr_top_build)/final/pdr_top.gds $(PDR_TILE_LIB_TT)
