@@ -267,6 +267,20 @@ proc cut_rows_in {block box} {
 set row_margin 1.08
 cut_rows_in $block [list [expr {$keepout_x1 - $row_margin}] [expr {$keepout_y1 - $row_margin}] \
   [expr {$keepout_x2 + $row_margin}] [expr {$keepout_y2 + $row_margin}]]
+
+# no rows in the gaps between the memory columns and beside the keep-out: the
+# wires that cross the cluster pass there, and a cell in a gap reaches its
+# memory's pins only across the memory
+set cluster_bottom [expr {min($column_bottom, $hist_y)}]
+set cluster_top [expr {max($column_bottom + $column_height, $hist_y + $hist_height)}]
+set gaps [list [list $keepout_x2 $outer_west] [list [expr {$outer_west + $pair_width}] $inner_west] \
+  [list [expr {$inner_west + $pair_width}] $state_west_x] \
+  [list [expr {$state_east_x + $state_width}] $inner_east] \
+  [list [expr {$inner_east + $pair_width}] $outer_east]]
+foreach gap $gaps {
+  lassign $gap x1 x2
+  cut_rows_in $block [list $x1 $cluster_bottom $x2 $cluster_top]
+}
 foreach index {0 1 2} {
   set x1 [expr {[[[lindex $tiles $index] getBBox] xMax] / double($dbu)}]
   set x2 [expr {[[[lindex $tiles [expr {$index + 1}]] getBBox] xMin] / double($dbu)}]

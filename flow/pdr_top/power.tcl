@@ -53,9 +53,12 @@ add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 1.08 -pitch 2.4 -of
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.078 0.078}
 
-# tiles: their M6 supply pins joined straight to the M9 straps above them
+# tiles: their M6 supply pins reach the mesh through M7 straps, because a
+# via stack straight to M9 leaves M7 pads wider than the deck's 0.64 um
 define_pdn_grid -name tiles -macro -cells pdr_tile -voltage_domains CORE -starts_with POWER
-add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen -failed_via_report $::env(REPORTS_DIR)/2_power_failed_vias.txt
 
