@@ -136,11 +136,12 @@ pdr_top-early: $(or $(PDR_TOP_EARLY_INPUT),$(PDR_TOP_NETLIST)) pdr_tile-views
 
 # continuous integration
 # the top's mutants are drawn over every module, the tile's included; the
-# tile's own draw runs with its whole sign-off
+# tile's own draw runs with its whole sign-off. Coverage runs from the RTL
+# freeze on
 checks:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
-	$(SIGNOFF) run signoff/pdr_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_pdr_top
-	$(SIGNOFF) run signoff/pdr_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_pdr_tile
+	$(SIGNOFF) run signoff/pdr_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_pdr_top
+	$(SIGNOFF) run signoff/pdr_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_pdr_tile
 
 ci: checks $(CI_TARGETS) $(if $(PDR_TILE_PLACED_NETLIST),pdr_tile-equiv-placed,pdr_tile-equiv) early
 

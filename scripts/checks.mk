@@ -23,7 +23,8 @@ run_check = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; \
 
 .PHONY: check-layout check-layout-tile check-layout-top check-scan check-scan-tile check-scan-top \
   check-xprop check-flat
-CI_TARGETS += check-layout check-scan check-xprop
+# CI places only the tile, so the top's checks run with the sign-off
+CI_TARGETS += check-layout-tile check-scan-tile check-xprop
 
 # floorplan, pins, layers, keep-out, orientations, threshold voltages and
 # chains of each placed level; the top's only once it has been placed
@@ -42,7 +43,7 @@ pdr_top_layout_check := $(pdr_top_build)/reports/check-layout
 .PHONY: $(pdr_top_layout_check)
 check-layout-top: $(pdr_top_layout_check)
 $(pdr_top_layout_check):
-	@if [ ! -f $(pdr_top_build)/3_place.odb ]; then echo "check-layout: the top has no placed database yet"; else \
+	@if [ ! -f $(pdr_top_build)/3_place.odb ]; then echo "FAIL check-layout: the top has no placed database"; exit 1; else \
 	  $(call run_check,$(CHECKS)/layout/pdr_top.log, \
 	  LAYOUT=$(pdr_top_build)/3_place.odb SCAN_CHAINS=$(pdr_top_build)/scan_chains.txt \
 	  TILE_SCAN_CHAINS=$(pdr_tile_build)/scan_chains.txt TILE_LEF=$(PDR_TILE_LEF) SLVT_CELLS='$(SLVT_CELLS)' \
@@ -63,7 +64,7 @@ check-scan-tile: $(pdr_tile_build)/3_place.v
 	  --sim '$(call netlist_sim,$(CHECKS)/scan/pdr_tile/files.f,scan_bench)')
 
 check-scan-top: $(pdr_tile_build)/3_place.v
-	@if [ -z "$(pdr_top_scan_layout)" ]; then echo "check-scan: the top has no stitched database yet"; else \
+	@if [ -z "$(pdr_top_scan_layout)" ]; then echo "FAIL check-scan: the top has no stitched database"; exit 1; else \
 	  $(call run_check,$(CHECKS)/scan/pdr_top.log, \
 	  TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEFS)' $(scan_shift) --design pdr_top --layout $(pdr_top_scan_layout) \
 	  --record $(pdr_top_build)/scan_chains.txt --chains 9 --clocks clk ahb_hclk \
