@@ -13,6 +13,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
 # the tree exists, so the constraints are read again
 read_stage_constraints 1
 relax_scan_enable
+tighten_input_hold
 
 estimate_parasitics -placement
 repair_clock_nets

@@ -2,13 +2,17 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 5_route 1
 relax_scan_enable
+tighten_input_hold
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-# timing repair on extracted wires: only new and resized cells move, and
-# only their nets are routed again
+# slew and timing repair on extracted wires: only new and resized cells
+# move, and only their nets are routed again. The sign-off's own extraction
+# read a few long nets 13% over the slew limit and a tile input 0.04 ps late,
+# so both repairs keep some margin
 remove_fillers
 global_route -start_incremental
-repair_timing -setup
+repair_design -slew_margin 15
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

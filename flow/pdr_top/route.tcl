@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 4_cts 1
 relax_scan_enable
+tighten_input_hold
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/5_route_congestion.rpt
