@@ -180,29 +180,6 @@ proc named {patterns {except {}}} {
   return $found
 }
 
-# the flops that capture an input port or drive an output port, through
-# buffers and inverters
-proc port_registers {ports} {
-  set found {}
-  foreach port $ports {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {[is_scan_flop $inst] && $pin in {D QN}} {
-          lappend found $inst
-        } elseif {[llength [$inst getITerms]] <= 4 && [$inst findITerm A] ne "NULL"} {
-          set next [[$inst findITerm [expr {[$iterm isOutputSignal] ? "A" : "Y"}]] getNet]
-        }
-      }
-      set net $next
-    }
-  }
-  return [lsort -unique $found]
-}
-
 # the stream input's control and AHB-Lite in the west strip; the write
 # holding register stays free, to stand between the input registers and the
 # farthest feeder
