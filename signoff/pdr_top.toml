@@ -30,8 +30,8 @@ gds = "build/pdr_tile/final/pdr_tile.gds"
 lib = { slow = "build/pdr_tile/views/pdr_tile_slow.lib", fast = "build/pdr_tile/views/pdr_tile_fast.lib", typical = "build/pdr_tile/views/pdr_tile_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
 
