@@ -19,7 +19,7 @@ newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
 # the end of the log when it stops without one
 #   $(call run_check,LOG,COMMAND)
 run_check = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; \
-  grep -E '^(PASS|FAIL) ' $(1) || tail -n 20 $(1); exit $$status; }
+  grep -E '^(PASS|FAIL|RECORD) ' $(1) || tail -n 20 $(1); exit $$status; }
 
 .PHONY: check-layout check-layout-tile check-layout-top check-scan check-scan-tile check-scan-top \
   check-xprop check-flat

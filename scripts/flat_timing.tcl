@@ -44,6 +44,26 @@ if {[catch {
   report_checks -path_delay min -group_path_count 20 > $reports.hold_paths
   set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
   set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+
+  # insertion delay and skew over every register of both levels, the rising
+  # edge midway between early and late
+  set trees {}
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {[string is double -strict $early] && [string is double -strict $late]} {
+        lappend arrivals [expr {($early + $late) / 2}]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "no register of [get_name $clock] has a clock arrival"
+    }
+    set arrivals [lsort -real $arrivals]
+    lappend trees [list [get_name $clock] [llength $arrivals] [lindex $arrivals 0] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
+  }
 } message]} {
   puts "FAIL $name $message"
   exit 1
@@ -55,6 +75,12 @@ if {$partial == 0} {
 } else {
   puts "FAIL $name parasitics $partial drivers partly annotated, $unannotated without parasitics"
   incr failures
+}
+
+foreach tree $trees {
+  lassign $tree clock count first mean last
+  puts [format "RECORD %s clock %s insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps over %d registers" \
+    $name $clock $first $last $mean [expr {$last - $first}] $count]
 }
 
 # a slack of 1e30 s means that nothing was timed
