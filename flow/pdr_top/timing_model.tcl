@@ -10,7 +10,7 @@ read_db $::env(RESULTS_DIR)/6_eco.odb
 set ::sdc_no_drivers 1
 read_stage_constraints 1
 set_layout_rules
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 write_timing_model -corner $corner -library_name pdr_top_$corner $::env(HANDOFF_DIR)/pdr_top_$corner.lib
 exit
