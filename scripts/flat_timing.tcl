@@ -34,6 +34,13 @@ if {[catch {
   read_sdc [input_file $::env(FLAT_SDC)]
   set_propagated_clock [all_clocks]
 
+  # with the scan enable held high the timer passes no rising edge through
+  # a clock gate and leaves its registers untimed, so shift is timed with the
+  # enable free, which times the functional paths as well
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+
   sta::with_output_to_variable annotation { report_parasitic_annotation }
   if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
       || ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
@@ -53,7 +60,9 @@ if {[catch {
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
       set early [get_property $pin arrival_min_rise]
       set late [get_property $pin arrival_max_rise]
-      if {[string is double -strict $early] && [string is double -strict $late]} {
+      # a register that the mode's case analysis leaves unclocked has no finite arrival
+      if {[string is double -strict $early] && [string is double -strict $late]
+          && abs($early) < 1e6 && abs($late) < 1e6} {
         lappend arrivals [expr {($early + $late) / 2}]
       }
     }
