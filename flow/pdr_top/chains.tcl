@@ -179,8 +179,7 @@ proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patt
       set exit [odb::dbNet_create $block [$tile getName]_scan_exit]
       connect_pin $tile {scan_out[1]} $exit
     }
-    puts $stream "$chain $position [$tile getName]"
-    incr position
+    puts $stream "$chain tile [$tile getName]"
 
     # the latch holds the tile's last bit through the low phase, so the top's
     # next flop captures it whatever the skew between the two trees
@@ -192,8 +191,7 @@ proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patt
     set box [[$tile findITerm {scan_out[1]}] getBBox]
     $lockup setLocation [$box xMin] [$box yMin]
     $lockup setPlacementStatus PLACED
-    puts $stream "$chain $position [$lockup getName]"
-    incr position
+    puts $stream "$chain lockup [$lockup getName]"
 
     set last [link_flops $back $latched $enable_net $chain $stream position]
     drive_scan_out "scan_out\[$chain\]" $last [expr {[llength $outward] + [llength $back]}] \

@@ -62,6 +62,26 @@ add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen -failed_via_report $::env(REPORTS_DIR)/2_power_failed_vias.txt
 
+# the core fills the die, so the rails and the tiles' M7 straps end on its
+# edge and were made supply pins too; the SoC joins the block on M8 and M9 only
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  set kept {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] in {M8 M9}} {
+        lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach shape $kept {
+    odb::dbBox_create $bpin {*}$shape
+  }
+  $bpin setPlacementStatus FIRM
+}
+
 # bump feed points on the M9 straps under each pad, for the IR analysis and the sign-off
 set keepout {}
 foreach obstruction [$block getObstructions] {
