@@ -5,8 +5,7 @@ The plan was reviewed before design work by reviewers with no part in it,
 who worked concrete cases through it and reported only faults shown by a
 failing case. A second reading of the plan against the requirements added
 four cases (R-9 to R-12). Each row gives the failing case, its severity, the
-fix taken, and the test or run that covers it. A cover marked *planned* has
-not run yet.
+fix taken, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +70,10 @@ not run yet.
      - high
      - The band grows to about 120 um, the die to about 570 x 233 um, and
        each state bank keeps its registers on the centre side.
-     - top global route, overflow and congestion map (*planned*)
+     - top global route and congestion map, runs 5 to 14 (top layout
+       record); the routed top has no router violation, but the global
+       route still reports edges over its reduced capacity, so this finding
+       stays open
    * - R-7
      - With free-running SRAM clocks the sixteen macros draw about 84 mW
        (1.345 pJ a clock edge plus the stated power), about 3.5 W/mm2 over
@@ -81,7 +83,8 @@ not run yet.
      - Each SRAM clock is gated by its access strobe, bumps stand at most
        40 um apart and feed the straps under their pads, and the grid stops
        at the keep-out.
-     - IR check on the first placed top with the macro powers (*planned*)
+     - the top's sign-off IR check with the memories' stated powers and the
+       bumps' feed points, runs 13 and 14 (top sign-off record)
    * - R-8
      - A tile of 81,000 synthesized cells passes a size ceiling of twice the
        estimate, and four such tiles do not fit a row.

@@ -43,8 +43,7 @@ layouts belong.
 The abstract closes the whole outline to the chip's wires with an
 obstruction on M1 to M9, which covers the keep-out as well. The signal pins
 are on M4 at the west and east edges. The supply pins ``VDD`` and ``VSS`` are
-the M8 and M9 straps, and the abstract also lists the ends of the M1 and M2
-row rails at the west and east edges as their shapes.
+the M8 and M9 straps alone.
 
 ``pdr_top.v`` instantiates ``pdr_tile`` eight times and the memories by
 their kit names, and ``pdr_tile.v`` holds the routed tile. Tap, filler and
@@ -71,7 +70,8 @@ nearest the mean at both corners on the routed top. With one corner loaded,
 the procedure can choose another register. Note that OpenSTA passes no
 rising clock edge through a clock gate whose test enable is held high, so
 with the shift constraints it leaves the registers behind the clock gates
-untimed.
+untimed. The project's flat timing therefore times the shift mode with
+``scan_en`` free.
 
 The pin order has one row for each signal port, with its edge, its layer and
 the centre of its pin (``x_um``, ``y_um``) in microns from the lower left
@@ -103,7 +103,8 @@ VDD and VSS are on M8 and M9 straps, fed from bumps at most 40 um apart.
 The static drop inside the macro stays within 3% of the supply, shared as 2%
 in the top's grid and 1% inside each tile. The feed points assumed for the
 analysis are the straps under each bump, listed by the layout flow in
-``build/pdr_top/bump_sources.txt``.
+``build/pdr_top/bump_sources.txt`` and given to the sign-off in
+``signoff/pdr_top.power.toml``.
 
 Keep-out
 --------

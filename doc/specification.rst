@@ -488,8 +488,10 @@ synthesis and recorded with the runs.
 Tile
 ~~~~
 
-The tile is a 2:1 rectangle at 58% utilization, about 113 x 57 um for 27,000
-cells of 0.137 um2, routed on M1 to M6. All its ports, the clock included,
+The tile is a 2:1 rectangle at 58% utilization of its synthesized cells. The
+first estimate of 27,000 cells gave about 113 x 57 um; at RTL freeze the tile
+has 13,003 cells, and its die is 85.86 x 42.93 um (core 83.70 x 40.77 um),
+routed on M1 to M6. All its ports, the clock included,
 lie on M5 in the half of one long edge that faces the die's centre line.
 Power uses the M1 and M2 rails and straps on M5 and M6, with the supply pins
 on M6. Its port budgets allow 60% of the period outside the tile, since the
@@ -498,18 +500,21 @@ top spends its cycle on the wire.
 Top
 ~~~
 
-The top is about 570 x 233 um. Tiles 0 to 3 stand in the north row and
-tiles 4 to 7 in the south row, west to east, with 8 um channels. West tiles
+The top's die is 552.31 x 221.94 um (2.49:1), and its core fills the die.
+Tiles 0 to 3 stand in the north row and tiles 4 to 7 in the south row, west
+to east, with 8 um channels. West tiles
 are placed R0 (north) and MX (south), east tiles MY and R180, so that every
-tile's ports face the band. The middle band is about 120 um tall. Its centre
+tile's ports face the band. The middle band is 136 um tall, grown from the
+120 um first planned for the crossing wires of the memory cluster. Its centre
 holds the network, the sequencer and the shadow configuration. Beside them
 stand two columns of four state banks, pins toward the centre (MY on the
 west, R0 on the east), with their registers on the centre side. Outside
 those, four mirrored pairs of histogram banks (84 um tall) face a shared
-channel that holds their feeders and output registers. The cluster spans
-about 275 um about the centre line.
+channel that holds their feeders and output registers. The gaps between
+the memory columns hold no cell rows, so that the wires crossing the cluster
+pass there. The cluster spans about 275 um about the centre line.
 
-The TSV keep-out of the stacked SPAD die, 4% of the die (about 92 x 58 um),
+The TSV keep-out of the stacked SPAD die, 4% of the die (84.56 x 57.78 um),
 lies west of the cluster, centred vertically in the band. It is a hard
 placement blockage and a routing blockage on M1 to M9. End strips of about
 45 um hold the input and AHB-Lite logic (west) and the result output (east).
