@@ -64,3 +64,113 @@ area is standard-cell area in um2.
      - 0
      - 2,347
      - tile_signoff.rst
+   * - 5
+     - 3469fb5
+     - pdr_top
+     - routed, ECO; GDS merge failed
+     - +54.2 (flow)
+     - 0
+     - +10.7 (flow)
+     - 383
+     - 0
+     - -
+     - top_layout.rst
+   * - 6
+     - 69612eb
+     - pdr_top
+     - whole sign-off, FAIL
+     - +59.2
+     - 0
+     - -1.2 (SS)
+     - 383
+     - 1,491
+     - 5,872
+     - top_layout.rst
+   * - 7
+     - 93663f5
+     - pdr_tile
+     - routed, ECO, sign-off PASS
+     - +13.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 2,341
+     - tile_pixel_timing.rst
+   * - 8
+     - f6f13d3
+     - pdr_top
+     - routed, ECO (port buffers)
+     - +59.4 (flow)
+     - 0
+     - +10.3 (flow)
+     - 303
+     - 0
+     - -
+     - top_layout.rst
+   * - 9
+     - f6f13d3, trial
+     - pdr_top
+     - routed (no rows between the memory columns)
+     - +33.0 (flow)
+     - 0
+     - +10.8 (flow)
+     - 269
+     - 0
+     - -
+     - top_layout.rst
+   * - 10
+     - 2a0b47b
+     - pdr_top
+     - whole sign-off, FAIL
+     - -0.04
+     - -0.04
+     - -12.4 (SS)
+     - 282
+     - 0
+     - 5,658
+     - top_layout.rst
+   * - 11
+     - 2a0b47b, trial
+     - pdr_top
+     - routed (chains by clock gate), rejected
+     - +55.6 (flow)
+     - 0
+     - +10.0 (flow)
+     - 439
+     - 0
+     - -
+     - top_layout.rst
+   * - 12
+     - 9de919c
+     - pdr_top
+     - routed, ECO (input hold and slew margins)
+     - +21.8 (flow)
+     - 0
+     - +10.0 (flow)
+     - 191
+     - 0
+     - -
+     - top_layout.rst
+   * - 13
+     - 59785bf
+     - pdr_top
+     - routed, ECO, sign-off PASS
+     - +38.5
+     - 0
+     - +12.7
+     - 337
+     - 0
+     - 5,944
+     - top_signoff.rst
+   * - 14
+     - 148856d
+     - pdr_top
+     - routed, ECO, sign-off PASS; flat timing, scan shift and layout checks pass
+     - +38.5
+     - 0
+     - +12.7
+     - 337
+     - 0
+     - 5,944
+     - top_signoff.rst

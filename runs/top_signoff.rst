@@ -1,0 +1,110 @@
+Top sign-off
+============
+
+Run 13 rebuilt the top at commit 59785bf and ran its whole sign-off with
+``--record``: SIGNOFF PASS. Run 14 rebuilt it at commit 148856d, with the
+supply pins and the chain record corrected (top layout record), and gave the
+same verdict and the same figures. Both ran at 8 threads on the tile of
+run 7. The project's own checks then ran on run 14's build.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+           note: latches that are listed: 8
+   PASS  crossings    5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+           note: compared only with scan_en = 0, u_tile*/scan_in* = 0
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  power        4 of 4 items passed
+           note: each pdr_tile counts with the 7.498 mW of its own run
+           note: the power of fakeram_256x128, fakeram7_128x64 is only what
+           Liberty and power.macro_mw state, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed
+           note: VDD at the 423 points of power.sources; VSS at the 423 points of power.sources
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 258 of the die's 1288 windows; --seed draws others
+   PASS  lvs          7 of 7 items passed
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to
+           the cells' pins, and no device was extracted
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS pdr_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+   * - die and core (um)
+     - 552.312 x 221.940, core = die
+   * - logic cells, placed cells
+     - 20,184, 44,171
+   * - setup slack, func SS (ps)
+     - +38.5
+   * - hold slack, worst corner (ps)
+     - +12.7
+   * - clock latency SS, skew (ps)
+     - 579, 166.6
+   * - port skew, SS (ps)
+     - 43.9, limit 46.9
+   * - largest clock slew (ps)
+     - 48.2
+   * - power, workload at TT (mW)
+     - 117.9, of which 109.2 in the tiles and memories
+   * - static IR drop
+     - 1.54% (10.8 mV), limit 2%
+   * - line and branch coverage
+     - 98.2%, 97.8%
+   * - mutants caught, all and control
+     - 93.3%, 90%
+   * - router violations, DRC markers judged
+     - 0, 0
+
+The project's own checks on run 14's build (``make check-layout check-scan
+check-xprop check-flat``):
+
+.. code-block:: text
+
+   PASS pdr_top flat_timing func SS setup worst slack 13.8 ps
+   PASS pdr_top flat_timing func FF hold worst slack 9.7 ps
+   PASS pdr_top flat_timing shift SS hold worst slack 26.3 ps
+   RECORD pdr_top flat_timing func SS clock clk insertion delay 529.0 to 695.6 ps,
+          mean 582.7 ps, skew 166.6 ps over 29649 registers
+   RECORD pdr_top flat_timing func FF clock clk insertion delay 307.0 to 406.7 ps,
+          mean 342.5 ps, skew 99.7 ps over 29649 registers
+   PASS pdr_top scan_shift chain 0: out on scan_out[0] after 3704 cycles true;
+        traced 3704 flops, true; recorded 3704 flops
+   PASS pdr_top scan_shift chain 8: out on scan_out[8] after 191 cycles true;
+        traced 191 flops, true; recorded 191 flops
+   PASS pdr_top keepout_area 3.99% of the die (84.564 x 57.780 um at 50.004
+        82.080 134.568 139.860, 3.6% to 4.4%)
+   PASS pdr_top supply_layers pins on M8,M9, grid on M1,...,M9, pins on M8-M9
+        with straps on both
+   PASS pdr_top xprop res_tvalid known in all 80 samples after reset
+
+Flat timing reads both routed netlists with each level's extracted
+parasitics, the tile's once for each of its eight instances, one mode and
+corner a session. It is 24.7 ps worse in setup than the sign-off's timing of
+the top on the tile's views (+13.8 against +38.5 ps), because the tile's views
+come from the router's estimates, and it still meets the clock. The shift
+mode is timed with ``scan_en`` free, because the timer passes no rising edge
+through a clock gate held open by it. The flat skew of 166.6 ps spans the
+tiles' registers as well as the top's; the sign-off's port skew, which the
+specification bounds, is 43.9 ps. The flat timing script was seen to fail on a
+missing tile SPEF:
+
+.. code-block:: text
+
+   FAIL pdr_top flat_timing func FF input is missing: build/signoff/pdr_tile/parasitics/missing.spef
+
+The mutants left four survivors among the draw over both levels: a bit of
+the line smoother's consensus comparison, the reset of the configuration
+copy's request synchronizer, the load condition of the smoother's line-start
+flag, and a feeder's state enable stuck at 1. The DRC deck judged 258 of the
+1,288 windows that the sign-off drew; the rest of the die was not checked in
+this run. Power and the IR drop rest on the memories' stated power and the
+workload's activity without cell delays, so glitch power is left out.
