@@ -101,6 +101,16 @@ missing tile SPEF:
 
    FAIL pdr_top flat_timing func FF input is missing: build/signoff/pdr_tile/parasitics/missing.spef
 
+The four-state check was seen to fail on a scratch copy of the RTL whose
+``res_tvalid`` register kept its value at reset instead of clearing:
+
+.. code-block:: text
+
+   FAIL pdr_top xprop res_tvalid unknown in 4 of 80 samples after reset, first at 23.450 ns
+
+and the layout and scan checks failed on run 13's build, on the supply pins
+and the chain record (top layout record).
+
 The mutants left four survivors among the draw over both levels: a bit of
 the line smoother's consensus comparison, the reset of the configuration
 copy's request synchronizer, the load condition of the smoother's line-start
