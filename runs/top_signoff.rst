@@ -111,10 +111,32 @@ The four-state check was seen to fail on a scratch copy of the RTL whose
 and the layout and scan checks failed on run 13's build, on the supply pins
 and the chain record (top layout record).
 
-The mutants left four survivors among the draw over both levels: a bit of
-the line smoother's consensus comparison, the reset of the configuration
-copy's request synchronizer, the load condition of the smoother's line-start
-flag, and a feeder's state enable stuck at 1. The DRC deck judged 258 of the
+The mutants left four survivors among the draw over both levels, and the
+tile's own draw one. No input sequence that the interface allows shows any of
+them at a port, so no test was added:
+
+- ``corrected_value[7]`` stuck at 1 in the smoother's comparison with 6,144
+  gives the same result for every value: the only value it lifts over the
+  limit is 6,144 itself, which is then clipped to 6,144. All 2^17 values were
+  compared.
+- The configuration copy's template kept through a core reset: after the
+  reset the core is unconfigured, accepts no beat and starts no pass until a
+  copy, and that copy loads the template in the same cycle.
+- The smoother's line-start flag loaded while its load is low: it is read
+  only in cycle 28 of its pixel, and the mutant then holds the flag of cycle
+  26 instead of 27, which differs only for first words 7 cycles apart.
+- Feeder 5's state enable stuck at 1: state bank 5 also reads in idle
+  cycles, but its readers sample the output register only in the second cycle
+  after a real read.
+- The tile's ``current_position[1]`` inverted: the bit toggles while not
+  loaded and is read three toggles after each load, so only first words 1 or
+  3 cycles apart would show it.
+
+For the two smoother mutants a k-induction proof on scratch copies of the
+smoother, outside the repository, showed the mutated register equal to the
+original in the cycle it is read when first words are at least 8 cycles
+apart, and different at 2 and 4 cycles. The four top survivors also passed
+bench runs with seeds that the sign-off does not use. The DRC deck judged 258 of the
 1,288 windows that the sign-off drew; the rest of the die was not checked in
 this run. Power and the IR drop rest on the memories' stated power and the
 workload's activity without cell delays, so glitch power is left out.
