@@ -174,3 +174,14 @@ area is standard-cell area in um2.
      - 0
      - 5,944
      - top_signoff.rst
+   * - 15
+     - 626d805
+     - both
+     - clean clone, make signoff: SIGNOFF PASS at both levels, every project check passes
+     - +13.8 tile, +38.5 top
+     - 0
+     - +7.3 tile, +12.7 top
+     - 337
+     - 0
+     - 2,341 tile, 5,944 top
+     - top_signoff.rst

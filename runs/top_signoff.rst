@@ -140,3 +140,22 @@ bench runs with seeds that the sign-off does not use. The DRC deck judged 258 of
 1,288 windows that the sign-off drew; the rest of the die was not checked in
 this run. Power and the IR drop rest on the memories' stated power and the
 workload's activity without cell delays, so glitch power is left out.
+
+Clean rebuild
+-------------
+
+Run 15 cloned the repository at commit 626d805 into an empty folder and ran
+``make signoff`` with an empty home folder: synthesis, both layouts to GDS,
+both sign-offs and the project's checks, in 32 min 49 s at 8 threads. Both
+levels gave SIGNOFF PASS; the sign-off's ``record`` check found the figures
+equal to ``runs/signoff.csv``, and all 113 PASS lines of the project's checks
+matched run 14's.
+
+.. code-block:: text
+
+   SIGNOFF PASS pdr_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS pdr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``lock`` was not applicable there, because the clone stood outside the
+project's working area, where the locked limits are compared; the limits
+files themselves are the committed ones.

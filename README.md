@@ -19,7 +19,10 @@ tile `pdr_tile` in run 7 (commit 93663f5) and the top `pdr_top` in run 14
 typical and fast corners. The project's own checks pass on the same build:
 flat timing across the hierarchy in both modes at both corners, a scan
 shift through all nine chains of the top and both of the tile, the
-four-state reset check and the layout targets. Timing of paths through the
+four-state reset check and the layout targets. `make signoff` on a clean
+clone of commit 626d805 rebuilt both levels in 33 minutes at 8 threads and
+repeated both verdicts, every project check and the recorded figures (run
+15). Timing of paths through the
 SRAMs rests on their typical-only views, derated by 10%, and so is an
 estimate. The run records are in `runs/`.
 
