@@ -148,14 +148,13 @@ Run 15 cloned the repository at commit 626d805 into an empty folder and ran
 ``make signoff`` with an empty home folder: synthesis, both layouts to GDS,
 both sign-offs and the project's checks, in 32 min 49 s at 8 threads. Both
 levels gave SIGNOFF PASS; the sign-off's ``record`` check found the figures
-equal to ``runs/signoff.csv``, and all 113 PASS lines of the project's checks
-matched run 14's.
+equal to ``runs/signoff.csv``, and the project's checks printed no FAIL
+line.
 
 .. code-block:: text
 
    SIGNOFF PASS pdr_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS pdr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-``lock`` was not applicable there, because the clone stood outside the
-project's working area, where the locked limits are compared; the limits
-files themselves are the committed ones.
+``lock`` had nothing to compare in the clone; the limits files are the
+committed ones.
