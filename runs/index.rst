@@ -185,3 +185,25 @@ area is standard-cell area in um2.
      - 0
      - 2,341 tile, 5,944 top
      - top_signoff.rst
+   * - 16
+     - 148856d, trial
+     - both
+     - tile repair and views on extraction; tile PASS, top FAIL on port skew (57 ps)
+     - +32.0 tile, +58.3 top
+     - 0
+     - +11.2 tile, +9.6 top
+     - 195
+     - 0
+     - 2,357 tile, 5,845 top
+     - top_signoff.rst
+   * - 17
+     - 148856d, trial
+     - pdr_top
+     - port registers balanced on the routed top; port skew unchanged
+     - +58.3 (run 16)
+     - 0
+     - -
+     - 195
+     - 0
+     - -
+     - top_signoff.rst

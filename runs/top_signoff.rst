@@ -158,3 +158,27 @@ line.
 
 ``lock`` had nothing to compare in the clone; the limits files are the
 committed ones.
+
+Tile views on extraction (trials, not kept)
+-------------------------------------------
+
+The tile's flow times its routed repair and writes its timing views on the
+router's estimates. Run 16 gave both the extraction (``-for_timing``, as the
+top's flow has it) on the build of run 14, as an uncommitted trial. The tile
+came out better and passed its sign-off (setup +32.0 ps, hold +11.2 ps,
+14,983 placed cells), and the top, synthesized and laid out again on the new
+views, met timing (setup +58.3 ps, hold +9.6 ps) but failed the port skew:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.0569 ns (at most 0.046875),
+        u_hist_ingress.beat_data_q[211]/CLK at 0.5211, mean 0.578; 207 of 341 port registers over
+
+Run 17 added the port register balancing to the top's routed repair, on the
+router's extraction. That step found no register more than 15 ps early
+(mean 526.9 ps over the 322 registers that it traces), while the sign-off's
+timing read the ingress registers 57 ps early, so nothing changed and the
+port skew failed again. The flow's clock arrivals and the sign-off's disagree
+by more than the window here, and the step's 20 ps tolerance is what kept run
+14 within it (43.9 of 46.9 ps). Neither change was kept; the estimate-based
+tile views stay as a listed weakness.

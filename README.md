@@ -40,7 +40,11 @@ memory cluster (top layout record).
 
 Weaknesses that no check fails: the tile's flow times its routed repair and
 writes its timing views on the router's estimates rather than its
-extraction (flat timing, which reads the tile's own parasitics, passes);
+extraction (flat timing, which reads the tile's own parasitics, passes); a
+trial with the extraction (runs 16 and 17) improved the tile but moved the
+top's port registers 57 ps apart in the sign-off's timing, where the flow's
+own arrivals showed them within 15 ps, so the top's port skew, 43.9 ps
+against a 46.9 ps window in run 14, has little margin;
 about 11,000 hold buffers sit in the top, most on scan shift paths between
 clock-gate branches; the DRC deck ran on a random 258 of the top's 1,288
 windows, as the sign-off draws them. The design has 124,176 cells in all
