@@ -56,3 +56,15 @@ $(pdr_top_handoff_copies):
 
 HANDOFF_FILES += $(pdr_top_handoff_copies) $(addprefix $(pdr_top_handoff)/, \
   pdr_top.lef pdr_top_pins.csv pdr_top_slow.lib pdr_top_fast.lib pdr_top_func.sdc pdr_top_shift.sdc)
+
+# the views read back as the chip reads them, from the hand-off folder or from
+# another one given as HANDOFF_VIEWS, and never written again first
+HANDOFF_VIEWS ?= $(pdr_top_handoff)
+pdr_top_handoff_check := $(BUILD)/handoff_check
+
+.PHONY: handoff-check
+handoff-check:
+	@$(call run_check,$(pdr_top_handoff_check)/check.log, \
+	  python3 $(pdr_top_flow)/handoff_check.py --views $(HANDOFF_VIEWS) --router '$(ROUTER)' \
+	  --tech-lef $(TECH_LEF) --layer-map $(PLATFORM)/KLayout/asap7.lyt \
+	  --memories $(basename $(notdir $(MEMORY_LIBS))) --threads $(THREADS) --out $(pdr_top_handoff_check))

@@ -12,5 +12,28 @@ read_stage_constraints 1
 set_layout_rules
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
-write_timing_model -corner $corner -library_name pdr_top_$corner $::env(HANDOFF_DIR)/pdr_top_$corner.lib
+set view $::env(HANDOFF_DIR)/pdr_top_$corner.lib
+write_timing_model -corner $corner -library_name pdr_top_$corner $view
+
+# A Liberty file that serves both corners has a single corner, which is the
+# memories' typical view, so the library's comment marks the view as an
+# estimate and names them.
+set typical_only {}
+foreach lib $::env(SLOW_LIB_FILES) {
+  if {$lib in $::env(FAST_LIB_FILES)} {
+    lappend typical_only [file rootname [file tail $lib]]
+  }
+}
+if {[llength $typical_only] > 0} {
+  set note "Estimate: [join $typical_only {, }] have a typical timing view only, which this corner uses."
+  set stream [open $view]
+  set text [read $stream]
+  close $stream
+  if {![regsub {\n(\s*)comment : "";} $text "\n\\1comment : \"$note\";" text]} {
+    error "$view has no empty library comment to mark"
+  }
+  set stream [open $view w]
+  puts -nonewline $stream $text
+  close $stream
+}
 exit
