@@ -207,3 +207,14 @@ area is standard-cell area in um2.
      - 0
      - -
      - top_signoff.rst
+   * - 18
+     - 148856d
+     - pdr_top
+     - static IR drop by the flow's script on run 14's placement: 2.47% VDD, 1.79% VSS; trials 2.49% VDD (M8 and M9 at the sign-off's resistance), 4.03% VSS (routed top); sign-off 1.54%
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_ir.rst
