@@ -1,10 +1,16 @@
 Renfrew-PDR integration notes
 =============================
 
-The block is handed to chip integration as one hard macro, ``pdr_top``, with
-its eight tiles and sixteen SRAMs inside. The ports, registers and
-behaviour are given in the interface document (Renfrew-PDR interface). This
-page gives what the SoC must provide around the macro.
+The block is handed to chip integration as one hard macro, ``pdr_top``, of
+552.312 x 221.940 um with its eight tiles and sixteen SRAMs inside. Its
+ports, registers and behaviour are given in the interface document
+(Renfrew-PDR interface). This page gives what the chip must provide around
+the macro and what it can expect from it.
+
+Every measured figure below names the run that made it, as numbered in the
+run table (Runs). Run 14 is the top's sign-off at commit 148856d, and run 7
+the tile's at commit 93663f5. A later sign-off replaces the figures row by
+row.
 
 Views
 -----
@@ -12,7 +18,8 @@ Views
 ``make handoff`` writes the views below into ``build/handoff``. They are
 taken from the routed top after its ECO stage and from the routed tile, and
 they are written again when the top is routed again or when a script, a
-constraint or a setting behind them changes.
+constraint or a setting behind them changes. The figures on this page that
+come from the views were read from those written on run 14's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -36,91 +43,565 @@ constraint or a setting behind them changes.
      - ``pdr_top_pins.csv``
 
 The GDS holds the top with the tile's layout and the kit's standard cells
-merged in. The kit has no layout for its memories. ``fakeram_256x128`` and
-``fakeram7_128x64`` are therefore empty cells in it, where the memories' own
+merged in. The kit has no layout for its memories, so ``fakeram_256x128``
+and ``fakeram7_128x64`` are empty cells in it, where the memories' own
 layouts belong.
 
 The abstract closes the whole outline to the chip's wires with an
-obstruction on M1 to M9, which covers the keep-out as well. The signal pins
-are on M4 at the west and east edges. The supply pins ``VDD`` and ``VSS`` are
-the M8 and M9 straps alone.
+obstruction on M1 to M9, which covers the keep-out as well. ``pdr_top.v``
+instantiates ``pdr_tile`` eight times and the memories by their kit names,
+and ``pdr_tile.v`` holds the routed tile. Tap, filler and decap cells are
+left out of both. There is one SPEF for each level, because the kit has a
+single set of extraction rules for both corners. For timing across the
+hierarchy, ``pdr_tile.spef`` is read once for each tile instance
+(``read_spef -path u_tile0`` to ``u_tile7``).
 
-``pdr_top.v`` instantiates ``pdr_tile`` eight times and the memories by
-their kit names, and ``pdr_tile.v`` holds the routed tile. Tap, filler and
-decap cells are left out of both. There is one SPEF for each level, because
-the kit has a single set of extraction rules, which serves both corners. For
-timing across the hierarchy, ``pdr_tile.spef`` is read once for each tile
-instance (``read_spef -path u_tile0`` to ``u_tile7``).
+Each timing view is written with only its own corner loaded, from the routed
+top with extracted parasitics and the functional constraints. The scan enable
+is left free, so that the views hold the arcs of both modes. The views were
+written without the ports' driving cells, so the chip's own drivers are
+timed once. The inputs that the macro does not read (``ahb_hburst``,
+``ahb_hprot`` and ``ahb_htrans[0]``) have no arcs.
 
-Each timing view is written in a session of its own with only its corner
-loaded, from the routed top with extracted parasitics and the functional
-constraints. The scan enable is left free to keep the arcs of both modes in
-the views. The views carry the macro's own insertion delay on ``clk`` and
-``ahb_hclk``. They were written from constraints without the ports' driving
-cells, so the SoC's own drivers are timed once. The inputs that the macro
-does not read (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``) have no
-arcs.
+The port budgets count from the mean clock arrival at the port registers. The
+hand-off constraints name one register's clock pin as the reference of each
+clock, the one nearest that mean at both corners on the routed top, and read
+without the sign-off's own procedures.
 
-In the project the port budgets count from the mean clock arrival at the
-registers. The sign-off's procedure ``at_mean_arrival`` finds the register
-nearest that mean each time the constraints are read, and gives its clock
-pin as the reference pin. The hand-off constraints name that pin directly
-and read without the sign-off's procedures. It belongs to the register
-nearest the mean at both corners on the routed top. With one corner loaded,
-the procedure can choose another register. Note that OpenSTA passes no
-rising clock edge through a clock gate whose test enable is held high, so
-with the shift constraints it leaves the registers behind the clock gates
-untimed. The project's flat timing therefore times the shift mode with
-``scan_en`` free.
+.. list-table::
+   :header-rows: 1
 
-The pin order has one row for each signal port, with its edge, its layer and
-the centre of its pin (``x_um``, ``y_um``) in microns from the lower left
-corner of the die. Rows are sorted by edge in the order west, north, east,
-south, and along each edge from south to north or from west to east. The
-supply pins are given in the abstract only.
+   * - Clock
+     - Reference pin of the port budgets
+     - Run
+   * - ``clk``
+     - ``u_rotator.gen_network[5].network_word[181]$_DFF_P_/CLK``
+     - 14
+   * - ``ahb_hclk``
+     - ``u_ahb_regs.staged_template[43]$_DFFE_PP_/CLK``
+     - 14
 
-Clocks and resets
------------------
+Note that OpenSTA passes no rising clock edge through a clock gate whose test
+enable is held high, so with the shift constraints it leaves the registers
+behind the clock gates untimed. The project's flat timing therefore times the
+shift mode with ``scan_en`` free.
 
-``clk`` and ``ahb_hclk`` are asynchronous and enter on the west edge. The
-core clock must come from the same source as the histogram stream, because
-the stream's budgets count from the clock at the macro's port registers.
-``rst_n`` may be asserted asynchronously. ``ahb_hresetn`` must be
-deasserted synchronously to ``ahb_hclk``, as AHB-Lite requires.
+Pins
+----
+
+Every signal pin is a 0.192 x 0.024 um rectangle on M4 that touches the west
+or the east edge of the die. ``pdr_top_pins.csv`` has one row for each
+signal port with its edge, its layer and the centre of its pin (``x_um``,
+``y_um``) in microns from the lower left corner of the die. Its rows run by
+edge in the order west, north, east, south, and along each edge from south
+to north or from west to east. The north and south edges hold no pin. Bus
+bits run upward from bit 0 unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, from south to north
+     - y (um)
+     - Pitch (um)
+     - Run
+   * - west
+     - ``scan_en``
+     - 1.020
+     -
+     - 14
+   * - west
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to
+       ``scan_out[8]``
+     - 3.276 to 41.916
+     - 2.3
+     - 14
+   * - west
+     - ``hist_tlast``, ``hist_tready``, ``hist_tvalid``, ``rst_n``
+     - 43.932 to 45.468
+     - 0.5
+     - 14
+   * - west
+     - ``hist_tdata``, bit k beside bit k + 128: 0, 128, 1, 129 and so on to
+       127, 255, with ``clk`` between bits 92 and 220 at 141.372
+     - 45.996 to 177.996
+     - 0.5
+     - 14
+   * - west
+     - ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_hwrite``,
+       ``ahb_hready``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hsize``,
+       ``ahb_htrans``, ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hrdata``,
+       ``ahb_hreadyout``, ``ahb_hresp``
+     - 180.012 to 220.908
+     - 0.432
+     - 14
+   * - east
+     - ``res_tdata[31:0]``, ``res_tvalid``, ``res_tready``, ``res_tlast``,
+       ``res_tdata[63:32]``
+     - 43.932 to 177.996
+     - 2.0
+     - 14
+
+The supply pins are given in the abstract only (Power).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Uncertainty, setup and hold
+     - Registers
+   * - ``clk``
+     - 937.5 ps (1.067 GHz)
+     - 10 ns
+     - 30 ps, 8 ps
+     - tiles, banks, network, sequencer, streams, shadow configuration,
+       chains 0 to 7
+   * - ``ahb_hclk``
+     - 4.0 ns (250 MHz)
+     - 10 ns
+     - 100 ps, 8 ps
+     - AHB-Lite slave, staged configuration, patch count, chain 8
+
+The two clocks are asynchronous and need no relation of phase or frequency.
+Every signal that crosses between them passes a two-stage
+synchronizer (the apply and patch done handshakes and the status bits), or is
+a staged configuration value that stays still while the synchronized apply
+request is high. The constraints bound each crossing to one core period with
+``set_max_delay`` and cut its hold check, and the hand-off constraints carry
+these bounds, so the chip needs no exception of its own between the two
+clocks.
+
+``clk`` must come from the same source as the histogram stream and the
+result sink, because the stream budgets count from the clock at the macro's
+port registers.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The core clock runs on a buffered trunk from its west pin to the die centre
+and is balanced there over the tiles, the top's registers and the SRAMs. The
+figures below are the delay from the clock pin to the clock pins of the
+registers. The flat timing figures are taken over every register of both
+levels, midway between early and late arrival, with the constraints' driver
+(``BUFx4_ASAP7_75t_R``) on the clock port. The timing views give the same
+delay as the minimum and maximum clock tree paths, from the pin itself, with
+the early and late derates, as a table over the transition at the pin. The
+view figures below are at a 20 ps rising transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Flat timing, first to last register (mean)
+     - Timing view, minimum and maximum path
+     - Run
+   * - ``clk``
+     - SS
+     - 529.0 to 695.6 ps (582.7 ps), 29,649 registers
+     - 463.4 ps, 656.4 ps
+     - 14
+   * - ``clk``
+     - FF
+     - 307.0 to 406.7 ps (342.5 ps), 29,649 registers
+     - 276.2 ps, 390.7 ps
+     - 14
+   * - ``ahb_hclk``
+     - SS
+     - 131.3 to 133.4 ps (132.7 ps), 191 registers
+     - 98.2 ps, 107.3 ps
+     - 14
+   * - ``ahb_hclk``
+     - FF
+     - 68.3 to 71.9 ps (69.8 ps), 191 registers
+     - 57.2 ps, 63.3 ps
+     - 14
+
+The port registers of the core clock lie within 43.9 ps of their mean
+arrival at SS, where the specification allows 5% of the period (46.9 ps),
+in run 14.
 
 Port budgets
 ------------
 
-Outside the macro, a path may take 420 ps on the ``hist_*`` ports, 375 ps on
-the ``res_*`` ports and 2.0 ns on the ``ahb_*`` ports, counted from the mean
-clock arrival at the macro's port registers. Drivers are taken as
-``BUFx4_ASAP7_75t_R`` and loads as 5 fF.
+The budgets are the delay allowed outside the macro, counted from the mean
+clock arrival at the macro's port registers, for inputs and outputs alike.
+The minimum outside delay is 0 on every port. The constraints drive every
+input from ``BUFx4_ASAP7_75t_R``, load every port with 5 fF and derate cells
+and wires by 5% early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, max
+     - ``shift``, max
+   * - ``hist_tvalid``, ``hist_tlast``, ``hist_tdata``, ``hist_tready``
+     - ``clk``
+     - 420 ps
+     - 2.5 ns
+   * - ``res_tvalid``, ``res_tlast``, ``res_tdata``, ``res_tready``
+     - ``clk``
+     - 375 ps
+     - 2.5 ns
+   * - every ``ahb_`` port, ``ahb_hresetn`` included
+     - ``ahb_hclk``
+     - 2.0 ns
+     - 2.5 ns
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 234.4 ps
+     - 2.5 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ahb_hclk``
+     - 1.0 ns
+     - 2.5 ns
+   * - ``rst_n``
+     - asynchronous
+     - 937.5 ps to its synchronizer, no hold check
+     - 10 ns to its synchronizer, no hold check
+
+In the shift mode every budget is a quarter of the 10 ns period. ``scan_en``
+is constant in the constraints of each mode, so its budgets time no path.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion and release
+     - In the macro
+   * - ``rst_n``, active low
+     - ``clk``
+     - asynchronous, at any time
+     - a two-stage synchronizer, whose two flip-flops are the only ones with
+       an asynchronous clear, then one registered stage for the stream port
+       registers and one more for the logic and the tiles
+   * - ``ahb_hresetn``, active low
+     - ``ahb_hclk``
+     - synchronous to ``ahb_hclk``, timed as an ``ahb_`` input
+     - no synchronizer; it resets the fabric registers at the next rising
+       edge of ``ahb_hclk``
+
+Every other flip-flop has a synchronous reset or none, so each clock must
+run while its reset is low. The stream ports stop at least one cycle before
+the logic behind them enters reset and restart only after it has left, so no
+transfer is accepted while that logic is in reset. A reset of one domain
+leaves the other domain running: the core keeps its configuration and
+finishes its patch through a fabric reset, and the AHB-Lite slave answers
+through a core reset. The interface document (Renfrew-PDR interface,
+Resets) gives what each reset clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - During a core reset
+     - During a fabric reset
+   * - ``hist_tready``
+     - 0 by the second rising edge of ``clk`` after ``rst_n`` falls; after
+       the release it stays 0 until the core has copied a configuration
+     - unchanged
+   * - ``res_tvalid``
+     - 0 by the second rising edge of ``clk`` after ``rst_n`` falls, until
+       the logic has left reset
+     - unchanged
+   * - ``res_tlast``
+     - 0 while the logic is in reset
+     - unchanged
+   * - ``res_tdata``
+     - no defined value, to be ignored while ``res_tvalid`` is 0
+     - unchanged
+   * - ``ahb_hreadyout``
+     - unchanged
+     - 1 from the first rising edge of ``ahb_hclk`` with ``ahb_hresetn`` low
+   * - ``ahb_hresp``
+     - unchanged
+     - 0 from the same edge
+   * - ``ahb_hrdata``
+     - unchanged
+     - 0 from the same edge
+   * - ``scan_out``
+     - the last flip-flop of each chain, with no function outside shift
+     - the same
+
+A four-state simulation of the RTL finds ``hist_tready``, ``res_tvalid``,
+``res_tlast``, ``ahb_hreadyout`` and ``ahb_hresp`` known in every sample
+after reset (run 14).
+
+Scan
+----
+
+The macro has no test mode pin. ``scan_en`` selects the scan input of every
+scan flip-flop and is the test enable of every clock gate, so while it is
+high every gated clock runs. It is static in each mode: 0 in the functional
+mode and 1 in the shift mode, in which both clock pins run at 100 MHz.
+Every flip-flop is in a chain except the two stages of the core reset
+synchronizer. Each chain shifts its data out true on its ``scan_out``.
+
+Core chain t (0 to 7) runs from ``scan_in[t]`` through a share of the top's
+core flip-flops to tile t, through both chains of that tile (tile chain 0,
+then chain 1), out of the tile through a lockup latch that is open while
+``clk`` is low, and back through the rest of its share to ``scan_out[t]``.
+The latch adds no shift cycle. Chain 8 holds the fabric flip-flops. The
+layout flow stitches the chains by location after the first global
+placement (``flow/pdr_top/chains.tcl``) and lists every chain position in
+``build/pdr_top/scan_chains.txt``, which is not among the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top flip-flops before the tile
+     - Tile
+     - Top flip-flops after the tile
+     - Length (flip-flops and shift cycles)
+     - Run
+   * - 0
+     - ``clk``
+     - 423
+     - ``u_tile0``, 1,428 + 1,429
+     - 424
+     - 3,704
+     - 14
+   * - 1
+     - ``clk``
+     - 423
+     - ``u_tile1``, 1,428 + 1,429
+     - 424
+     - 3,704
+     - 14
+   * - 2
+     - ``clk``
+     - 423
+     - ``u_tile2``, 1,428 + 1,429
+     - 424
+     - 3,704
+     - 14
+   * - 3
+     - ``clk``
+     - 423
+     - ``u_tile3``, 1,428 + 1,429
+     - 424
+     - 3,704
+     - 14
+   * - 4
+     - ``clk``
+     - 423
+     - ``u_tile4``, 1,428 + 1,429
+     - 423
+     - 3,703
+     - 14
+   * - 5
+     - ``clk``
+     - 423
+     - ``u_tile5``, 1,428 + 1,429
+     - 424
+     - 3,704
+     - 14
+   * - 6
+     - ``clk``
+     - 423
+     - ``u_tile6``, 1,428 + 1,429
+     - 423
+     - 3,703
+     - 14
+   * - 7
+     - ``clk``
+     - 423
+     - ``u_tile7``, 1,428 + 1,429
+     - 425
+     - 3,705
+     - 14
+   * - 8
+     - ``ahb_hclk``
+     - 191
+     -
+     -
+     - 191
+     - 14
+
+The tile's chain lengths come from its own layout (run 7). A shift
+simulation of the routed netlists passes every chain of the top with the
+lengths above and both chains of the tile (run 14).
 
 Power
 -----
 
-VDD and VSS are on M8 and M9 straps, fed from bumps at most 40 um apart.
-The static drop inside the macro stays within 3% of the supply, shared as 2%
-in the top's grid and 1% inside each tile. The feed points assumed for the
-analysis are the straps under each bump, listed by the layout flow in
-``build/pdr_top/bump_sources.txt`` and given to the sign-off in
-``signoff/pdr_top.power.toml``.
+``VDD`` and ``VSS`` are fed from bumps straight above the macro. Their pins
+are the M9 straps and the ends of the M8 straps. Below them the grid has
+rails on M1 and M2 and straps on M5, M8 and M9, and it reaches the memories'
+M4 pins through M5 straps and the tiles' M6 pins through M7 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Pin shapes
+   * - ``VDD``
+     - M9
+     - vertical straps 2.4 um wide over the whole height of the die, centred
+       at x = 2.456 + 10k um, each stopping 1 um short of the keep-out
+   * - ``VSS``
+     - M9
+     - the same, centred at x = 7.456 + 10k um
+   * - ``VDD``, ``VSS``
+     - M8
+     - ends of the horizontal straps (0.3 um, a pair every 10.8 um) on the
+       west and east edges
+
+Bumps
+~~~~~
+
+The IR analysis assumes the bumps below. ``flow/pdr_top/power.tcl`` places
+them with the grid and writes their feed points, and the sign-off reads them
+from ``signoff/pdr_top.power.toml``, a committed copy of the generated list
+that ``make signoff`` compares with the build. The chip's bumps must stand
+where these feed points assume, or the IR analysis must be run again with
+the chip's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - pads
+     - 12 um, on a 20 um lattice from (16.156, 10.970) um, the two rails
+       alternating along rows and columns, so each rail's bumps stand 40 um
+       apart along a row or a column
+     - 14
+   * - bumps
+     - 141 on ``VDD`` and 141 on ``VSS``; none over the keep-out
+     - 14
+   * - feed points
+     - three on the rail's M9 strap under each pad, on the pad's centre line
+       and 4 um either side of it: 423 on each rail
+     - 14
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% per rail, shared as 2% in the
+top's grid and 1% inside each tile. The two drops add at a tile's cells. The
+analyses hold the feed points at the ideal supply, so the drop ahead of the
+bumps is not included. Both figures rest on the memories' stated power and
+are estimates (Open items and estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share
+     - Measured at TT (0.7 V), workload activity
+     - Run
+   * - top's grid, feed points to the cells, memory and tile pins
+     - 2%
+     - ``VDD`` 1.53% (10.7 mV), ``VSS`` 1.54% (10.8 mV), worst at tile
+       supply pins
+     - 14
+   * - inside each tile
+     - 1%
+     - 0.31% (2.2 mV)
+     - 7
+   * - both, at a tile's cells
+     - 3%
+     - 1.85%
+     - 14, 7
+
+The layout flow's own drop estimate on the placed top is not a sign-off
+figure (top IR record in the runs).
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures are the sign-off's, on the testbench's sustained workload (three
+back-to-back 16-pass patches) in the functional mode at TT, with extracted
+parasitics and activity from a simulation without cell delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Basis
+     - Run
+   * - eight tiles
+     - 60.0
+     - 7.498 mW a tile, the tile's own sign-off
+     - 7
+   * - sixteen memories
+     - 49.2
+     - Liberty power at the workload's activity, 13.2 mW, plus the stated
+       3.0 mW a 256x128 macro and 1.5 mW a 128x64 macro, 36.0 mW
+     - 14
+   * - the top's own cells, clock tree included
+     - 8.7
+     -
+     - 14
+   * - total
+     - 117.9
+     -
+     - 14
 
 Keep-out
 --------
 
 The stacked SPAD die's TSV field lies over a keep-out in the middle band,
-west of centre, of 4% of the macro's area. It holds no cell and no shape on
-M1 to M9, and the SoC must route nothing across it.
+west of the memory cluster and centred vertically in the band. The macro
+holds no cell, row, grid shape or signal wire inside it, blocks it to
+routing on M1 to M9 and places no bump over it. The chip must leave it free
+on every layer, bumps included.
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
 
-Nine chains run from ``scan_in[8:0]`` to ``scan_out[8:0]`` on the west edge.
-Chains 0 to 7 are on ``clk`` and chain 8 is on ``ahb_hclk``. Each core chain
-runs through a share of the top's core flip-flops and both chains of one
-tile, with a lockup latch where it leaves the tile. ``scan_en`` is static in
-each mode, and shift runs at 100 MHz on both clocks. The kit's scan
-flip-flops have only an inverted output, so the data on ``scan_out``
-is in true or inverted order as ``build/pdr_top/scan_chains.txt`` states for
-each chain.
+   * - Item
+     - Value
+     - Run
+   * - corners
+     - (50.004, 82.080) um and (134.568, 139.860) um
+     - 14
+   * - size
+     - 84.564 x 57.780 um, 3.99% of the die
+     - 14
+
+Open items and estimates
+------------------------
+
+Both levels give SIGNOFF PASS (runs 7 and 14). The following rest on
+estimates, stay open or were checked only in part:
+
+- The kit's memories have typical-only Liberty views. Paths through them are
+  timed at SS and FF on the typical view with a 10% derate, so their timing
+  is an estimate. Their power is their Liberty power plus the stated figures
+  above, so power and IR drop are estimates too. The GDS holds no memory
+  layout, so no layout check covers them.
+- The band target of no global-route overflow is open (``band_overflow`` in
+  ``signoff/pending``): 131 tracks before repair and 337 after it in run 14,
+  all on edges with free tracks, and detailed routing ends with no
+  violation.
+- The tile's timing views come from the router's estimates rather than its
+  extraction. Flat timing, which reads the tile's own parasitics, passes.
+- The core port registers' skew, 43.9 ps against 46.9 ps (run 14), has
+  little margin.
+- About 11,000 hold buffers sit in the top (11,249 in run 14), most on scan
+  shift paths between clock-gate branches.
+- The DRC deck ran on 258 of the die's 1,288 windows (run 14). The kit has
+  no LVS deck, so the layout's metal and vias were traced to the cells' pins
+  and no device was extracted.
+- Power leaves out glitches, because the activity comes from a simulation
+  without cell delays.
+- No test patterns were generated. The chains are checked by the shift
+  simulation alone.
