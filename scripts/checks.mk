@@ -98,3 +98,22 @@ $(flat_targets): check-flat-%:
 	  FLAT_SPEFS='$(call flat_spefs,$(word 2,$(subst -, ,$*)))' \
 	  FLAT_SDC=constraints/pdr_top_$(word 1,$(subst -, ,$*)).sdc FLAT_REPORTS=$(CHECKS)/flat/$* \
 	  $(STA) scripts/flat_timing.tcl)
+
+# clock arrivals by clock gate branch on one stage of the top, one corner a
+# session, named under the top's build folder for its settings;
+# PARASITICS=signoff reads the sign-off's SPEF of the routed top in place of
+# the router's extraction
+STAGE ?= 6_eco
+PARASITICS ?=
+clock_branch_name = $(STAGE)$(if $(PARASITICS),_$(PARASITICS))_$(1)
+clock_branch_targets := $(addprefix $(pdr_top_build)/reports/clock-branches-,SS FF)
+.PHONY: pdr_top-clock-branches $(clock_branch_targets)
+pdr_top-clock-branches: $(clock_branch_targets)
+
+$(clock_branch_targets): $(pdr_top_build)/reports/clock-branches-%:
+	@$(if $(filter-out signoff,$(PARASITICS)),$(error PARASITICS takes signoff or nothing))
+	@$(call run_check,$(CHECKS)/clock_branches/$(call clock_branch_name,$*).log, \
+	  BRANCH_STAGE=$(STAGE) BRANCH_CORNER=$* \
+	  BRANCH_SPEF=$(if $(PARASITICS),$(SIGNOFF_OUT)/pdr_top/parasitics/$*.spef) \
+	  BRANCH_REPORT=$(CHECKS)/clock_branches/$(call clock_branch_name,$*).txt \
+	  $(ROUTER) scripts/clock_branches.tcl)
