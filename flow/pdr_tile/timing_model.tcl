@@ -14,7 +14,7 @@ set ::sdc_no_drivers 1
 read_stage_constraints $routed
 set_layout_rules
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 } else {
   estimate_parasitics -placement
 }
