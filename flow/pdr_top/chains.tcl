@@ -27,6 +27,70 @@ proc clock_source {iterm} {
   return ""
 }
 
+# the clock gate or port that drives a flop's clock pin before the tree
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# A chain's flops in the order of order_chain, with the flops of each
+# stretch of a column bin_height tall taken clock gate by clock gate: the
+# gate that the stretch before ended with comes first, and one that the next
+# stretch holds comes last. Half of the links that joined flops of different
+# gates go, at no cost in length, so fewer shift paths cross between
+# branches of the clock tree, where the skew between them needs hold buffers.
+proc order_chain_by_gate {flops column_width toward_higher_x bin_height} {
+  set stretches {}
+  set stretch {}
+  set key ""
+  foreach flop [order_chain $flops $column_width $toward_higher_x] {
+    lassign [inst_center $flop] x y
+    set this [list [expr {$x / $column_width}] [expr {$y / $bin_height}]]
+    if {$this ne $key && [llength $stretch] > 0} {
+      lappend stretches $stretch
+      set stretch {}
+    }
+    set key $this
+    lappend stretch $flop
+  }
+  if {[llength $stretch] > 0} {
+    lappend stretches $stretch
+  }
+
+  set order {}
+  set last ""
+  set count [llength $stretches]
+  for {set index 0} {$index < $count} {incr index} {
+    set groups [dict create]
+    foreach flop [lindex $stretches $index] {
+      dict lappend groups [clock_driver $flop] $flop
+    }
+    set following {}
+    if {$index + 1 < $count} {
+      set following [lmap flop [lindex $stretches [expr {$index + 1}]] {clock_driver $flop}]
+    }
+    set names [lsort [dict keys $groups]]
+    set first [expr {$last in $names ? [list $last] : {}}]
+    set final {}
+    foreach name $names {
+      if {$name in $following && $name ni $first} {
+        set final [list $name]
+        break
+      }
+    }
+    foreach name [concat $first [lmap name $names {expr {$name in $first || $name in $final ? [continue] : $name}}] $final] {
+      lappend order {*}[dict get $groups $name]
+      set last $name
+    }
+  }
+  return $order
+}
+
 # a chain must not end on the first stage of a synchronizer
 proc move_end {order avoid_end_patterns} {
   set end [expr {[llength $order] - 1}]
@@ -95,12 +159,13 @@ proc reconnect_pin {inst pin net} {
 # core flops east of the strip in four columns of equal count, west to east,
 # each column split into a north half (tile t) and a south half (tile t + 4).
 # Chain 8 holds the fabric flops.
-proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patterns latch inverter buffer column_width west_strip chain_file} {
+proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patterns latch inverter buffer column_width bin_height west_strip chain_file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set enable_net [port_net $scan_enable]
   set width [expr {round($column_width * $dbu)}]
+  set bin [expr {round($bin_height * $dbu)}]
 
   set core {}
   set west {}
@@ -153,7 +218,7 @@ proc stitch_top_chains {tiles core_clock fabric_clock scan_enable avoid_end_patt
 
     # out along the lower half of the share and back along the upper half
     set share [dict get $shares $chain]
-    set order [order_chain $share $width 1]
+    set order [order_chain_by_gate $share $width 1 $bin]
     set ys [lsort -integer [lmap flop $share {lindex [inst_center $flop] 1}]]
     set middle [lindex $ys [expr {[llength $ys] / 2}]]
     set turn 0

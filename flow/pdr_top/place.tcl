@@ -14,7 +14,7 @@ set tiles [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
 # the chains begin and end in the west strip, west of the tiles
 set west_strip [expr {[[[lindex $tiles 0] getBBox] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 stitch_top_chains $tiles clk ahb_hclk scan_en {*.stage1*} DLLx1_ASAP7_75t_R \
-  INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R 10.0 $west_strip $::env(RESULTS_DIR)/scan_chains.txt
+  INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R 10.0 2.0 $west_strip $::env(RESULTS_DIR)/scan_chains.txt
 set scan_cells [concat [build_buffer_tree scan_en BUFx4f_ASAP7_75t_R 40] \
   [lmap inst [[ord::get_db_block] getInsts] {
     expr {[string match scan_out_driver_* [$inst getName]] || [string match scan_lockup_* [$inst getName]] ?
