@@ -20,22 +20,21 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 40 -max_sink_slew 100
 
-# port delays count from the tree's mean arrival at the port registers once
-# the tree exists, so the constraints are read again after the port
-# registers are brought near their mean
-balance_port_registers {hist_t* res_t*} clk 20 BUFx4f_ASAP7_75t_R 3
+# port delays count from the tree's mean arrival once the tree exists
 read_stage_constraints 1
 relax_scan_enable
-tighten_input_hold
 
 estimate_parasitics -placement
+set_hold_budget_references
 repair_clock_nets
 detailed_placement
 
-# 10 ps of hold margin, which flat timing with the tiles takes back
+# hold is repaired on the routed top's extracted wires alone, and setup
+# repair here may add no hold buffer: on this placement estimate the ingress
+# branch read 37 ps later than extracted, and the stream inputs took buffers
+# that left them 50 ps of hold slack at the sign-off
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -setup -max_buffer_percent 0
 detailed_placement
 check_placement -verbose
 global_connect

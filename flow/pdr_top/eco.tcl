@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 5_route 1
 relax_scan_enable
-tighten_input_hold
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 # slew and timing repair on extracted wires: only new and resized cells
@@ -11,6 +10,15 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 # so both repairs keep some margin
 remove_fillers
 global_route -start_incremental
+
+# the port registers on extracted wires, as the sign-off times them, into
+# 35 ps of the mean, 12 ps inside the sign-off's window. Earlier ones are not
+# moved, since an input register clocked later needs more hold buffers. One
+# round, because the nets that it changes have no wires until they are
+# routed again
+balance_port_registers {hist_t* res_tready} {hist_tready res_t*} clk 35 BUFx4f_ASAP7_75t_R 1 \
+  [list extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing]
+set_hold_budget_references
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10

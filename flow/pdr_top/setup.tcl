@@ -18,14 +18,66 @@ proc relax_scan_enable {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-# the sign-off picks the reference register of the port budgets in each
-# corner alone, which put the core inputs' hold 22 ps worse than the flow saw,
-# so that the flow repairs the inputs' hold against budgets 30 ps earlier
-proc tighten_input_hold {} {
-  set core [get_ports {hist_tvalid hist_tlast hist_tdata* res_tready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-  set fabric [get_ports {ahb_hresetn ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* scan_in[8]}]
-  set_input_delay {*}[at_mean_arrival clk] -min -30 $core
-  set_input_delay {*}[at_mean_arrival ahb_hclk] -min -30 $fabric
+# the rising edge's arrival at each register of a clock at one corner,
+# midway between early and late; clock gates, memories and tiles are left out
+# as the port budgets' reference leaves them out
+proc register_arrivals {clock corner} {
+  set head "($clock ^) r "
+  set found {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master] || $master eq "pdr_tile"} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $name]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      error "no arrival of $clock at $name: $text"
+    }
+    dict set found $name [expr {($early + $late) / 2}]
+  }
+  if {[dict size $found] == 0} {
+    error "no register of $clock has an arrival at $corner"
+  }
+  return $found
+}
+
+proc mean_of {arrivals} {
+  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+}
+
+proc nearest_to_mean {arrivals} {
+  set mean [mean_of $arrivals]
+  set best ""
+  dict for {pin time} $arrivals {
+    set gap [expr {abs($time - $mean)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $pin
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
+# The sign-off reads one corner at a time and takes the register nearest
+# that corner's mean arrival as the reference of the port budgets, while the
+# flow holds both corners and the constraints pick one register for both.
+# The hold budgets, all zero, are set again against the fast corner's
+# reference, where hold binds.
+proc set_hold_budget_references {} {
+  set core_inputs [get_ports {hist_tvalid hist_tlast hist_tdata* res_tready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set core_outputs [get_ports {hist_tready res_tvalid res_tlast res_tdata* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+  set fabric_inputs [get_ports {ahb_hresetn ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* scan_in[8]}]
+  set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[8]}]
+  foreach {clock inputs outputs} [list clk $core_inputs $core_outputs ahb_hclk $fabric_inputs $fabric_outputs] {
+    set reference [get_pins [nearest_to_mean [register_arrivals $clock fast]]]
+    unset_input_delay -min -clock [get_clocks $clock] $inputs
+    set_input_delay -min 0 -clock $clock -reference_pin $reference -add_delay $inputs
+    unset_output_delay -min -clock [get_clocks $clock] $outputs
+    set_output_delay -min 0 -clock $clock -reference_pin $reference -add_delay $outputs
+    puts "hold budgets of $clock count from [get_full_name $reference]"
+  }
 }
 
 # the flops that capture an input port or drive an output port, through
@@ -53,49 +105,133 @@ proc port_registers {ports} {
   return [lsort -unique $found]
 }
 
-# the rising clock edge's arrival at a pin, midway between early and late, at
-# the slow corner
-proc rising_arrival {pin clock} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no arrival of $clock at $pin: $text"
+# the registers that capture an input port or launch an output port,
+# through any logic
+proc port_path_registers {inputs outputs} {
+  set captured [get_fanout -from [get_ports $inputs] -flat -endpoints_only -trace_arcs enabled]
+  set launched [get_fanin -to [get_ports $outputs] -flat -startpoints_only -trace_arcs enabled]
+  set found {}
+  foreach pin [concat $captured $launched] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst ne "NULL" && [is_scan_flop $inst]} {
+      lappend found $inst
+    }
   }
-  return [expr {($early + $late) / 2}]
+  return [lsort -unique $found]
 }
 
-# The tree builder balances the gated branches against the free ones only
-# coarsely, and the sign-off holds every port register within 5% of the
-# period of their mean arrival. Each port register that comes more than the
-# tolerance early gets its clock through one more buffer, a leaf net at a
-# time, and the mean is taken again after each round.
-proc balance_port_registers {ports clock tolerance buffer rounds} {
-  set block [ord::get_db_block]
-  set registers [port_registers [sorted_ports $ports]]
+# The sign-off holds every port register within 5% of the period of the
+# mean arrival over all registers of the clock. The tree builder balances
+# gated branches against free ones only coarsely, so a clock gate whose port
+# registers come early as a whole gets one more buffer ahead of it, and a
+# port register that is still early after that gets its clock through one
+# more buffer, a leaf net at a time. Arrivals are taken again after each
+# round, on the parasitics that the given command makes.
+proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasitics} {
+  set registers [port_path_registers $inputs $outputs]
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
-    set arrivals {}
+    {*}$parasitics
+    set all [register_arrivals $clock slow]
+    set mean [mean_of $all]
+    set early_gates [dict create]
+    set early_leaves [dict create]
+    set count 0
     foreach register $registers {
-      lappend arrivals [list $register [rising_arrival "[$register getName]/CLK" $clock]]
-    }
-    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
-    set early [dict create]
-    foreach entry $arrivals {
-      lassign $entry register arrival
-      if {$arrival < $mean - $tolerance} {
-        set pin [$register findITerm CLK]
-        dict lappend early [[$pin getNet] getName] "[$register getName]/CLK"
+      set pin "[$register getName]/CLK"
+      set arrival [dict get $all [string map {\\ {}} $pin]]
+      if {$arrival >= $mean - $tolerance} {
+        continue
       }
+      incr count
+      set gate [clock_gate_of $register]
+      if {$gate ne ""} {
+        dict lappend early_gates $gate $arrival
+      }
+      dict lappend early_leaves [[[$register findITerm CLK] getNet] getName] $pin
     }
-    puts [format "port registers: %d, mean arrival %.1f, %d early by over %.1f" \
-      [llength $registers] $mean [llength [join [dict values $early]]] $tolerance]
-    if {[dict size $early] == 0} {
+    puts [format "port registers: %d, mean arrival over all registers %.1f, %d early by over %.1f" \
+      [llength $registers] $mean $count $tolerance]
+    if {$count == 0} {
       return
     }
-    dict for {net pins} $early {
-      insert_buffer -buffer_cell $buffer -load_pins [get_pins $pins] \
-        -buffer_name port_clock_delay -net_name port_clock_delay
+    set delayed_gates {}
+    dict for {gate arrivals} $early_gates {
+      set branch [gate_branch_arrivals $gate $all]
+      if {[llength $arrivals] * 2 >= [llength $branch] && [mean_of_list $branch] < $mean - $tolerance} {
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins "[$gate getName]/CLK"] \
+          -buffer_name port_gate_delay -net_name port_gate_delay
+        lappend delayed_gates $gate
+      }
+    }
+    set delayed_leaves 0
+    dict for {net pins} $early_leaves {
+      set behind_delayed_gate 0
+      foreach gate $delayed_gates {
+        if {[clock_gate_of [[ord::get_db_block] findInst [file dirname [lindex $pins 0]]]] eq $gate} {
+          set behind_delayed_gate 1
+        }
+      }
+      if {!$behind_delayed_gate} {
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins $pins] \
+          -buffer_name port_clock_delay -net_name port_clock_delay
+        incr delayed_leaves
+      }
+    }
+    puts "port registers: [llength $delayed_gates] clock gates and $delayed_leaves leaf nets delayed"
+  }
+}
+
+proc mean_of_list {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# the clock gate that drives a register through clock buffers, or ""
+proc clock_gate_of {register} {
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# arrivals of the registers behind a clock gate, from a dictionary of all
+proc gate_branch_arrivals {gate all} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [$output getNet]
+      } else {
+        set pin [string map {\\ {}} "[$inst getName]/CLK"]
+        if {[dict exists $all $pin]} {
+          lappend found [dict get $all $pin]
+        }
+      }
     }
   }
+  return $found
 }
