@@ -87,38 +87,33 @@ only when the netlist's top module uses it nowhere.
 Run
 ---
 
-The views are those that ``make handoff`` wrote for commit 315c0c2 from the
-routed top (``6_eco``). The timing model script now marks both Liberty views
-as estimates in their library comment, because the memories' Liberty has a
-typical corner only. ``make handoff`` was not run again for this record, so
-the views in ``build/handoff`` are still unmarked and fail the marking check
-alone. The two Liberty views were written again with the marking into
-``build/handoff_check/views`` by the timing model script on the same routed
-top, and differ from those in ``build/handoff`` only in the comment line. The
-other ten views were linked from ``build/handoff``. The check took 19 s at 4
-threads.
+Run 23 read the views that ``make handoff`` wrote from run 21's routed top
+(commit 3d810c2, ``6_eco``), with both Liberty views marked as estimates in
+their library comment, because the memories' Liberty has a typical corner
+only. The check took 22 s at 4 threads.
 
 .. code-block:: text
 
    PASS pdr_top handoff_ports 442 signal ports (332 in, 110 out) agree by name and
         direction in the abstract, the netlist, the pin order and the SS and FF
         Liberty, cell pdr_top in each
+   PASS pdr_top handoff_supply_pins VDD POWER, VSS GROUND in the abstract and both
+        Liberty views
    PASS pdr_top handoff_pin_order 442 rows match the abstract's pin shapes in edge,
         layer and centre (within 0.0005 um); west 375, north 0, east 67, south 0
    PASS pdr_top handoff_budgets clk SS: the budgets of 326 ports hold for a reference
-        arrival from 406.6 (hist_tdata[7] hold 398.6) to 603.4 (hist_tdata[232]
-        setup -115.8) ps, the view's insertion delay is 508.9 to 701.3 ps, so 508.9
-        to 603.4 ps meets every budget (narrowest at a clock transition of 304.137 ps)
+        arrival from 521.7 (hist_tdata[76] hold 513.7) to 740.8 (res_tready setup
+        -208.2) ps, the view's insertion delay is 529.8 to 675.7 ps, so 529.8 to
+        675.7 ps meets every budget (narrowest at a clock transition of 305.041 ps)
    PASS pdr_top handoff_outline abstract BLOCK 552.312 x 221.940 um, GDS die area
         552.312 x 221.940 um at 0.000 0.000
    RECORD pdr_top handoff_outline obstructions or pins reach 0.023 um outside the
         abstract's outline
-   PASS pdr_top handoff_keepout closed on M1 to M9 over the keep-out 49.376 81.022
-        134.604 140.918 (4.06% of the die, 3.6% to 4.4%), the largest area of the
+   PASS pdr_top handoff_keepout closed on M1 to M9 over the keep-out 49.888 81.022
+        134.640 140.224 (4.04% of the die, 3.6% to 4.4%), the largest area of the
         GDS without cells or metal
    PASS pdr_top handoff_estimate SS and FF views marked as estimates and name the
         typical-only memories (8 fakeram_256x128, 8 fakeram7_128x64 in the netlist)
-   pdr_top: 0 failed
 
 .. list-table::
    :header-rows: 1
@@ -130,32 +125,32 @@ threads.
      - L meeting every budget (ps)
    * - ``clk`` SS
      - 326
-     - 406.6 to 603.4
-     - 508.9 to 701.3
-     - 508.9 to 603.4
+     - 521.7 to 740.8
+     - 529.8 to 675.7
+     - 529.8 to 675.7
    * - ``ahb_hclk`` SS
      - 94
-     - 58.6 to 291.1
-     - 144.8 to 153.6
-     - 144.8 to 153.6
+     - 116.9 to 290.6
+     - 143.9 to 154.6
+     - 143.9 to 154.6
    * - ``clk`` FF
      - 326
-     - 234.2 to 368.8
-     - 273.5 to 388.1
-     - 273.5 to 368.8
+     - 305.5 to 411.3
+     - 304.7 to 392.2
+     - 305.5 to 392.2
    * - ``ahb_hclk`` FF
      - 94
-     - 33.0 to 137.5
-     - 70.4 to 76.2
-     - 70.4 to 76.2
+     - 74.7 to 150.4
+     - 80.9 to 89.0
+     - 80.9 to 89.0
 
 Each row is taken at the clock transition where the range is narrowest. The
 eight AHB-Lite inputs that the macro does not read (``ahb_hburst``,
 ``ahb_hprot`` and ``ahb_htrans[0]``) have no arcs and are used nowhere in the
 netlist.
 The keep-out found in the GDS encloses the floorplan's keep-out (50.004
-82.080 134.568 139.860 in the layout check of the top sign-off record) by up
-to 1.06 um, where the rows stop short of it.
+82.080 134.568 139.860 in the layout check) by up to 1.06 um, where the
+rows stop short of it.
 
 The ``RECORD`` line is a property of the layout, which the check notes and
 does not fail on. Shapes on M5 reach 0.023 um below and above the die area in
@@ -165,7 +160,7 @@ M9 reach 0.009 um past the outline.
 Failing inputs
 --------------
 
-The check was run on scratch folders that link the marked views and replace
+The check was run on the views of commit 315c0c2 in scratch folders that link the marked views and replace
 one of them. With ``res_tvalid`` renamed in a copy of the abstract:
 
 .. code-block:: text
@@ -194,8 +189,8 @@ Without the pin order, and with a line added inside a table of the FF view:
         expected a value or ',' in an argument list, found '='
 
 The router read the FF view with the added line without a warning, and the
-text reader of the check stopped on it. On ``build/handoff`` as it stands the
-check fails on the marking only:
+text reader of the check stopped on it. On the views of commit 315c0c2,
+written before the marking, the check failed on the marking only:
 
 .. code-block:: text
 

@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record beside this table. Figures are
 at the slow corner (SS, 0.63 V, 100 C, 5% OCV) unless the column says
 otherwise; hold is at the fast corner. WNS and TNS are setup slack in ps,
-area is standard-cell area in um2.
+area is standard-cell area in um2. Overflow is in tracks of the top's global
+route; where two figures stand, they are before and after its repair.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +219,58 @@ area is standard-cell area in um2.
      -
      -
      - top_ir.rst
+   * - 19
+     - 315c0c2, trial
+     - pdr_top
+     - hold budgets against the fast corner's own reference, chains by clock gate, no hold repair at the tree; sign-off timing alone: FAIL on port skew (47.9 ps)
+     - +43.6
+     - 0
+     - +5.4
+     - 122, 328
+     - 0
+     - -
+     - top_closure.rst
+   * - 20
+     - 315c0c2, trial
+     - pdr_top
+     - hold repaired on extraction alone, port registers balanced to the mean over all registers; sign-off timing alone: PASS, port skew 37.9 ps
+     - +57.6
+     - 0
+     - +5.0
+     - 131, 273
+     - 0
+     - -
+     - top_closure.rst
+   * - 21
+     - 3d810c2
+     - both
+     - whole sign-off, tile PASS and top PASS: tile views on extraction, 4,875 hold buffers in the top, port skew 34.2 ps
+     - +32.0 tile, +103.1 top
+     - 0
+     - +11.2 tile, +5.4 top
+     - 70, 122
+     - 0
+     - 2,357 tile, 5,305 top
+     - top_closure.rst
+   * - 22
+     - 3d810c2, trial
+     - pdr_top
+     - placement for routability as well as timing; not kept
+     - +29.8 after the tree
+     - -
+     - -
+     - 62, 422
+     - -
+     - -
+     - top_closure.rst
+   * - 23
+     - 3d810c2
+     - pdr_top
+     - hand-off views read back by make handoff-check: PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - handoff_views.rst

@@ -117,3 +117,15 @@ $(clock_branch_targets): $(pdr_top_build)/reports/clock-branches-%:
 	  BRANCH_SPEF=$(if $(PARASITICS),$(SIGNOFF_OUT)/pdr_top/parasitics/$*.spef) \
 	  BRANCH_REPORT=$(CHECKS)/clock_branches/$(call clock_branch_name,$*).txt \
 	  $(ROUTER) scripts/clock_branches.tcl)
+
+# hold slack at every register input on the routed top, the router's
+# extraction against the sign-off's parasitics, one corner a session: the
+# difference that the flow's hold margin has to cover
+hold_correlation_targets := $(addprefix $(pdr_top_build)/reports/hold-correlation-,SS FF)
+.PHONY: pdr_top-hold-correlation $(hold_correlation_targets)
+pdr_top-hold-correlation: $(hold_correlation_targets)
+
+$(hold_correlation_targets): $(pdr_top_build)/reports/hold-correlation-%:
+	@$(call run_check,$(CHECKS)/hold_correlation/$*.log, \
+	  CORRELATION_CORNER=$* CORRELATION_SPEF=$(SIGNOFF_OUT)/pdr_top/parasitics/$*.spef \
+	  $(ROUTER) scripts/hold_correlation.tcl)
