@@ -274,3 +274,14 @@ route; where two figures stand, they are before and after its repair.
      - -
      - -
      - handoff_views.rst
+   * - 24
+     - d3921d1, trial
+     - pdr_top
+     - soft placement blockages at the ends of the memory pairs; not kept
+     - +125.5 flow
+     - -
+     - +4.0 flow
+     - 896, 795
+     - -
+     - -
+     - top_closure.rst

@@ -1,7 +1,7 @@
 Top closure: hold buffers, port skew and the band
 ==================================================
 
-Runs 19 to 22 take up what run 14 left in the top: about 11,000 hold
+Runs 19 to 24 take up what run 14 left in the top: about 11,000 hold
 buffers, a port skew 3 ps inside its window, a flow whose clock arrivals did
 not predict the sign-off's, and the band's global-route overflow. Run 21 is
 the build at commit 3d810c2 that both levels were signed off on. Figures are
@@ -72,7 +72,12 @@ parasitics:
           5th percentile -3.5, median -1.5, most 2.2 ps; worst 13.6 ps flow, 15.8 ps sign-off
 
 The sign-off reads single endpoints up to 7.2 ps worse than the flow (10.1
-ps on run 20's layout), so the routed repair's 10 ps hold margin stays.
+ps on run 20's layout), so the routed repair's 10 ps hold margin stays. The measurement fails when
+an input is missing, as it did on a folder without the sign-off's parasitics:
+
+.. code-block:: text
+
+   FAIL pdr_top hold_correlation FF input is missing: .../nonexistent/pdr_top/parasitics/FF.spef
 
 Port skew and the flow's clock arrivals
 ---------------------------------------
@@ -129,12 +134,21 @@ Band overflow
 With the hold buffers moved out of the global-route stage, its repair adds
 little to the overflow. The first global route also improved, since the
 placement that the clock tree stage hands on carries 6,243 fewer cells
-(32,670 against 38,913). The overflow lies at the south ends of the memory columns at x = 200
-to 220 um and 320 to 360 um, y = 60 to 80 um. Run 22 (a trial) placed the
-top for routability as well as timing: 62 tracks before repair, but 422
-after, and 29 ps less setup slack after the tree, so it was not kept. The
-target of no overflow stays missed with run 21's 70 tracks as the best
-figure; detailed routing ends with no violation.
+(32,670 against 38,913).
+
+The overflow lies at the south ends of the inner histogram pairs (banks 2
+and 3 at x = 195 to 217 um, banks 4 and 5 at x = 335 to 352 um), almost all
+of it one track on gcells that the memories' lower edge (y = 69.12 um) cuts,
+where the wires leave the feeder channel between the two memories of a pair.
+Of the 331 nets on the overflowing edges below banks 2 and 3, 146 belong to
+the feeders' logic, 88 to the memories' pins and 64 to buffers and logic
+cells outside both. Run 22 (a trial) placed the top for routability as well
+as timing: 62 tracks before repair, but 422 after, and 29 ps less setup
+slack after the tree. Run 24 (a trial, at 4 threads) put soft placement
+blockages 12 rows deep at both ends of every pair: 896 tracks before repair
+and 795 after. Neither was kept. The target of no overflow stays missed with
+run 21's 70 tracks as the best figure; detailed routing ends with no
+violation.
 
 Sign-off of run 21
 ------------------
