@@ -8,9 +8,9 @@ ports, registers and behaviour are given in the interface document
 the macro and what it can expect from it.
 
 Every measured figure below names the run that made it, as numbered in the
-run table (Runs). Run 14 is the top's sign-off at commit 148856d, and run 7
-the tile's at commit 93663f5. A later sign-off replaces the figures row by
-row.
+run table (Runs). Run 21 is the sign-off of both levels at commit 3d810c2,
+and run 23 the read-back of the hand-off views written from that build. A
+later sign-off replaces the figures row by row.
 
 Views
 -----
@@ -19,7 +19,9 @@ Views
 taken from the routed top after its ECO stage and from the routed tile, and
 they are written again when the top is routed again or when a script, a
 constraint or a setting behind them changes. The figures on this page that
-come from the views were read from those written on run 14's routed top.
+come from the views were read from those written from run 21's routed top,
+which the hand-off check read back without a fault in run 23 (Hand-off views
+read back).
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +63,10 @@ top with extracted parasitics and the functional constraints. The scan enable
 is left free, so that the views hold the arcs of both modes. The views were
 written without the ports' driving cells, so the chip's own drivers are
 timed once. The inputs that the macro does not read (``ahb_hburst``,
-``ahb_hprot`` and ``ahb_htrans[0]``) have no arcs.
+``ahb_hprot`` and ``ahb_htrans[0]``) have no arcs. The library comment of
+both views begins with "Estimate" and names ``fakeram_256x128`` and
+``fakeram7_128x64``, because the memories' Liberty has a typical corner only
+(Open items and estimates).
 
 The port budgets count from the mean clock arrival at the port registers. The
 hand-off constraints name one register's clock pin as the reference of each
@@ -75,11 +80,11 @@ without the sign-off's own procedures.
      - Reference pin of the port budgets
      - Run
    * - ``clk``
-     - ``u_rotator.gen_network[5].network_word[181]$_DFF_P_/CLK``
-     - 14
+     - ``u_rotator.gen_network[1].network_word[79]$_DFF_P_/CLK``
+     - 21
    * - ``ahb_hclk``
-     - ``u_ahb_regs.staged_template[43]$_DFFE_PP_/CLK``
-     - 14
+     - ``u_ahb_regs.ahb_hrdata[14]$_SDFFE_PP0P_/CLK``
+     - 21
 
 Note that OpenSTA passes no rising clock edge through a clock gate whose test
 enable is held high, so with the shift constraints it leaves the registers
@@ -109,24 +114,24 @@ bits run upward from bit 0 unless the table says otherwise.
      - ``scan_en``
      - 1.020
      -
-     - 14
+     - 21
    * - west
      - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to
        ``scan_out[8]``
      - 3.276 to 41.916
      - 2.3
-     - 14
+     - 21
    * - west
      - ``hist_tlast``, ``hist_tready``, ``hist_tvalid``, ``rst_n``
      - 43.932 to 45.468
      - 0.5
-     - 14
+     - 21
    * - west
      - ``hist_tdata``, bit k beside bit k + 128: 0, 128, 1, 129 and so on to
        127, 255, with ``clk`` between bits 92 and 220 at 141.372
      - 45.996 to 177.996
      - 0.5
-     - 14
+     - 21
    * - west
      - ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_hwrite``,
        ``ahb_hready``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hsize``,
@@ -134,13 +139,13 @@ bits run upward from bit 0 unless the table says otherwise.
        ``ahb_hreadyout``, ``ahb_hresp``
      - 180.012 to 220.908
      - 0.432
-     - 14
+     - 21
    * - east
      - ``res_tdata[31:0]``, ``res_tvalid``, ``res_tready``, ``res_tlast``,
        ``res_tdata[63:32]``
      - 43.932 to 177.996
      - 2.0
-     - 14
+     - 21
 
 The supply pins are given in the abstract only (Power).
 
@@ -203,28 +208,28 @@ view figures below are at a 20 ps rising transition.
      - Run
    * - ``clk``
      - SS
-     - 529.0 to 695.6 ps (582.7 ps), 29,649 registers
-     - 463.4 ps, 656.4 ps
-     - 14
+     - 542.3 to 673.6 ps (593.8 ps), 29,649 registers
+     - 483.3 ps, 629.5 ps
+     - 21
    * - ``clk``
      - FF
-     - 307.0 to 406.7 ps (342.5 ps), 29,649 registers
-     - 276.2 ps, 390.7 ps
-     - 14
+     - 312.6 to 393.6 ps (341.0 ps), 29,649 registers
+     - 286.1 ps, 373.9 ps
+     - 21
    * - ``ahb_hclk``
      - SS
-     - 131.3 to 133.4 ps (132.7 ps), 191 registers
-     - 98.2 ps, 107.3 ps
-     - 14
+     - 165.5 to 171.8 ps (169.1 ps), 191 registers
+     - 128.3 ps, 139.1 ps
+     - 21
    * - ``ahb_hclk``
      - FF
-     - 68.3 to 71.9 ps (69.8 ps), 191 registers
-     - 57.2 ps, 63.3 ps
-     - 14
+     - 86.7 to 93.6 ps (90.3 ps), 191 registers
+     - 73.2 ps, 81.4 ps
+     - 21
 
-The port registers of the core clock lie within 43.9 ps of their mean
+The port registers of the core clock lie within 34.2 ps of their mean
 arrival at SS, where the specification allows 5% of the period (46.9 ps),
-in run 14.
+in run 21.
 
 Port budgets
 ------------
@@ -336,7 +341,7 @@ Resets) gives what each reset clears.
 
 A four-state simulation of the RTL finds ``hist_tready``, ``res_tvalid``,
 ``res_tlast``, ``ahb_hreadyout`` and ``ahb_hresp`` known in every sample
-after reset (run 14).
+after reset (run 21).
 
 Scan
 ----
@@ -373,67 +378,67 @@ placement (``flow/pdr_top/chains.tcl``) and lists every chain position in
      - ``u_tile0``, 1,428 + 1,429
      - 424
      - 3,704
-     - 14
+     - 21
    * - 1
      - ``clk``
      - 423
      - ``u_tile1``, 1,428 + 1,429
      - 424
      - 3,704
-     - 14
+     - 21
    * - 2
      - ``clk``
      - 423
      - ``u_tile2``, 1,428 + 1,429
-     - 424
-     - 3,704
-     - 14
+     - 425
+     - 3,705
+     - 21
    * - 3
      - ``clk``
      - 423
      - ``u_tile3``, 1,428 + 1,429
      - 424
      - 3,704
-     - 14
+     - 21
    * - 4
      - ``clk``
      - 423
      - ``u_tile4``, 1,428 + 1,429
      - 423
      - 3,703
-     - 14
+     - 21
    * - 5
      - ``clk``
-     - 423
-     - ``u_tile5``, 1,428 + 1,429
      - 424
+     - ``u_tile5``, 1,428 + 1,429
+     - 423
      - 3,704
-     - 14
+     - 21
    * - 6
      - ``clk``
      - 423
      - ``u_tile6``, 1,428 + 1,429
      - 423
      - 3,703
-     - 14
+     - 21
    * - 7
      - ``clk``
      - 423
      - ``u_tile7``, 1,428 + 1,429
-     - 425
-     - 3,705
-     - 14
+     - 424
+     - 3,704
+     - 21
    * - 8
      - ``ahb_hclk``
      - 191
      -
      -
      - 191
-     - 14
+     - 21
 
-The tile's chain lengths come from its own layout (run 7). A shift
+The tile's chain lengths come from its own layout (run 21). A shift
 simulation of the routed netlists passes every chain of the top with the
-lengths above and both chains of the tile (run 14).
+lengths above and both chains of the tile (run 21).
 
 Power
 -----
@@ -481,14 +486,14 @@ the chip's own.
      - 12 um, on a 20 um lattice from (16.156, 10.970) um, the two rails
        alternating along rows and columns, so each rail's bumps stand 40 um
        apart along a row or a column
-     - 14
+     - 21
    * - bumps
      - 141 on ``VDD`` and 141 on ``VSS``; none over the keep-out
-     - 14
+     - 21
    * - feed points
      - three on the rail's M9 strap under each pad, on the pad's centre line
        and 4 um either side of it: 423 on each rail
-     - 14
+     - 21
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -510,15 +515,15 @@ are estimates (Open items and estimates).
      - 2%
      - ``VDD`` 1.53% (10.7 mV), ``VSS`` 1.54% (10.8 mV), worst at tile
        supply pins
-     - 14
+     - 21
    * - inside each tile
      - 1%
      - 0.31% (2.2 mV)
-     - 7
+     - 21
    * - both, at a tile's cells
      - 3%
      - 1.85%
-     - 14, 7
+     - 21
 
 The layout flow's own drop estimate on the placed top is not a sign-off
 figure (top IR record in the runs).
@@ -538,22 +543,22 @@ parasitics and activity from a simulation without cell delays.
      - Basis
      - Run
    * - eight tiles
-     - 60.0
-     - 7.498 mW a tile, the tile's own sign-off
-     - 7
+     - 60.1
+     - 7.518 mW a tile, the tile's own sign-off
+     - 21
    * - sixteen memories
      - 49.2
      - Liberty power at the workload's activity, 13.2 mW, plus the stated
        3.0 mW a 256x128 macro and 1.5 mW a 128x64 macro, 36.0 mW
-     - 14
+     - 21
    * - the top's own cells, clock tree included
-     - 8.7
+     - 7.2
      -
-     - 14
+     - 21
    * - total
-     - 117.9
+     - 116.5
      -
-     - 14
+     - 21
 
 Keep-out
 --------
@@ -572,16 +577,16 @@ on every layer, bumps included.
      - Run
    * - corners
      - (50.004, 82.080) um and (134.568, 139.860) um
-     - 14
+     - 21
    * - size
      - 84.564 x 57.780 um, 3.99% of the die
-     - 14
+     - 21
 
 Open items and estimates
 ------------------------
 
-Both levels give SIGNOFF PASS (runs 7 and 14). The following rest on
-estimates, stay open or were checked only in part:
+Both levels give SIGNOFF PASS (run 21, commit 3d810c2). The following rest
+on estimates, stay open or were checked only in part:
 
 - The kit's memories have typical-only Liberty views. Paths through them are
   timed at SS and FF on the typical view with a 10% derate, so their timing
@@ -589,16 +594,18 @@ estimates, stay open or were checked only in part:
   above, so power and IR drop are estimates too. The GDS holds no memory
   layout, so no layout check covers them.
 - The band target of no global-route overflow is open (``band_overflow`` in
-  ``signoff/pending``): 131 tracks before repair and 337 after it in run 14,
+  ``signoff/pending``): 70 tracks before repair and 122 after it in run 21,
   all on edges with free tracks, and detailed routing ends with no
   violation.
-- The tile's timing views come from the router's estimates rather than its
-  extraction. Flat timing, which reads the tile's own parasitics, passes.
-- The core port registers' skew, 43.9 ps against 46.9 ps (run 14), has
-  little margin.
-- About 11,000 hold buffers sit in the top (11,249 in run 14), most on scan
-  shift paths between clock-gate branches.
-- The DRC deck ran on 258 of the die's 1,288 windows (run 14). The kit has
+- The worst hold slack at FF is 5.4 ps in the sign-off (run 21). The layout
+  flow repairs hold to 10 ps on its own extraction, and single endpoints
+  read up to 7.2 ps worse in the sign-off than in the flow (run 21).
+- The top holds 4,875 hold buffers (run 21). The stream inputs take about
+  three each, because an input's hold is timed from the reference
+  register's early arrival to the capturing register's late one. About
+  10,700 buffers from setup repair also sit in the top and were not
+  examined.
+- The DRC deck ran on 258 of the die's 1,288 windows (run 21). The kit has
   no LVS deck, so the layout's metal and vias were traced to the cells' pins
   and no device was extracted.
 - Power leaves out glitches, because the activity comes from a simulation
