@@ -285,3 +285,14 @@ route; where two figures stand, they are before and after its repair.
      - -
      - -
      - top_closure.rst
+   * - 25
+     - d3921d1
+     - both
+     - make signoff on a clean clone, 33 min: tile PASS, top PASS, figures as run 21, project checks pass
+     - +32.0 tile, +103.1 top
+     - 0
+     - +11.2 tile, +5.4 top
+     - 70, 122
+     - 0
+     - 2,357 tile, 5,305 top
+     - top_closure.rst
