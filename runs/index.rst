@@ -296,3 +296,14 @@ route; where two figures stand, they are before and after its repair.
      - 0
      - 2,357 tile, 5,305 top
      - top_closure.rst
+   * - 26
+     - 8586cb6
+     - both
+     - signoff run --release on a clean clone after run 25: tile PASS, top PASS
+     - +32.0 tile, +103.1 top
+     - 0
+     - +11.2 tile, +5.4 top
+     - 70, 122
+     - 0
+     - 2,357 tile, 5,305 top
+     - release_1_0.rst

@@ -13,18 +13,24 @@ sequencer and an AHB-Lite slave on a 250 MHz fabric clock.
 
 ## Status
 
+Release 1.0 is tagged `v1.0`. `signoff run --release` gave SIGNOFF PASS on
+both levels at commit 8586cb6 (run 26), in the clean clone that `make
+signoff` had built from nothing at commit d3921d1 (run 25). From d3921d1 to
+the tagged commit only documents, run records and the wording of the open
+item changed; the release record is `runs/release_1_0.rst`.
+
 Both levels give SIGNOFF PASS from a build of the committed scripts at
 commit 3d810c2 (run 21): the tile `pdr_tile` and the top `pdr_top`, each
 with every group of checks, both modes and the slow, typical and fast
 corners. The project's own checks pass on the same build: flat timing across
 the hierarchy in both modes at both corners, a scan shift through all nine
 chains of the top and both of the tile, the four-state reset check and the
-layout targets. `make signoff` on a clean clone of commit d3921d1 rebuilt both levels and
-ran the whole sign-off and the project's checks in 33 minutes at 8 threads
-(run 25): both levels gave SIGNOFF PASS with the recorded figures, and every
-project check passed. Timing of paths through the SRAMs rests
-on their typical-only views, derated by 10%, and so is an estimate; the
-top's SS and FF timing views say so. The run records are in `runs/`.
+layout targets. `make signoff` on a clean clone of commit d3921d1 rebuilt
+both levels and ran the whole sign-off and the project's checks in 33
+minutes at 8 threads (run 25): both levels gave SIGNOFF PASS with the
+recorded figures, and every project check passed. Timing of paths through
+the SRAMs rests on their typical-only views, derated by 10%, and so is an
+estimate; the top's SS and FF timing views say so. The run records are in `runs/`.
 
 RTL freeze is declared at commit 6395c59, the last change to `rtl/`. From
 there on an RTL change needs a reason from a report, a review or a failing
@@ -35,8 +41,10 @@ over the capacity that is left after the router's 25% reduction, 70 tracks
 before its repair and 122 after it in run 21, all with free tracks and with
 no violation after detailed routing. The band was grown, the gaps between
 the memory columns were cleared, the hold buffers were taken out of the
-global-route stage, and placement for routability was tried; what remains
-lies at the south ends of the memory columns (top closure record).
+global-route stage, and placement for routability and soft placement
+blockages at the memory pairs' ends were tried. What remains is one track on
+gcells cut by the lower edge of the inner memory pairs, where the wires of
+their feeder channels leave them (top closure record).
 
 Weaknesses that no check fails: the worst hold slack at FF is 5.4 ps at the
 sign-off, where the flow repairs to 10 ps and single endpoints read up to
