@@ -216,14 +216,21 @@ run_checks pdr_top {
   verdict $level keepout_clear [expr {$inside_cells + $inside_rows + $inside_grid + $inside_wires == 0}] \
     "$inside_cells cells, $inside_rows rows, $inside_grid grid shapes and $inside_wires signal wire shapes inside"
 
-  # results on the east edge, every other port on the west edge
+  # results on the east edge, the core clock on the north edge in the channel
+  # between the two middle tiles of the north row, every other port on the
+  # west edge
+  set north_tiles [lsort -integer -index 0 [lmap tile [dict get $rows north] {list [[$tile getBBox] xMin] $tile}]]
+  set channel_x1 [[[lindex $north_tiles 1 1] getBBox] xMax]
+  set channel_x2 [[[lindex $north_tiles 2 1] getBBox] xMin]
   set wrong_side {}
   foreach bterm [signal_ports $block] {
-    set side [expr {[string match res_* [$bterm getName]] ? "east" : "west"}]
+    set name [$bterm getName]
+    set side [expr {[string match res_* $name] ? "east" : $name eq "clk" ? "north" : "west"}]
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {($side eq "west" && [$box xMin] != [$die xMin]) || ($side eq "east" && [$box xMax] != [$die xMax])} {
-          lappend wrong_side [$bterm getName]
+        if {($side eq "west" && [$box xMin] != [$die xMin]) || ($side eq "east" && [$box xMax] != [$die xMax])
+            || ($side eq "north" && ([$box yMax] != [$die yMax] || [$box xMin] < $channel_x1 || [$box xMax] > $channel_x2))} {
+          lappend wrong_side $name
         }
       }
     }

@@ -1,30 +1,64 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 
 load_stage 3_place
 relax_scan_enable
 
-# each clock gate drives its branch's first buffer; at the smallest size the
-# ingress gate took 94 ps at the slow corner, with 123 ps of slew at its output
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+# each clock gate drives its leaves' first buffers; at the smallest size the
+# ingress gate took 94 ps at the slow corner, with 123 ps of slew at its
+# output. Clock cells are LVT, a fifth faster than RVT, for the latency
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
     $inst swapMaster $gate_master
   }
 }
 
-# the tree runs on M5 from the west edge to the centre; its wires are
-# estimated there. The sign-off allows 60 ps of clock slew at the typical
-# corner, which the ingress registers' leaves missed by 4 ps
+# trunk and branches of the core clock
+set stream_gates [lsort -unique [lmap register [port_registers [sorted_ports hist_tdata*]] {clock_gate_of $register}]]
+place_clock_gates [[[ord::get_db_block] findBTerm clk] getNet]
+set branches [build_core_clock clk BUFx16f_ASAP7_75t_L 100.0 $stream_gates]
+
+# leaves below every clock gate first, then below every tap, so that a tap's
+# tree counts the delay behind its gates. The sign-off allows 60 ps of
+# clock slew at the typical corner, which the ingress registers' leaves
+# missed by 4 ps on a tree without a bound. Leaf trees take no wider
+# spacing: on the upper half of each of the 91 gates' trees it put 231 clock
+# nets at double spacing into the full feeder channels, where the tree
+# builder's own tree had given it to its 32 top nets alone
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew 40 -max_sink_slew 100
+set leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set gate_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [concat $gate_nets [[[[ord::get_db_block] findBTerm ahb_hclk] getNet] getName]] \
+  -root_buf BUFx8_ASAP7_75t_L -buf_list $leaf_buffers -max_skew 40 -max_sink_slew 100 -apply_ndr none
+set tap_nets [lmap branch $branches {
+  expr {[string match tiles_* [lindex $branch 0]] ? [continue] : [[lindex $branch 2] getName]}
+}]
+clock_tree_synthesis -clk_nets $tap_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list $leaf_buffers \
+  -max_skew 40 -max_sink_slew 100 -apply_ndr none
 
 # port delays count from the tree's mean arrival once the tree exists
 read_stage_constraints 1
 relax_scan_enable
+detailed_placement
+
+balance_clock_branches $branches 10 BUFx4_ASAP7_75t_R {35 20} 3
+detailed_placement
+
+# the repairs below leave the tree's cells as balanced
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clock_* [$inst getName]] || [is_clock_gate $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 estimate_parasitics -placement
+report_clock_branches $branches $::env(REPORTS_DIR)/4_cts.clock_tree [tile_register_count]
 set_hold_budget_references
 repair_clock_nets
 detailed_placement

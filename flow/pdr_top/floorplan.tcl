@@ -268,8 +268,8 @@ foreach index {0 1 2} {
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x 1.08 -halo_width_y 0.81
 
-# ports on M4 of the west and east edges: the stream input, reset and clock
-# in the band, AHB-Lite north of it and scan south of it; results in the band
+# ports on M4 of the west and east edges: the stream input and reset in the
+# band, AHB-Lite north of it and scan south of it; results in the band
 set pin_length 0.192
 set stream_pins [sorted_ports {rst_n hist_tvalid hist_tlast hist_tready}]
 set data_bits [sorted_ports hist_tdata*]
@@ -277,10 +277,12 @@ set data_bits [sorted_ports hist_tdata*]
 foreach low [lrange $data_bits 0 127] high [lrange $data_bits 128 255] {
   lappend stream_pins $low $high
 }
-# the clock enters just north of the keep-out, so that its way to the centre is clear
-set clock_slot [expr {int([llength $stream_pins] * ($keepout_y2 + 2 - $band_bottom) / $band_height)}]
-set stream_pins [linsert $stream_pins $clock_slot clk]
 place_edge_pins $stream_pins M4 left [expr {$band_bottom + 1}] [expr {$band_top - 1}] $pin_length
+
+# the core clock on the centre line, in the channel between tiles 1 and 2
+set clock_channel [list [expr {[[[lindex $tiles 1] getBBox] xMax] / double($dbu)}] \
+  [expr {[[[lindex $tiles 2] getBBox] xMin] / double($dbu)}]]
+place_edge_pins clk M5 top {*}$clock_channel $pin_length
 
 set ahb_pins [concat {ahb_hclk ahb_hresetn ahb_hsel ahb_hwrite ahb_hready} \
   [sorted_ports {ahb_htrans* ahb_hsize* ahb_hburst* ahb_hprot*}] [sorted_ports ahb_haddr*] \

@@ -28,6 +28,7 @@ pdr_top_env.MIN_ROUTING_LAYER := M2
 pdr_top_env.MIN_CLK_ROUTING_LAYER := M4
 pdr_top_env.MAX_ROUTING_LAYER := M7
 pdr_top_env.PLACE_DENSITY := 0.55
+pdr_top_env.TILE_SCAN_CHAINS := $(BUILD)/pdr_tile/scan_chains.txt
 
 pdr_top_env_names := $(sort $(patsubst pdr_top_env.%,%,$(filter pdr_top_env.%,$(.VARIABLES))))
 pdr_top_targets := $(pdr_top_build)/%.odb $(pdr_top_build)/%.png $(pdr_top_build)/reports/%
@@ -42,6 +43,7 @@ $(foreach stage,$(pdr_top_stage_names), \
   $(eval $(call stamp_rule,$(pdr_top_build)/$(stage).hash, \
     $(pdr_top_flow)/$(word 2,$(subst _, ,$(stage))).tcl $(pdr_top_scripts) $(pdr_top_views) \
     $(if $(filter 3_place,$(stage)),$(pdr_top_flow)/chains.tcl) \
+    $(if $(filter 4_cts 6_eco,$(stage)),$(pdr_top_flow)/clock.tcl) \
     $(if $(filter 1_floorplan,$(stage)),,$(PDR_TOP_SDC) $(SDC_COMMON)), \
     $(pdr_top_settings))))
 
