@@ -1,14 +1,21 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 
 load_stage 5_route 1
 relax_scan_enable
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
-# slew and timing repair on extracted wires: only new and resized cells
-# move, and only their nets are routed again. The sign-off's own extraction
-# read a few long nets 13% over the slew limit and a tile input 0.04 ps late,
-# so both repairs keep some margin
 remove_fillers
+
+# the clock's branches first, routed in a round of their own, so that the
+# port registers and the repairs below see their arrivals on wires
+global_route -start_incremental
+rebalance_clock_branches [core_clock_branches] BUFx4_ASAP7_75t_R {35 20} [tile_register_count]
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+
 global_route -start_incremental
 
 # the port registers on extracted wires, as the sign-off times them, into
@@ -19,9 +26,40 @@ global_route -start_incremental
 balance_port_registers {hist_t* res_tready} {hist_tready res_t*} clk 35 BUFx4f_ASAP7_75t_R 1 \
   [list extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing]
 set_hold_budget_references
+
+# Spare setup slack goes to power: cells on paths with more than 75 ps of
+# slack are made smaller or of a higher threshold voltage. The sign-off read
+# setup 33 ps worse than this extraction in run 21, and must keep 30 ps. The
+# recovery is taken back whole when a single end finishes a few hundredths of
+# a picosecond under the margin, so it is tried again with a wider one.
+foreach margin {75 80 85} {
+  set masters [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]
+  repair_timing -recover_power 100 -setup_margin $margin
+  if {[lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] ne $masters} {
+    puts "power recovered with a setup margin of $margin ps"
+    break
+  }
+}
+
+# slew and timing repair on extracted wires: only new and resized cells
+# move, and only their nets are routed again. The sign-off's own extraction
+# read a few long nets 13% over the slew limit and a tile input 0.04 ps late,
+# so both repairs keep some margin
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+
+# the sign-off read single ends up to 7.2 ps worse in hold than this
+# extraction (hold correlation), and must keep 5.4 ps at FF
+repair_timing -hold -hold_margin 13
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+# the hold buffers' own wires, once routed, took up to 9 ps back from ends
+# that the repair had left at the margin: those ends are repaired once more
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+global_route -start_incremental
+repair_timing -hold -hold_margin 13
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
@@ -35,5 +73,6 @@ write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $:
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 write_spef $::env(RESULTS_DIR)/6_eco.spef
+report_clock_branches [core_clock_branches] $::env(REPORTS_DIR)/6_eco.clock_tree [tile_register_count]
 report_stage 6_eco
 exit

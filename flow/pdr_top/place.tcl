@@ -22,22 +22,25 @@ set scan_cells [concat [build_buffer_tree scan_en BUFx4f_ASAP7_75t_R 40] \
   }]]
 
 # a buffer on every port, so that the SoC meets one known pin load and each
-# port path starts or ends in a single cell
-buffer_ports -inputs -outputs
+# port path starts or ends in a single cell. Inputs take the slowest buffer,
+# since their hold at FF needs delay and their setup has some 400 ps to spare
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # placement for timing goes on from the first one, so the chains keep their
 # order; it removes buffers that it did not make, so the scan tree, the
-# lockup latches and the chain ends are held until it is done
+# lockup latches and the chain ends are held until it is done. Its own
+# buffering is off: it buffered and sized on the rough places of its early
+# iterations and left 10,718 buffers that no later step took out, so design
+# and setup repair run on the final places instead
 set scan_cells [get_cells $scan_cells]
 set_dont_touch $scan_cells
-global_placement -timing_driven -skip_initial_place -density $density
+global_placement -timing_driven -skip_initial_place -density $density -keep_resize_below_overflow 0
 unset_dont_touch $scan_cells
 
 estimate_parasitics -placement
 repair_design
 
-# the long wires of the band, buffered for slew by the placer, are
-# buffered again for time
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
