@@ -129,3 +129,16 @@ $(hold_correlation_targets): $(pdr_top_build)/reports/hold-correlation-%:
 	@$(call run_check,$(CHECKS)/hold_correlation/$*.log, \
 	  CORRELATION_CORNER=$* CORRELATION_SPEF=$(SIGNOFF_OUT)/pdr_top/parasitics/$*.spef \
 	  $(ROUTER) scripts/hold_correlation.tcl)
+
+# cells that the layout added to the routed top, by step, place and path, and
+# the power of the top's own cells, read from another build and written
+# elsewhere by CELLS_BUILD, CELLS_POWER and CELLS_REPORT to compare a change
+# of the flow
+CELLS_BUILD ?= $(pdr_top_build)
+CELLS_POWER ?= $(SIGNOFF_OUT)/pdr_top/power/instances.tsv
+CELLS_REPORT ?= $(CHECKS)/cells/pdr_top_cells.txt
+.PHONY: pdr_top-cells
+pdr_top-cells:
+	@$(call run_check,$(basename $(CELLS_REPORT)).log, \
+	  python3 scripts/top_cells.py --layout $(CELLS_BUILD) --netlist $(CELLS_BUILD)/synth/pdr_top.v \
+	  --power $(CELLS_POWER) --lefs $(SC_LEFS) $(MEMORY_LEFS) $(PDR_TILE_LEF) --report $(CELLS_REPORT))
