@@ -132,3 +132,91 @@ fix taken, and the test or run that covers it.
        at the end of that cycle, and the next transfer is decoded against
        the updated registers.
      - bench ``ahb``
+
+Core clock tree
+---------------
+
+The core clock tree of the top, which replaced a tree that the tree builder
+built alone from a pin on the west edge, was reviewed in the same way before
+it was built. The reviewer received the requirements and the derivation
+(specification, core clock tree), recomputed the stage delays with the
+timer on hand-built wires and the kit's libraries, and worked the cases of
+latency and skew by branch at SS and FF, the port window, hold across
+branches and at the stream inputs, scan shift and the tiles' clock pins. The
+derivation was then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C-1
+     - The aim of 450 ps at SS is not reached as derived. The stream input
+       and the east strip lie 330 and 320 um from the root, six stages of at
+       most 100 um, not five, and a stage of ``BUFx16f_ASAP7_75t_R`` with
+       100 um of M5 takes 61 to 64 ps at SS, not 55. With the trees that the
+       258 stream registers (115.6 fF of clock pins, over the gate's
+       92.16 fF limit) and the east strip's eight gates need, their
+       registers come at 486 and 513 ps, and the balanced mean at about
+       505 ps.
+     - high
+     - The end strips and the stream input branch off at the trunk's
+       mouth, not at the root, and carry no head buffer. The clock cells are
+       LVT, a fifth faster. The clusters are four branches, one a bank pair.
+     - the clock tree stage's branch report and flat timing on the routed
+       top (run record of release 1.1)
+   * - C-2
+     - One head for a row of four tiles puts the inner pins four stages deep
+       and the outer ones five: 379.7 against 439.0 ps at SS for their
+       registers, 59 ps apart inside one branch, which no delay at the head
+       can close.
+     - high
+     - Each pair of tiles has its own branch, with the tap midway between
+       its two pins, 47 um from each.
+     - the clock tree stage's branch report, flat timing
+   * - C-3
+     - The FF figures do not hold. The platform has one set of wire values
+       for both corners, so a stage's wire part is 17 ps at both, and a stage
+       takes 41 to 44 ps at FF, not 32. The tile's figures came from the
+       wrong table and slew (75 ps is the minimum path at 10 ps), and its
+       own ratio from FF to SS is 0.57, not 0.48.
+     - medium
+     - The derivation counts the wire unchanged at FF and the tile's
+       insertion midway between its minimum and maximum paths at the
+       transition at its pin. Branches are balanced at SS and FF together.
+     - the clock tree stage's branch report at SS and FF
+   * - C-4
+     - The port window leaves out the balancing tolerance: with the other
+       branches 10 ps late and the stream input aimed 20 ps early and 10 ps
+       short, its registers lie 40 ps from the mean, outside the design's
+       36.9 ps.
+     - medium
+     - No branch is aimed early. Port registers are balanced one by one on
+       the routed top into 35 ps of the mean.
+     - sign-off port skew
+   * - C-5
+     - The early stream input gains little hold at FF: the 20 ps at SS
+       shrink to 2.5 ps at FF, and an input misses hold by 23 ps there, so
+       each needs more than one hold buffer.
+     - medium
+     - The early aim is dropped, and input hold is repaired with hold
+       buffers, which the cell report counts.
+     - sign-off hold, the top's cell report
+   * - C-6
+     - The tile pins see 41 to 60 ps of transition at SS, not 20, so a
+       tile's insertion is 167.8 to 172.6 ps, not 157.
+     - low
+     - The balance reads the tile's insertion at the transition that reaches
+       each pin.
+     - the clock tree stage's branch report
+   * - C-7
+     - Figures are wrong: the farthest north pin is 189 um from the root,
+       not 125; the longest way from the pin is 441 um, not 330; the end
+       strips need a gate and a leaf level below their taps.
+     - low
+     - Corrected in the derivation.
+     - none needed

@@ -420,6 +420,165 @@ the fabric and resets the fabric registers directly. Every flip-flop except
 the two synchronizer stages has a synchronous reset or none, since no ASAP7
 scan flip-flop has an asynchronous reset.
 
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The core clock reaches 29,649 registers: 2,858 in each tile, behind the
+tile's clock pin, and 6,785 in the top, with the sixteen SRAMs. The tree is
+designed from where these sinks stand, and the tree builder only fills in the
+leaves below each branch. Its figure of merit is the mean insertion delay at
+SS over all registers, since the chip pays the derates on that latency in
+hold buffers and in the margin of every path that leaves the macro. The aim
+is at most 450 ps at SS, against 594 ps for the tree that the tree builder
+built alone from a pin on the west edge (flat timing on run 21).
+
+Sinks and branches
+^^^^^^^^^^^^^^^^^^
+
+A clock gate belongs to the branch in which the centre of its registers
+stands, an ungated register to the branch in which it stands itself. The
+edges are the memory cluster's outer edges and the state bank columns' outer
+edges, and inside the cluster each sink goes to the nearest pair of
+histogram banks. Counts below are from the routed top of run 28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Sinks
+     - Place (x, um)
+     - Tap
+   * - centre
+     - network, return and state data gates, state banks with their macro
+       gates, sequencer, result select: 3,428 registers behind 49 gates and
+       ungated, 8 SRAMs
+     - 231 to 321
+     - at the root
+   * - four bank pairs
+     - a pair of histogram banks with their feeders and output registers:
+       543 to 571 registers, most behind 8 gates, 2 SRAMs each
+     - 139 to 231, 321 to 414
+     - 70 to 135 um from the root
+   * - west strip
+     - the stream input's hold registers and control, the configuration
+       synchronizers, the reset synchronizer: 271 registers
+     - 0 to 139
+     - 284 um from the mouth
+   * - stream input
+     - the 258 registers that capture ``hist_tdata``, behind one gate, at
+       the west edge
+     - 0 to 5
+     - 340 um from the mouth
+   * - east strip
+     - the result entries and their output registers: 600 registers behind
+       8 gates
+     - 414 to 552
+     - 340 um from the mouth
+   * - four tile pairs
+     - the clock pins of tiles 0 and 1, 2 and 3, 4 and 5, 6 and 7, on M5 at
+       the band's edges (y = 179.0 and 42.9 um), at x = 154.8, 248.7, 303.6
+       and 397.5 um
+     - 155 to 398
+     - midway between the two pins, 47 um from each; 74 um from the mouth
+       (north) and 139 um from the root (south)
+
+Pin and trunk
+^^^^^^^^^^^^^
+
+The clock pin stands on the north edge in the 8 um channel between tiles 1
+and 2, on the centre line (x = 276.2 um, M5). The trunk runs 43 um down the
+channel, which has no rows, to its first buffer, the mouth, where the
+channel enters the band (y = 176 um), and 65 um on to the root buffer at the
+band's centre (y = 111 um). With the pin on the west edge, where it stood
+first, the root was 276 um from the pin and the east strip 552 um. The sinks
+lie nearly symmetric about the centre line, so the longest way from the pin
+falls to 390 um (the stream input and the east strip). The west edge keeps
+the stream input and AHB-Lite, as the requirements place them. The fabric
+clock ``ahb_hclk`` stays on the west edge beside its 191 registers, and the
+tree builder builds its tree alone.
+
+Every buffer of the trunk and the branches is a ``BUFx16f_ASAP7_75t_L``,
+and a stage drives at most 100 um of wire. The clock cells are LVT, which
+are a fifth faster than RVT, at a leakage that the top's own power does not
+notice (the top's cells leak 0.04 mW at the typical corner). With the
+platform's M5 values (19.3 ohm and 0.172 fF a micron) a stage of 100 um
+takes about 52 ps at SS and 36 ps at FF: the wire part, 17 ps, is the same
+at both corners. A clock gate is an
+``ICGx3_ASAP7_75t_L`` placed at the centre of its own registers, so that the
+distance lies in its enable wire and not in its leaves. The tree builder
+then builds a tree below each gate and below each branch tap, in that
+order, so that a tap's tree counts the delay behind the gates that it drives.
+
+The mouth drives the branches that run along the band's north edge: the
+end strips and the stream input, which pass north of the keep-out
+(y > 140 um) and of the memories (y > 155 um), and the north tile pairs. The
+root drives the centre, the four bank pairs and the south tile pairs. A
+tile pair's tap stands midway between its two pins, so both pins of a row
+lie at the same depth. This came from the review of this plan: one tap for a
+row of four put the outer pins a stage deeper than the inner ones, 59 ps
+apart.
+
+Balance
+^^^^^^^
+
+A tile's registers are counted at the pin's arrival plus the tile's own
+insertion delay, midway between the minimum and maximum clock tree paths of
+its timing view at the transition that reaches the pin: 149 ps at SS and
+85 ps at FF at 20 ps. The latest branch sets the target. Every earlier
+branch gets delay buffers (``BUFx4_ASAP7_75t_R``, about 35 ps at SS and
+20 ps at FF each) ahead of its first stage, in the number that leaves the
+least error at the worse of SS and FF. A wire takes the same time at both
+corners and a cell about 0.6 times as long at FF, so a branch of long wires
+that is balanced at SS comes late at FF, and neither corner alone can be
+the target. With whole buffers of 35 ps the branch means can come within
+about 20 ps of the target at both corners, and so within the tree builder's
+skew bound of 40 ps of each other.
+
+Before balancing, the placement estimate of run 28 gives the outer west
+bank pair 378 ps at SS, the south tiles 375 to 376 ps, the west strip
+370 ps, the stream input and the outer east pair 364 to 365 ps, the east
+strip 355 ps, the inner pairs 335 to 345 ps, the centre 310 ps and the north
+tiles 287 to 291 ps. After balancing, the mean over all registers is 381 ps
+at SS and 222 ps at FF on that estimate.
+
+The router's extraction of the routed top reads the long branches earlier
+than the estimate, because their wires run on M6 and M7: the stream input
+branch by 43 ps at SS. The ECO stage therefore balances the branches once
+more on the extraction, toward the mean over all registers at both corners,
+by adding or taking out whole delay buffers, and routes those changes before
+anything else is repaired. On the routed top of run 28 the branch means then
+lie between 335 and 367 ps at SS and between 196 and 228 ps at FF, 33 and
+32 ps apart, and the mean over all registers is 355 ps at SS and 205 ps at
+FF.
+
+Port registers and hold
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The port registers sit in the stream input, west strip and east strip
+branches, and the specification holds each within 5% of the period
+(46.9 ps) of the mean over all registers. The branches' means are balanced
+to 20 ps, and the routed top balances single port registers by their clock
+gate or leaf net to 35 ps, 12 ps inside the window.
+
+An input's hold check starts at the reference register's early arrival and
+ends at the capturing register's late arrival, with no common path credited,
+so the 5% derates cost about a tenth of the latency at FF: 22 ps for a
+222 ps tree, against 34 ps for run 21's 341 ps. With the port's driver
+(17 ps), the register's hold time (7 ps) and the uncertainty (8 ps), an
+input at the mean misses hold by about 20 ps at FF before repair, against
+32 ps on run 21's tree. The stream input branch is not aimed early: at FF
+such an aim shrinks to a few picoseconds (the review of this plan), and it
+would spend the port window.
+
+Between branches, a path is launched and captured on clocks that share the
+trunk and, for most, the root. Their skew, within the 40 ps bound, and the
+derates on the rest of both clock paths are repaired by hold buffers where
+a path is shorter than both. Scan shift runs the same tree at 10 ns, so
+setup is trivial there. Chains are ordered by clock gate within short
+stretches of their columns, so most links stay inside one gate's leaves.
+Where a chain leaves a tile, the lockup latch (transparent while the clock is
+low) holds the bit for half a period.
+
 Crossings
 ~~~~~~~~~
 
@@ -523,6 +682,6 @@ joined to the cell rails, to the macros' M4 pins by M5 straps and to the
 tiles' M6 pins, and stops at the keep-out. The 3% static drop per rail is
 shared as 1% inside the tile and 2% in the top's grid.
 
-The core clock enters on the west edge, runs on a buffered trunk to the die
-centre and is balanced there over the tiles' clock pins (allowing the tile's
-insertion delay), the top's registers and the SRAMs.
+The core clock enters on the north edge between tiles 1 and 2 and is
+distributed from the band's centre, as the section on the core clock tree
+derives.
