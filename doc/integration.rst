@@ -8,9 +8,9 @@ ports, registers and behaviour are given in the interface document
 the macro and what it can expect from it.
 
 Every measured figure below names the run that made it, as numbered in the
-run table (Runs). Run 21 is the sign-off of both levels at commit 3d810c2,
-and run 23 the read-back of the hand-off views written from that build. A
-later sign-off replaces the figures row by row.
+run table (Runs). Run 28 is the sign-off of both levels on a build of commit
+4b05dea, and run 29 wrote the hand-off views from that build and read them
+back. A later sign-off replaces the figures row by row.
 
 Views
 -----
@@ -19,9 +19,9 @@ Views
 taken from the routed top after its ECO stage and from the routed tile, and
 they are written again when the top is routed again or when a script, a
 constraint or a setting behind them changes. The figures on this page that
-come from the views were read from those written from run 21's routed top,
-which the hand-off check read back without a fault in run 23 (Hand-off views
-read back).
+come from the views were read from those written from run 28's routed top in
+run 29, in which the hand-off check read them back without a fault (Hand-off
+views read back).
 
 .. list-table::
    :header-rows: 1
@@ -80,11 +80,11 @@ without the sign-off's own procedures.
      - Reference pin of the port budgets
      - Run
    * - ``clk``
-     - ``u_rotator.gen_network[1].network_word[79]$_DFF_P_/CLK``
-     - 21
+     - ``u_result_egress.res_tdata[0]$_DFFE_PP_/CLK``
+     - 29
    * - ``ahb_hclk``
-     - ``u_ahb_regs.ahb_hrdata[14]$_SDFFE_PP0P_/CLK``
-     - 21
+     - ``u_ahb_regs.ahb_hrdata[3]$_SDFFE_PP0P_/CLK``
+     - 29
 
 Note that OpenSTA passes no rising clock edge through a clock gate whose test
 enable is held high, so with the shift constraints it leaves the registers
@@ -94,13 +94,17 @@ shift mode with ``scan_en`` free.
 Pins
 ----
 
-Every signal pin is a 0.192 x 0.024 um rectangle on M4 that touches the west
-or the east edge of the die. ``pdr_top_pins.csv`` has one row for each
-signal port with its edge, its layer and the centre of its pin (``x_um``,
-``y_um``) in microns from the lower left corner of the die. Its rows run by
-edge in the order west, north, east, south, and along each edge from south
-to north or from west to east. The north and south edges hold no pin. Bus
-bits run upward from bit 0 unless the table says otherwise.
+Every signal pin but ``clk`` is a 0.192 x 0.024 um rectangle on M4 that
+touches the west or the east edge of the die. ``clk`` is a 0.024 x 0.192 um
+rectangle on M5 that touches the north edge in the 8 um channel between the
+north tiles ``u_tile1`` and ``u_tile2``, on the die's centre line. The chip's
+clock route must reach the north edge there. ``ahb_hclk`` is a west pin like
+the other AHB-Lite ports. ``pdr_top_pins.csv`` has one row for each signal
+port with its edge, its layer and the centre of its pin (``x_um``, ``y_um``)
+in microns from the lower left corner of the die. Its rows run by edge in the
+order west, north, east, south, and along each edge from south to north or
+from west to east. The north edge holds ``clk`` alone and the south edge holds
+no pin. Bus bits run upward from bit 0 unless the table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -114,24 +118,24 @@ bits run upward from bit 0 unless the table says otherwise.
      - ``scan_en``
      - 1.020
      -
-     - 21
+     - 29
    * - west
      - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to
        ``scan_out[8]``
      - 3.276 to 41.916
      - 2.3
-     - 21
+     - 29
    * - west
      - ``hist_tlast``, ``hist_tready``, ``hist_tvalid``, ``rst_n``
      - 43.932 to 45.468
      - 0.5
-     - 21
+     - 29
    * - west
      - ``hist_tdata``, bit k beside bit k + 128: 0, 128, 1, 129 and so on to
-       127, 255, with ``clk`` between bits 92 and 220 at 141.372
+       127, 255
      - 45.996 to 177.996
      - 0.5
-     - 21
+     - 29
    * - west
      - ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_hwrite``,
        ``ahb_hready``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hsize``,
@@ -139,13 +143,18 @@ bits run upward from bit 0 unless the table says otherwise.
        ``ahb_hreadyout``, ``ahb_hresp``
      - 180.012 to 220.908
      - 0.432
-     - 21
+     - 29
+   * - north
+     - ``clk``
+     - 221.844, at x = 276.204
+     -
+     - 29
    * - east
      - ``res_tdata[31:0]``, ``res_tvalid``, ``res_tready``, ``res_tlast``,
        ``res_tdata[63:32]``
      - 43.932 to 177.996
      - 2.0
-     - 21
+     - 29
 
 The supply pins are given in the abstract only (Power).
 
@@ -188,15 +197,18 @@ port registers.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The core clock runs on a buffered trunk from its west pin to the die centre
-and is balanced there over the tiles, the top's registers and the SRAMs. The
-figures below are the delay from the clock pin to the clock pins of the
-registers. The flat timing figures are taken over every register of both
-levels, midway between early and late arrival, with the constraints' driver
-(``BUFx4_ASAP7_75t_R``) on the clock port. The timing views give the same
-delay as the minimum and maximum clock tree paths, from the pin itself, with
-the early and late derates, as a table over the transition at the pin. The
-view figures below are at a 20 ps rising transition.
+The core clock runs from its north pin down a trunk to the band's centre, and
+twelve branches leave the trunk for the tiles, the top's registers and the
+SRAMs, with their means balanced at SS and FF together (Renfrew-PDR
+specification, Core clock tree). The figures below are the delay from the
+clock pin to the clock pins of the registers. The flat timing figures are
+taken over every register of both levels, midway between early and late
+arrival, with the constraints' driver (``BUFx4_ASAP7_75t_R``) on the clock
+port. The timing views give the same delay as the minimum and maximum clock
+tree paths, from the pin itself, with the early and late derates, as a table
+over the transition at the pin. The view figures below are at a 20 ps rising
+transition. The flat timing figures are from run 28, and the view figures from
+the views written in run 29.
 
 .. list-table::
    :header-rows: 1
@@ -208,28 +220,28 @@ view figures below are at a 20 ps rising transition.
      - Run
    * - ``clk``
      - SS
-     - 542.3 to 673.6 ps (593.8 ps), 29,649 registers
-     - 483.3 ps, 629.5 ps
-     - 21
+     - 309.5 to 406.9 ps (356.4 ps), 29,649 registers
+     - 279.6 ps, 376.3 ps
+     - 28, 29
    * - ``clk``
      - FF
-     - 312.6 to 393.6 ps (341.0 ps), 29,649 registers
-     - 286.1 ps, 373.9 ps
-     - 21
+     - 177.9 to 268.3 ps (205.1 ps), 29,649 registers
+     - 166.7 ps, 252.4 ps
+     - 28, 29
    * - ``ahb_hclk``
      - SS
-     - 165.5 to 171.8 ps (169.1 ps), 191 registers
-     - 128.3 ps, 139.1 ps
-     - 21
+     - 97.3 to 99.3 ps (98.1 ps), 191 registers
+     - 66.3 ps, 74.1 ps
+     - 28, 29
    * - ``ahb_hclk``
      - FF
-     - 86.7 to 93.6 ps (90.3 ps), 191 registers
-     - 73.2 ps, 81.4 ps
-     - 21
+     - 51.4 to 53.6 ps (52.4 ps), 191 registers
+     - 40.7 ps, 45.4 ps
+     - 28, 29
 
-The port registers of the core clock lie within 34.2 ps of their mean
-arrival at SS, where the specification allows 5% of the period (46.9 ps),
-in run 21.
+The port registers of the core clock lie within 23.7 ps of the clock's mean
+arrival at FF and 21.6 ps at SS, where the specification allows 5% of the
+period (46.9 ps), in run 28.
 
 Port budgets
 ------------
@@ -341,7 +353,7 @@ Resets) gives what each reset clears.
 
 A four-state simulation of the RTL finds ``hist_tready``, ``res_tvalid``,
 ``res_tlast``, ``ahb_hreadyout`` and ``ahb_hresp`` known in every sample
-after reset (run 21).
+after reset (run 28).
 
 Scan
 ----
@@ -378,67 +390,67 @@ placement (``flow/pdr_top/chains.tcl``) and lists every chain position in
      - ``u_tile0``, 1,428 + 1,429
      - 424
      - 3,704
-     - 21
+     - 28
    * - 1
      - ``clk``
      - 423
      - ``u_tile1``, 1,428 + 1,429
      - 424
      - 3,704
-     - 21
+     - 28
    * - 2
      - ``clk``
      - 423
      - ``u_tile2``, 1,428 + 1,429
-     - 425
-     - 3,705
-     - 21
+     - 424
+     - 3,704
+     - 28
    * - 3
      - ``clk``
      - 423
      - ``u_tile3``, 1,428 + 1,429
      - 424
      - 3,704
-     - 21
+     - 28
    * - 4
      - ``clk``
      - 423
      - ``u_tile4``, 1,428 + 1,429
      - 423
      - 3,703
-     - 21
+     - 28
    * - 5
      - ``clk``
-     - 424
-     - ``u_tile5``, 1,428 + 1,429
      - 423
+     - ``u_tile5``, 1,428 + 1,429
+     - 424
      - 3,704
-     - 21
+     - 28
    * - 6
      - ``clk``
      - 423
      - ``u_tile6``, 1,428 + 1,429
      - 423
      - 3,703
-     - 21
+     - 28
    * - 7
      - ``clk``
      - 423
      - ``u_tile7``, 1,428 + 1,429
-     - 424
-     - 3,704
-     - 21
+     - 425
+     - 3,705
+     - 28
    * - 8
      - ``ahb_hclk``
      - 191
      -
      -
      - 191
-     - 21
+     - 28
 
-The tile's chain lengths come from its own layout (run 21). A shift
+The tile's chain lengths come from its own layout (run 28). A shift
 simulation of the routed netlists passes every chain of the top with the
-lengths above and both chains of the tile (run 21).
+lengths above and both chains of the tile (run 28).
 
 Power
 -----
@@ -493,7 +505,7 @@ the chip's own.
    * - feed points
      - three on the rail's M9 strap under each pad, on the pad's centre line
        and 4 um either side of it: 423 on each rail
-     - 21
+     - 28
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -515,15 +527,15 @@ are estimates (Open items and estimates).
      - 2%
      - ``VDD`` 1.53% (10.7 mV), ``VSS`` 1.54% (10.8 mV), worst at tile
        supply pins
-     - 21
+     - 28
    * - inside each tile
      - 1%
      - 0.31% (2.2 mV)
-     - 21
+     - 28
    * - both, at a tile's cells
      - 3%
      - 1.85%
-     - 21
+     - 28
 
 The layout flow's own drop estimate on the placed top is not a sign-off
 figure (top IR record in the runs).
@@ -545,20 +557,20 @@ parasitics and activity from a simulation without cell delays.
    * - eight tiles
      - 60.1
      - 7.518 mW a tile, the tile's own sign-off
-     - 21
+     - 28
    * - sixteen memories
      - 49.2
      - Liberty power at the workload's activity, 13.2 mW, plus the stated
        3.0 mW a 256x128 macro and 1.5 mW a 128x64 macro, 36.0 mW
-     - 21
+     - 28
    * - the top's own cells, clock tree included
-     - 7.2
+     - 7.7
      -
-     - 21
+     - 28
    * - total
-     - 116.5
+     - 117.1
      -
-     - 21
+     - 28
 
 Keep-out
 --------
@@ -577,15 +589,15 @@ on every layer, bumps included.
      - Run
    * - corners
      - (50.004, 82.080) um and (134.568, 139.860) um
-     - 21
+     - 28
    * - size
      - 84.564 x 57.780 um, 3.99% of the die
-     - 21
+     - 28
 
 Open items and estimates
 ------------------------
 
-Both levels give SIGNOFF PASS (run 21, commit 3d810c2). The following rest
+Both levels give SIGNOFF PASS (run 28, commit 4b05dea). The following rest
 on estimates, stay open or were checked only in part:
 
 - The kit's memories have typical-only Liberty views. Paths through them are
@@ -594,20 +606,24 @@ on estimates, stay open or were checked only in part:
   above, so power and IR drop are estimates too. The GDS holds no memory
   layout, so no layout check covers them.
 - The band target of no global-route overflow is open (``band_overflow`` in
-  ``signoff/pending``): 70 tracks before repair and 122 after it in run 21,
-  all on edges with free tracks, and detailed routing ends with no
-  violation.
-- The worst hold slack at FF is 5.4 ps in the sign-off (run 21). The layout
-  flow repairs hold to 10 ps on its own extraction, and single endpoints
-  read up to 7.2 ps worse in the sign-off than in the flow (run 21).
-- The top holds 4,875 hold buffers (run 21). The stream inputs take about
-  three each, because an input's hold is timed from the reference
-  register's early arrival to the capturing register's late one. About
-  10,700 buffers from setup repair also sit in the top and were not
-  examined.
-- The DRC deck ran on 258 of the die's 1,288 windows (run 21). The kit has
-  no LVS deck, so the layout's metal and vias were traced to the cells' pins
-  and no device was extracted.
+  ``signoff/pending``): 885 tracks before repair and 569 after it in run 28,
+  all on edges with free tracks, against 70 and 122 in run 21, the best so
+  far. Detailed routing ends with no violation.
+- The worst hold slack at FF is 7.8 ps in the sign-off (run 28). The layout
+  flow repairs hold to 13 ps on its own extraction and once more after
+  routing, because single endpoints read up to 7.2 ps worse in the sign-off
+  than in the flow (hold correlation, run 21).
+- The top holds 4,899 hold buffers (run 28). The stream inputs take about
+  five each (1,297 in all), because an input's hold is timed from the
+  reference register's early arrival to the capturing register's late one,
+  and their branch comes about 15 ps after the mean at FF. Setup repair adds
+  3,662 buffers and design repair for slew and capacitance 4,900, mostly on
+  the band's long wires (run 28).
+- The DRC deck ran on 258 of the die's 1,288 windows in run 28. Further
+  draws of windows are run on the same build, and the run record (Top clock
+  structure, repair cells and power) gives the windows judged over all
+  draws. The kit has no LVS deck, so the layout's metal and vias were traced
+  to the cells' pins and no device was extracted.
 - Power leaves out glitches, because the activity comes from a simulation
   without cell delays.
 - No test patterns were generated. The chains are checked by the shift

@@ -307,3 +307,36 @@ route; where two figures stand, they are before and after its repair.
      - 0
      - 2,357 tile, 5,305 top
      - release_1_0.rst
+   * - 27
+     - 0f774bd and before
+     - pdr_top
+     - trials of the designed clock tree, the placer's buffering, gate places, leaf cells, gated delay and the hold margin, to the ECO stage and a sign-off of timing, clocks, slew and power; not kept
+     - +54.3 to +72.2
+     - 0
+     - +2.7 to +7.8
+     - 101 to 885 before repair
+     - -
+     - -
+     - top_clock.rst
+   * - 28
+     - 4b05dea
+     - both
+     - whole sign-off with --record: tile PASS, top PASS; project checks pass; mean insertion delay 356 ps at SS
+     - +32.0 tile, +72.0 top
+     - 0
+     - +11.2 tile, +7.8 top
+     - 885, 569
+     - 0
+     - 2,357 tile, 5,146 top
+     - top_clock.rst
+   * - 29
+     - 4b05dea
+     - pdr_top
+     - hand-off views written from run 28 and read back: PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_clock.rst

@@ -7,9 +7,9 @@ where ``make signoff`` built both levels from nothing, and was then moved to
 commit 8586cb6, which changed only documents, run records and the wording
 of the open item in ``signoff/pending``, so that make found every stage up
 to date. The release bars were run there with
-``signoff run --release`` (run 26). The tagged commit ``v1.0`` differs from
-8586cb6 only in this record, the run table and the README. No script,
-constraint, configuration or limit changed from d3921d1 to ``v1.0``.
+``signoff run --release`` (run 26). Release 1.0 is commit b49993b, which
+differs from 8586cb6 only in this record, the run table and the README. No
+script, constraint, configuration or limit changed from d3921d1 to b49993b.
 
 .. code-block:: text
 

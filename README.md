@@ -13,74 +13,86 @@ sequencer and an AHB-Lite slave on a 250 MHz fabric clock.
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. `signoff run --release` gave SIGNOFF PASS on
-both levels at commit 8586cb6 (run 26), in the clean clone that `make
-signoff` had built from nothing at commit d3921d1 (run 25). From d3921d1 to
-the tagged commit only documents, run records and the wording of the open
-item changed; the release record is `runs/release_1_0.rst`.
+Releases are named by their commit. Release 1.0 is commit b49993b, and
+builds from that commit as before; its record is under `runs/` (Release
+1.0). Release 1.1 is being prepared from the build of run 28.
+
+Release 1.1 gives the top a designed core clock tree and takes the cells
+that the layout added at their cause. The clock pin moved from the west
+edge to the north edge, between tiles 1 and 2 on the centre line; a trunk
+reaches the band's centre and twelve branches, balanced at SS and FF, feed
+the centre, the four memory pairs, the end strips, the stream input and the
+tiles' clock pins. The tree builder builds only the leaves. The mean
+insertion delay at SS fell from 594 to 356 ps. The derivation stands in the
+specification (core clock tree), its review in the design review (core clock
+tree), and the runs in the record "Top clock structure, repair cells and
+power".
 
 Both levels give SIGNOFF PASS from a build of the committed scripts at
-commit 3d810c2 (run 21): the tile `pdr_tile` and the top `pdr_top`, each
+commit 4b05dea (run 28): the tile `pdr_tile` and the top `pdr_top`, each
 with every group of checks, both modes and the slow, typical and fast
 corners. The project's own checks pass on the same build: flat timing across
 the hierarchy in both modes at both corners, a scan shift through all nine
 chains of the top and both of the tile, the four-state reset check and the
-layout targets. `make signoff` on a clean clone of commit d3921d1 rebuilt
-both levels and ran the whole sign-off and the project's checks in 33
-minutes at 8 threads (run 25): both levels gave SIGNOFF PASS with the
-recorded figures, and every project check passed. Timing of paths through
-the SRAMs rests on their typical-only views, derated by 10%, and so is an
-estimate; the top's SS and FF timing views say so. The run records are in `runs/`.
+layout targets. The hand-off views written from it read back without a
+fault (run 29). Timing of paths through the SRAMs rests on their typical-only
+views, derated by 10%, and so is an estimate; the top's SS and FF timing
+views say so.
 
 RTL freeze is declared at commit 6395c59, the last change to `rtl/`. From
 there on an RTL change needs a reason from a report, a review or a failing
 test, and CI runs coverage with the other function checks.
 
-Open (see `signoff/pending`): the top's global route still reports edges
-over the capacity that is left after the router's 25% reduction, 70 tracks
-before its repair and 122 after it in run 21, all with free tracks and with
-no violation after detailed routing. The band was grown, the gaps between
-the memory columns were cleared, the hold buffers were taken out of the
-global-route stage, and placement for routability and soft placement
-blockages at the memory pairs' ends were tried. What remains is one track on
-gcells cut by the lower edge of the inner memory pairs, where the wires of
-their feeder channels leave them (top closure record).
+Open (see `signoff/pending`): the top's global route reports edges over the
+capacity that is left after the router's 25% reduction, 885 tracks before
+its repair and 569 after it in run 28, against 70 and 122 in run 21, all
+with free tracks and with no violation after detailed routing. In the trials
+of run 27 this figure moved by hundreds of tracks with small changes of the
+clock tree stage.
 
-Weaknesses that no check fails: the worst hold slack at FF is 5.4 ps at the
-sign-off, where the flow repairs to 10 ps and single endpoints read up to
-7.2 ps worse at the sign-off than in the flow; the stream inputs still take
-about three hold buffers each, because an input's hold is timed from the
-reference register's early arrival to the capturing register's late one;
-setup repair leaves about 10,700 buffers in the top, which were not looked
-at; the clock tree's trunk and the clock gates' places are the tree
-builder's, not designed by hand, and its latency grew by 44 ps in run 21;
-the DRC deck ran on a random 258 of the top's 1,288 windows, as the
-sign-off draws them. The design has 124,107 cells in all (13,003 a tile,
-20,083 in the top).
+Missed aims of release 1.1 (same record): the cells that the layout
+adds fell from 17,586 to 15,160, not by half, because the band's long wires
+need repeaters for their slew and the hold buffers stayed at 4,899; the
+top's own power rose from 7.17 to 7.72 mW, against an aim of a fifth less,
+because the designed tree's ungated taps and LVT leaves cost 0.60 mW more in
+the clock network.
+
+Weaknesses that no check fails: the stream inputs take about five hold
+buffers each, because an input's hold is timed from the reference register's
+early arrival to the capturing register's late one, and their long branch
+comes about 15 ps after the mean at FF; the worst hold slack at FF is 7.8 ps
+at the sign-off, where the flow repairs to 13 ps and single endpoints read
+up to 7.2 ps worse at the sign-off than in the flow; the clock groups spread
+wider at FF (rms 14.8 ps) than in release 1.0 (8.4 ps); the DRC deck judges
+a random fifth of the top's 1,288 windows in each draw (three draws in the
+same record). The design has 124,064 cells in all (13,003 a tile,
+20,083 synthesized in the top).
 
 ## Targets and results
 
-Figures name their run in `runs/index.rst`; sign-off figures are the
-command's own.
+Figures name their release and run (`runs/index.rst`); sign-off figures are
+the command's own.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Release, run, commit |
 |---|---|---|---|
-| Core clock, tile | 937.5 ps at SS | setup +32.0 ps, hold +11.2 ps (sign-off) | 21, 3d810c2 |
-| Core clock, top | 937.5 ps at SS | setup +103.1 ps, hold +5.4 ps (sign-off) | 21, 3d810c2 |
-| Flat timing, both levels | met in both modes | setup +32.0 ps at SS, hold +5.4 ps at FF, func and shift | flat timing on run 21 |
-| Clock tree, core clock | port registers within 5% of the period | insertion delay 542 to 674 ps at SS over all 29,649 registers, skew 131.2 ps; port skew 34.2 ps (limit 46.9) | flat timing on run 21; 21 |
-| Patch interval, 16 passes | at most 17,500 cycles | 17,440 | bench `workload`, 21 |
-| Tile outline | 2:1, 58%, at most 3,700 um2 | 85.86 x 42.93 um (3,686 um2, core 83.70 x 40.77), 57.7% of synthesized cells | 21 |
-| Top outline | about 5:2, at most 123,000 um2 | 552.31 x 221.94 um (2.49:1, 122,580 um2), core = die, 136 um band | 21 |
-| Keep-out | 4% of the top, all layers | 3.99% (84.56 x 57.78 um), blocked on M1 to M9 | layout check, 21 |
-| Tile channels | at most 10 um | 7.97 to 8.03 um | layout check, 21 |
-| SLVT share | at most 32% a level | tile 5.4%, top 4.3% | layout check, 21 |
-| Static IR drop | 1% tile, 2% top | tile 0.31%, top 1.54% (10.8 mV), an estimate, since the memories count with their stated power (sign-off, bump feed points) | 21 |
-| Band routing | no global-route overflow | 70 tracks before repair and 122 after it over the reduced capacity, 0 router violations | open; 21 |
-| Coverage | 90% of lines and branches | tile 99.2%, 98.8%; top 98.2%, 97.8% | 21 |
-| Mutants | the specification's bars | tile 96.7% (control 100%); top 93.3% (control 90%) | 21 |
-| Tile cells | estimate 27,000 | 13,003 | 21 |
-| Top's own cells | estimate 18,000 | 20,083 | 21 |
+| Core clock, tile | 937.5 ps at SS | setup +32.0 ps, hold +11.2 ps (sign-off) | 1.1, 28, 4b05dea |
+| Core clock, top | 937.5 ps at SS | setup +72.0 ps, hold +7.8 ps (sign-off) | 1.1, 28, 4b05dea |
+| Flat timing, both levels | met in both modes | setup +32.0 ps at SS, hold +7.8 ps at FF, func and shift | 1.1, flat timing on 28 |
+| Clock tree, core clock | port registers within 5% of the period | insertion delay 310 to 407 ps (mean 356) at SS and 178 to 268 ps (mean 205) at FF over all 29,649 registers, skew 97.3 ps; port skew 23.7 ps (limit 46.9) | 1.1, flat timing on 28; 28 |
+| Clock tree, core clock, before | | insertion delay 542 to 674 ps (mean 594) at SS, skew 131.2 ps; port skew 34.2 ps | 1.0, flat timing on 21; 21 |
+| Patch interval, 16 passes | at most 17,500 cycles | 17,440 | 1.1, bench `workload`, 28 |
+| Tile outline | 2:1, 58%, at most 3,700 um2 | 85.86 x 42.93 um (3,686 um2, core 83.70 x 40.77), 57.7% of synthesized cells | 1.1, 28 |
+| Top outline | about 5:2, at most 123,000 um2 | 552.31 x 221.94 um (2.49:1, 122,580 um2), core = die, 136 um band | 1.1, 28 |
+| Keep-out | 4% of the top, all layers | 3.99% (84.56 x 57.78 um), blocked on M1 to M9 | 1.1, layout check, 28 |
+| Tile channels | at most 10 um | 7.97 to 8.03 um | 1.1, layout check, 28 |
+| SLVT share | at most 32% a level | tile 5.4%, top 4.6% placed and 3.6% routed (5.7% routed in 1.0) | 1.1, layout check and cell report, 28 |
+| Static IR drop | 1% tile, 2% top | tile 0.31%, top 1.54% (10.8 mV), an estimate, since the memories count with their stated power (sign-off, bump feed points) | 1.1, 28 |
+| Power | | 117.07 mW (top's own cells 7.72 mW, 7.17 in 1.0), an estimate for the memories | 1.1, 28 |
+| Band routing | no global-route overflow | 885 tracks before repair and 569 after it over the reduced capacity, 0 router violations; best 70 and 122 | open; 1.1, 28; 1.0, 21 |
+| Coverage | 90% of lines and branches | tile 99.2%, 98.8%; top 98.2%, 97.8% | 1.1, 28 |
+| Mutants | the specification's bars | tile 96.7% (control 100%); top 93.3% (control 90%) | 1.1, 28 |
+| Tile cells | estimate 27,000 | 13,003 | 1.1, 28 |
+| Top's own cells | estimate 18,000 | 20,083 synthesized, 15,160 added by the layout (17,586 in 1.0) | 1.1, 28 |
 
 ## Building and testing
 
@@ -102,7 +114,9 @@ among them. `make handoff` writes the views for chip integration into
 back in a session of their own and fails where they disagree.
 `make pdr_top-clock-branches` and `make pdr_top-hold-correlation` measure
 the routed top's clock arrivals by clock-gate branch and the flow's hold
-slack against the sign-off's. `make pictures` redraws the pictures
+slack against the sign-off's, and `make pdr_top-cells` counts the cells that
+the layout added by step, place and path, with the top's own power by group
+from the sign-off's power of each cell. `make pictures` redraws the pictures
 under `runs/images`.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off; only
