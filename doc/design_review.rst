@@ -167,8 +167,7 @@ derivation was then fixed.
      - The end strips and the stream input branch off at the trunk's
        mouth, not at the root, and carry no head buffer. The clock cells are
        LVT, a fifth faster. The clusters are four branches, one a bank pair.
-     - the clock tree stage's branch report and flat timing on the routed
-       top (run record of release 1.1)
+     - flat timing on run 28: mean 356 ps at SS over all registers
    * - C-2
      - One head for a row of four tiles puts the inner pins four stages deep
        and the outer ones five: 379.7 against 439.0 ps at SS for their
@@ -177,7 +176,8 @@ derivation was then fixed.
      - high
      - Each pair of tiles has its own branch, with the tap midway between
        its two pins, 47 um from each.
-     - the clock tree stage's branch report, flat timing
+     - the clock tree stage's branch report, run 28: the four tile pairs
+       at 371 to 395 ps at SS, each pair's two pins at one depth
    * - C-3
      - The FF figures do not hold. The platform has one set of wire values
        for both corners, so a stage's wire part is 17 ps at both, and a stage
@@ -188,7 +188,8 @@ derivation was then fixed.
      - The derivation counts the wire unchanged at FF and the tile's
        insertion midway between its minimum and maximum paths at the
        transition at its pin. Branches are balanced at SS and FF together.
-     - the clock tree stage's branch report at SS and FF
+     - the branch reports of the clock tree and ECO stages at SS and FF,
+       run 28
    * - C-4
      - The port window leaves out the balancing tolerance: with the other
        branches 10 ps late and the stream input aimed 20 ps early and 10 ps
@@ -197,7 +198,7 @@ derivation was then fixed.
      - medium
      - No branch is aimed early. Port registers are balanced one by one on
        the routed top into 35 ps of the mean.
-     - sign-off port skew
+     - sign-off port skew, run 28: 23.7 ps
    * - C-5
      - The early stream input gains little hold at FF: the 20 ps at SS
        shrink to 2.5 ps at FF, and an input misses hold by 23 ps there, so
@@ -205,14 +206,15 @@ derivation was then fixed.
      - medium
      - The early aim is dropped, and input hold is repaired with hold
        buffers, which the cell report counts.
-     - sign-off hold, the top's cell report
+     - sign-off hold and the top's cell report, run 28: +7.8 ps, 1,297
+       hold buffers on the stream inputs
    * - C-6
      - The tile pins see 41 to 60 ps of transition at SS, not 20, so a
        tile's insertion is 167.8 to 172.6 ps, not 157.
      - low
      - The balance reads the tile's insertion at the transition that reaches
        each pin.
-     - the clock tree stage's branch report
+     - the clock tree stage's branch report, run 28
    * - C-7
      - Figures are wrong: the farthest north pin is 189 um from the root,
        not 125; the longest way from the pin is 441 um, not 330; the end

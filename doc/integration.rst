@@ -619,11 +619,10 @@ on estimates, stay open or were checked only in part:
   and their branch comes about 15 ps after the mean at FF. Setup repair adds
   3,662 buffers and design repair for slew and capacitance 4,900, mostly on
   the band's long wires (run 28).
-- The DRC deck ran on 258 of the die's 1,288 windows in run 28. Further
-  draws of windows are run on the same build, and the run record (Top clock
-  structure, repair cells and power) gives the windows judged over all
-  draws. The kit has no LVS deck, so the layout's metal and vias were traced
-  to the cells' pins and no device was extracted.
+- The DRC deck ran on 258 of the die's 1,288 windows in run 28, and three
+  draws on that layout judged 476 of them without a violation (run 32,
+  Release 1.1). The kit has no LVS deck, so the layout's metal and vias were
+  traced to the cells' pins and no device was extracted.
 - Power leaves out glitches, because the activity comes from a simulation
   without cell delays.
 - No test patterns were generated. The chains are checked by the shift

@@ -340,3 +340,36 @@ route; where two figures stand, they are before and after its repair.
      - -
      - -
      - top_clock.rst
+   * - 30
+     - 7223930
+     - both
+     - make signoff on a clean clone, 34 min: tile PASS, top PASS, figures as run 28, project checks pass
+     - +32.0 tile, +72.0 top
+     - 0
+     - +11.2 tile, +7.8 top
+     - 885, 569
+     - 0
+     - 2,357 tile, 5,146 top
+     - release_1_1.rst
+   * - 31
+     - 7223930
+     - both
+     - signoff run --release on the clone of run 30: tile PASS, top PASS
+     - +32.0 tile, +72.0 top
+     - 0
+     - +11.2 tile, +7.8 top
+     - 885, 569
+     - 0
+     - 2,357 tile, 5,146 top
+     - release_1_1.rst
+   * - 32
+     - 7223930
+     - pdr_top
+     - DRC of run 28's GDS with --seed 2 and --seed 3: PASS each; 476 of 1,288 windows judged over three draws
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - release_1_1.rst

@@ -248,6 +248,21 @@ between the two middle north tiles. With the pin moved 20 um east it fails:
 
    FAIL pdr_top port_sides 442 ports, 1 off their edge: clk
 
+The cell report fails on a power table cut in mid-row, on one with rows
+missing and on a build folder without a stage's DEF:
+
+.. code-block:: text
+
+   FAIL pdr_top cells /tmp/cells/instances_cut.tsv:94869: row not understood: FILLER_368_
+   FAIL pdr_top cells 186613 instances of the routed top are missing from /tmp/cells/instances_truncated.tsv, first FILLER_368_8741
+   FAIL pdr_top cells input /tmp/cells/partial/4_cts.def is missing
+
+The count of DRC windows fails on a folder without window layouts:
+
+.. code-block:: text
+
+   FAIL drc_windows /tmp/nonexistent_drc: 0 window layouts and 0 logs
+
 Missed and open
 ---------------
 

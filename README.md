@@ -13,9 +13,13 @@ sequencer and an AHB-Lite slave on a 250 MHz fabric clock.
 
 ## Status
 
-Releases are named by their commit. Release 1.0 is commit b49993b, and
-builds from that commit as before; its record is under `runs/` (Release
-1.0). Release 1.1 is being prepared from the build of run 28.
+Releases are named by their commit. Release 1.1 is commit 7223930:
+`make signoff` built both levels from nothing in a clean clone of that commit
+and passed the whole sign-off and every project check (run 30), and
+`signoff run --release` then gave SIGNOFF PASS on both levels there (run 31).
+The commits after it change only run records and this README. Release 1.0 is
+commit b49993b, and builds from that commit as before. Each release has a
+record under `runs/` (Release 1.1, Release 1.0).
 
 Release 1.1 gives the top a designed core clock tree and takes the cells
 that the layout added at their cause. The clock pin moved from the west
@@ -64,9 +68,9 @@ comes about 15 ps after the mean at FF; the worst hold slack at FF is 7.8 ps
 at the sign-off, where the flow repairs to 13 ps and single endpoints read
 up to 7.2 ps worse at the sign-off than in the flow; the clock groups spread
 wider at FF (rms 14.8 ps) than in release 1.0 (8.4 ps); the DRC deck judges
-a random fifth of the top's 1,288 windows in each draw (three draws in the
-same record). The design has 124,064 cells in all (13,003 a tile,
-20,083 synthesized in the top).
+a random fifth of the top's 1,288 windows in each draw, and three draws
+judged 476 of them (run 32, Release 1.1 record). The design has 124,064
+cells in all (13,003 a tile, 20,083 synthesized in the top).
 
 ## Targets and results
 
