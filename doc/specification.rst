@@ -514,9 +514,8 @@ end strips and the stream input, which pass north of the keep-out
 (y > 140 um) and of the memories (y > 155 um), and the north tile pairs. The
 root drives the centre, the four bank pairs and the south tile pairs. A
 tile pair's tap stands midway between its two pins, so both pins of a row
-lie at the same depth. This came from the review of this plan: one tap for a
-row of four put the outer pins a stage deeper than the inner ones, 59 ps
-apart.
+lie at the same depth. One tap for a row of four put the outer pins a stage
+deeper than the inner ones, 59 ps apart (design review, core clock tree).
 
 Balance
 ^^^^^^^
@@ -567,8 +566,10 @@ so the 5% derates cost about a tenth of the latency at FF: 22 ps for a
 (17 ps), the register's hold time (7 ps) and the uncertainty (8 ps), an
 input at the mean misses hold by about 20 ps at FF before repair, against
 32 ps on run 21's tree. The stream input branch is not aimed early: at FF
-such an aim shrinks to a few picoseconds (the review of this plan), and it
-would spend the port window.
+such an aim shrinks to a few picoseconds (design review, core clock tree),
+and it would spend the port window. On the routed top of run 28 the stream
+input branch, whose 340 um of wire does not speed up at FF, came 15 ps after
+the mean at FF, and its inputs took about five hold buffers each.
 
 Between branches, a path is launched and captured on clocks that share the
 trunk and, for most, the root. Their skew, within the 40 ps bound, and the

@@ -111,11 +111,12 @@ Repair cells
 Release 1.0's 10,718 ``rebuffer`` cells were made by the placer during
 timing-driven placement: it buffered and sized against its own rough places
 at two points of its run, and no later step took them out. With that
-buffering off, design repair on the final placement buffers 4,826 nets for
-slew and capacitance, mostly the band's long wires (the stream data from the
-west strip to all eight banks, the network to the tiles), and setup repair
-before the tree adds 3,662 more, most on the same wires. Hold buffers stay
-the largest group at the cause that the specification gives: the derates on
+buffering off, design repair on the final placement adds 4,738 buffers for
+slew and capacitance (4,900 with the route stage's), mostly on the band's
+long wires (the stream data from the west strip to all eight banks, the
+network to the tiles), and setup repair before the tree adds 3,662 more,
+most on the same wires. Hold buffers stay at 4,899, for the causes that the
+specification gives: the derates on
 the clock paths that two branches do not share, the SRAMs' 50 ps of hold,
 the stream inputs and the scan links between gates.
 
