@@ -54,7 +54,7 @@ with free tracks and with no violation after detailed routing. In the trials
 of run 27 this figure moved by hundreds of tracks with small changes of the
 clock tree stage.
 
-Missed aims of release 1.1 (same record): the cells that the layout
+Missed aims of release 1.1 (same run record): the cells that the layout
 adds fell from 17,586 to 15,160, not by half, because the band's long wires
 need repeaters for their slew and the hold buffers stayed at 4,899; the
 top's own power rose from 7.17 to 7.72 mW, against an aim of a fifth less,
