@@ -137,8 +137,8 @@ Core clock tree
 ---------------
 
 The core clock tree of the top, which replaced a tree that the tree builder
-built alone from a pin on the west edge, was reviewed in the same way before
-it was built. The reviewer received the requirements and the derivation
+built alone from a pin on the west edge, was reviewed in the same way, on
+its derivation alone, before its flow was committed. The reviewer received the requirements and the derivation
 (specification, core clock tree), recomputed the stage delays with the
 timer on hand-built wires and the kit's libraries, and worked the cases of
 latency and skew by branch at SS and FF, the port window, hold across
