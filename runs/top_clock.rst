@@ -78,7 +78,9 @@ stands at the centre of its registers, and the tree builder builds only the
 trees below each gate and each tap. Delay buffers ahead of each branch
 balance the branch means at SS and FF together at the tree stage, and again
 on the router's extraction in the ECO stage, where long branch wires run on
-M6 and M7 and come early (the stream input by 43 ps at SS).
+M6 and M7 and come early (the stream input by 43 ps at SS; in run 28 its
+routed stages lie on M6 and M7 with no length on M5, where the estimate
+prices the tree's wires).
 
 Branch means on the routed top, on the router's extraction (flow report
 ``6_eco.clock_tree``):
