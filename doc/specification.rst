@@ -470,8 +470,8 @@ histogram banks. Counts below are from the routed top of run 28.
      - 0 to 5
      - 340 um from the mouth
    * - east strip
-     - the result entries and their output registers: 600 registers behind
-       8 gates
+     - the result entries and their output registers: 600 registers, most
+       behind 8 gates
      - 414 to 552
      - 340 um from the mouth
    * - four tile pairs
