@@ -241,6 +241,23 @@ threads; the flow's own figures:
   own routed wires took up to 9 ps back. A second repair on the routed wires
   (270 more buffers) gave +7.8 ps.
 
+Hand-off views
+--------------
+
+``make handoff`` wrote the views from run 28's build, and ``make
+handoff-check`` read them back without a fault (run 29). The pin order now
+holds ``clk`` alone on the north edge, and the port budgets hold for the
+views' new insertion delay:
+
+.. code-block:: text
+
+   PASS pdr_top handoff_pin_order 442 rows match the abstract's pin shapes in edge, layer and centre
+        (within 0.0005 um); west 374, north 1, east 67, south 0
+   PASS pdr_top handoff_budgets clk SS: ... the view's insertion delay is 299.5 to 396.1 ps,
+        so 299.5 to 396.1 ps meets every budget ...; reference u_result_egress.res_tdata[0]$_DFFE_PP_/CLK
+   PASS pdr_top handoff_budgets clk FF: ... the view's insertion delay is 164.0 to 249.8 ps,
+        so 164.0 to 248.9 ps meets every budget ...
+
 Seen to fail
 ------------
 
