@@ -142,3 +142,17 @@ pdr_top-cells:
 	@$(call run_check,$(basename $(CELLS_REPORT)).log, \
 	  python3 scripts/top_cells.py --layout $(CELLS_BUILD) --netlist $(CELLS_BUILD)/synth/pdr_top.v \
 	  --power $(CELLS_POWER) --lefs $(SC_LEFS) $(MEMORY_LEFS) $(PDR_TILE_LEF) --report $(CELLS_REPORT))
+
+# power of the tile by unit, kind and register group, the memories' enables
+# against the schedule and the top's own cells by kind, from the sign-off's
+# per-instance power and the workload's activity; POWER_SIGNOFF, POWER_BUILD
+# and POWER_REPORT read another run and write elsewhere
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_BUILD ?= $(BUILD)
+POWER_REPORT ?= $(CHECKS)/power/power_groups.txt
+.PHONY: power-groups
+power-groups:
+	@$(call run_check,$(basename $(POWER_REPORT)).log, \
+	  python3 scripts/power_groups.py --signoff $(POWER_SIGNOFF) --tile-layout $(POWER_BUILD)/pdr_tile/final/pdr_tile.def \
+	  --top-netlist $(POWER_BUILD)/pdr_top/synth/pdr_top.v --lefs $(SC_LEFS) --models $(MEMORY_MODELS) \
+	  --limits signoff/pdr_top.limits.toml --report $(POWER_REPORT))
