@@ -222,3 +222,61 @@ derivation was then fixed.
      - low
      - Corrected in the derivation.
      - none needed
+
+Tile clock gating
+-----------------
+
+The clock gating of the tile in release 1.2 (specification, tile clock
+gating) was reviewed on the plan alone before the RTL was changed. The
+reviewer received the requirements and the specification with the
+interface, read the gate's Liberty tables, and worked the first load after
+reset, stalls and gaps between pixels, pass and patch changes, scan shift
+and capture, the enable paths against the gate's earlier clock, and the
+tile's insertion delay as the top's tree balances it. Reset, stalls, pass
+changes and scan worked as planned. The plan was then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G-1
+     - The plan leaves the tile's insertion delay and the top's balance
+       where release 1.1 had them. One gate stage adds about 40 ps at SS
+       to most of a tile's registers; with the top's balance unchanged, the
+       tile rows would come 40 ps late and move the mean over all
+       registers, from which port budgets count, by about 30 ps.
+     - medium
+     - The top's balance reads the tile's insertion from its new timing
+       view, as it did before; the tile's tree balances gated and free
+       registers, and the port skew and the hold paths between tile and
+       top are judged again at the sign-off.
+     - the tile's timing view and the top's branch report, run 34
+   * - G-2
+     - The lanes, the penalty units and the weight pipeline are busy in
+       every cycle of a pass, since the windows of consecutive pixels
+       overlap, so 1,157 of the gated bits save nothing while a pass runs.
+     - low
+     - Kept, and stated: these gates hold the operands while no pixel is
+       in flight, and the power table counts them as such.
+     - the power table of run 34
+   * - G-3
+     - The claim that the result is unchanged for pixels at least eight
+       cycles apart is broader than the reasoning given: the smoother's
+       current group reads the successor's values in cycle 27 only when the
+       successor follows exactly eight cycles later.
+     - low
+     - Each group's release 1.1 behaviour is given, held groups keep their
+       strobes, and the claim is stated for the interface's spacing.
+     - the locked testbench and the comparison with release 1.1, run 34
+   * - G-4
+     - Counts and wording: the number of candidates and the latency are not
+       given, the initial reflectivity is counted twice, the input state's
+       enable also comes from the pin, and cycle 0 is defined ambiguously.
+     - low
+     - Corrected in the plan.
+     - none needed

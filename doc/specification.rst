@@ -634,10 +634,137 @@ placement. The tile has two chains. At the top, core chain t (0 to 7) runs
 through a share of the top's core flip-flops and then through both chains of
 tile t, with a lockup latch where it leaves the tile; chain 8 holds the
 fabric flip-flops. Clock gates are ICG cells behind ``pdr_clock_gate``, with
-the test enable on ``scan_en``. In the tile, the histogram buffer and the
-weights are gated by the strobes that load them. At the top, the macro clock,
-the macro output, network and feeder registers are gated by the sequencer's
-per-bank read and write strobes, delayed to each stage.
+the test enable on ``scan_en``. At the top, the macro clock, the macro
+output, network and feeder registers are gated by the sequencer's per-bank
+read and write strobes, delayed to each stage. The tile's gates follow its
+schedule, as below.
+
+Tile clock gating
+~~~~~~~~~~~~~~~~~
+
+A tile spends eight cycles on each pixel, and most of its registers hold a
+value for one step of that pixel. Every register group that loads in a small
+share of the cycles stands behind a clock gate whose enable is a step strobe
+of the schedule: ``in_valid`` in cycle 0 of a pixel, the cycle after
+``fwd_valid`` marked its first word, and ``pixel_cycle[k]`` in cycle k. With
+13 candidates and a ``TILE_LATENCY`` of 32, the strobes run to cycle 31.
+Where no pixel arrives (a stall of the source, the end of a pass or a gap
+between patches), no strobe rises and the gated groups hold their values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Enable
+     - Release 1.1
+     - Read by
+   * - input word
+     - ``in_data[127:0]`` (128)
+     - ``fwd_valid`` or ``in_valid``
+     - every cycle
+     - histogram halves in cycles 0 and 1
+   * - input state
+     - ``in_data[191:128]`` (56 in use), pass flags (2)
+     - ``fwd_valid``
+     - every cycle
+     - pixel state and position in cycle 0
+   * - pixel state
+     - depth, reflectivity, consensus, dual (56), position and first-pass
+       flags (8)
+     - ``in_valid``
+     - held
+     - steps from cycle 1 on
+   * - candidate base
+     - candidate base, penalty offset (19)
+     - ``pixel_cycle[1]``
+     - held
+     - penalty units, lanes
+   * - slot 2, slot 3
+     - reflectivity, base, dual and line flags (40 each)
+     - ``pixel_cycle[8]``, ``pixel_cycle[16]``
+     - held
+     - the next slot stage, the result
+   * - best-candidate tree, level L (1 to 4)
+     - scores, window sums, indices (238, 136, 68, 15)
+     - ``pixel_cycle[13 + L]``
+     - every cycle
+     - level L + 1, the result
+   * - result
+     - new position and reflectivity (21)
+     - ``pixel_cycle[18]``
+     - every cycle
+     - smoother pending group in cycle 19
+   * - smoother pending, current
+     - line values and the pixel's fields (55, 71)
+     - ``pixel_cycle[19]``, ``pixel_cycle[27]``
+     - held
+     - smoothing stages
+   * - smoothing stages
+     - half difference, correction, new consensus (43)
+     - any of ``pixel_cycle[30:28]``
+     - every cycle
+     - the state word in cycle 31
+   * - output
+     - ``ret_data`` (64)
+     - ``pixel_cycle[31]``
+     - held
+     - the top
+   * - correlator lanes
+     - bin index, bin count, product, score, window sum (858)
+     - any of ``pixel_cycle[13:3]``
+     - every cycle
+     - tree level 1 in cycle 14
+   * - penalty units
+     - distance to penalty (226)
+     - any of ``pixel_cycle[12:2]``
+     - every cycle
+     - lanes in cycles 7 to 13
+   * - weight pipeline
+     - template tap to table index (66)
+     - any of ``pixel_cycle[10:0]``
+     - every cycle
+     - weights in cycles 4 to 11
+   * - histogram buffer, weights
+     - 512, 7
+     - ``in_valid``, ``pixel_cycle[1]``, ``pixel_cycle[3]``, cycles 4 to 11
+     - gated
+     - lanes
+
+A held group keeps the strobe that loaded it in release 1.1, now on its
+clock, so its values are those of release 1.1 in every cycle. A group that
+loaded in every cycle now loads only while the pixel that will read it is in
+the step that writes it, and every read that reaches the result falls in the
+next step of the same pixel. The values that reach ``ret_data`` are
+therefore those of release 1.1 for pixels whose first words are at least
+eight cycles apart, as the interface requires (eight cycles within a line,
+any longer gap after position 31). The pixel read of the smoother's current
+group in cycle 27 takes the successor's pending values only when the
+successor follows exactly eight cycles later, in both releases.
+
+The lanes, penalty units and weight pipeline are busy in every cycle of a
+pass, since their windows overlap from one pixel to the next. Their gates
+save only while no pixel is in flight, between patches and in stalls (about
+a tenth of the workload's cycles), and hold their operands there, where the
+free-running lanes kept counting and accumulating.
+
+Registers left free-running are the schedule itself (``in_valid``,
+``cycle_delay``, ``phase_count``, ``weight_load``), ``reset_n``,
+``ret_valid`` and the configuration pins (100 bits with the initial
+reflectivity), whose values change only at the configuration copy, for
+which the tile has no strobe. These are also the only registers with a
+reset, so no gated group depends on a reset that its gate would hold off.
+
+After reset no strobe is high, so no gated group loads until the first
+pixel, and each loads before it is read. In scan shift ``scan_en`` opens
+every gate. In capture the gates follow their enables. The enables come from
+registers of the schedule, except those of the input word and input state,
+which come from the ``fwd_valid`` pin within the input budget.
+
+A gated register's clock arrives one gate later than a free-running one's
+unless the tree builder balances them. The tile's view gives the top the
+insertion delay that the layout reaches, and the top's tree reads it from
+the view (core clock tree).
 
 Floorplan
 ---------

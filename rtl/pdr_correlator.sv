@@ -2,6 +2,7 @@ module pdr_correlator
   import pdr_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic [TILE_LATENCY-1:0] pixel_cycle,
   input  logic                    first_pass,
   input  logic [4:0]              candidate_base,
@@ -19,6 +20,19 @@ module pdr_correlator
 
   assign index_load = pixel_cycle[3];
   assign sum_start = pixel_cycle[6];
+
+  // the lanes run from the index to the last sum of a pixel and hold between pixels
+  logic lane_load;
+  logic lane_clock;
+
+  assign lane_load = |pixel_cycle[13:3];
+
+  pdr_clock_gate u_lane_gate (
+    .clk      (clk),
+    .enable   (lane_load),
+    .scan_en  (scan_en),
+    .clk_gated(lane_clock)
+  );
 
   for (genvar lane = 0; lane < NUM_CANDIDATES; lane++) begin : g_lane
 
@@ -44,7 +58,7 @@ module pdr_correlator
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clock) begin
       if (index_load) begin
         bin_index <= start_position;
       end else begin
@@ -53,12 +67,12 @@ module pdr_correlator
     end
 
     // bin select
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clock) begin
       bin_count <= histogram[8 * bin_index +: 8];
     end
 
     // tap product
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clock) begin
       product <= weight * bin_count;
       bin_count_delayed <= bin_count;
     end
@@ -75,7 +89,7 @@ module pdr_correlator
     assign score_base = sum_start ? 19'sd0 : score[lane];
     assign window_base = sum_start ? 11'd0 : window_sum[lane];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clock) begin
       score[lane] <= score_base + signed'(19'(product)) - signed'(19'(penalty_term));
       window_sum[lane] <= window_base + 11'(bin_count_delayed);
     end

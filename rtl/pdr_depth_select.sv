@@ -2,6 +2,9 @@ module pdr_depth_select
   import pdr_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    scan_en,
+  input  logic                    slot2_clock,
+  input  logic                    slot3_clock,
   input  logic [2:0]              phase,
   input  logic [TILE_LATENCY-1:0] pixel_cycle,
   input  logic                    first_pass,
@@ -55,18 +58,36 @@ module pdr_depth_select
 
   assign dual_less_consensus = 18'(dual) - signed'({2'b00, consensus});
 
-  always_ff @(posedge clk) begin
-    if (pixel_cycle[1]) begin
-      candidate_base <= clamped_base;
-      penalty_offset <= dual_less_consensus[17:4];
-    end
+  logic base_clock;
+
+  pdr_clock_gate u_base_gate (
+    .clk      (clk),
+    .enable   (pixel_cycle[1]),
+    .scan_en  (scan_en),
+    .clk_gated(base_clock)
+  );
+
+  always_ff @(posedge base_clock) begin
+    candidate_base <= clamped_base;
+    penalty_offset <= dual_less_consensus[17:4];
   end
 
-  // penalty units, even and odd candidates, one candidate per cycle each
-  logic [2:0] penalty_step;
+  // penalty units, even and odd candidates, one candidate per cycle each,
+  // from the distance in cycle 2 to the last penalty in cycle 12
+  logic [2:0]  penalty_step;
   logic [17:0] penalty [2];
+  logic        penalty_load;
+  logic        penalty_clock;
 
   assign penalty_step = phase - 3'd2;
+  assign penalty_load = |pixel_cycle[12:2];
+
+  pdr_clock_gate u_penalty_gate (
+    .clk      (clk),
+    .enable   (penalty_load),
+    .scan_en  (scan_en),
+    .clk_gated(penalty_clock)
+  );
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_penalty
 
@@ -96,7 +117,7 @@ module pdr_depth_select
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge penalty_clock) begin
       if (first_pass) begin
         distance_reg <= 11'sd0;
       end else begin
@@ -104,7 +125,7 @@ module pdr_depth_select
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge penalty_clock) begin
       if (distance_reg < 0) begin
         magnitude <= 10'(-distance_reg);
       end else begin
@@ -112,19 +133,19 @@ module pdr_depth_select
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge penalty_clock) begin
       scaled <= penalty_weight * magnitude;
       magnitude_delayed <= magnitude;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge penalty_clock) begin
       partial_low <= scaled * magnitude_delayed[4:0];
       partial_high <= scaled * magnitude_delayed[9:5];
     end
 
     assign weighted_square = 28'(partial_low) + {partial_high, 5'b00000};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge penalty_clock) begin
       penalty[unit] <= weighted_square[27:10];
     end
 
@@ -133,7 +154,7 @@ module pdr_depth_select
   assign penalty_even = penalty[0];
   assign penalty_odd = penalty[1];
 
-  // best candidate, one tree level per cycle, lower index wins a tie
+  // best candidate, one tree level per cycle from cycle 14, lower index wins a tie
   logic signed [18:0] best_score [LEVELS + 1][NUM_CANDIDATES];
   logic [10:0]        best_window [LEVELS + 1][NUM_CANDIDATES];
   logic [3:0]         best_index [LEVELS + 1][NUM_CANDIDATES];
@@ -145,13 +166,22 @@ module pdr_depth_select
   end
 
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+    logic level_clock;
+
+    pdr_clock_gate u_level_gate (
+      .clk      (clk),
+      .enable   (pixel_cycle[13 + level]),
+      .scan_en  (scan_en),
+      .clk_gated(level_clock)
+    );
+
     for (genvar entry = 0; entry < level_size(level); entry++) begin : g_entry
       if (2 * entry + 1 < level_size(level - 1)) begin : g_pair
         logic upper_wins;
 
         assign upper_wins = best_score[level - 1][2 * entry + 1] > best_score[level - 1][2 * entry];
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge level_clock) begin
           if (upper_wins) begin
             best_window[level][entry] <= best_window[level - 1][2 * entry + 1];
             best_index[level][entry] <= best_index[level - 1][2 * entry + 1];
@@ -163,7 +193,7 @@ module pdr_depth_select
 
         // the last level needs no score
         if (level < LEVELS) begin : g_score
-          always_ff @(posedge clk) begin
+          always_ff @(posedge level_clock) begin
             if (upper_wins) begin
               best_score[level][entry] <= best_score[level - 1][2 * entry + 1];
             end else begin
@@ -172,13 +202,13 @@ module pdr_depth_select
           end
         end
       end else begin : g_single
-        always_ff @(posedge clk) begin
+        always_ff @(posedge level_clock) begin
           best_window[level][entry] <= best_window[level - 1][2 * entry];
           best_index[level][entry] <= best_index[level - 1][2 * entry];
         end
 
         if (level < LEVELS) begin : g_score
-          always_ff @(posedge clk) begin
+          always_ff @(posedge level_clock) begin
             best_score[level][entry] <= best_score[level - 1][2 * entry];
           end
         end
@@ -192,18 +222,14 @@ module pdr_depth_select
   logic [4:0]  base_slot2;
   logic [4:0]  base_slot3;
 
-  always_ff @(posedge clk) begin
-    if (pixel_cycle[8]) begin
-      reflectivity_slot2 <= reflectivity;
-      base_slot2 <= candidate_base;
-    end
+  always_ff @(posedge slot2_clock) begin
+    reflectivity_slot2 <= reflectivity;
+    base_slot2 <= candidate_base;
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_cycle[16]) begin
-      reflectivity_slot3 <= reflectivity_slot2;
-      base_slot3 <= base_slot2;
-    end
+  always_ff @(posedge slot3_clock) begin
+    reflectivity_slot3 <= reflectivity_slot2;
+    base_slot3 <= base_slot2;
   end
 
   // new depth and reflectivity
@@ -234,7 +260,16 @@ module pdr_depth_select
 
   assign reflectivity_sum = 18'(reflectivity_slot3) + {1'b0, reflectivity_slot3, 1'b0} + {2'b00, chosen_window, 5'b00000};
 
-  always_ff @(posedge clk) begin
+  logic result_clock;
+
+  pdr_clock_gate u_result_gate (
+    .clk      (clk),
+    .enable   (pixel_cycle[18]),
+    .scan_en  (scan_en),
+    .clk_gated(result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     new_position <= chosen_position;
     new_reflectivity <= reflectivity_sum[17:2];
   end

@@ -2,6 +2,9 @@ module pdr_line_smoother
   import pdr_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    scan_en,
+  input  logic                    slot2_clock,
+  input  logic                    slot3_clock,
   input  logic [TILE_LATENCY-1:0] pixel_cycle,
   input  logic signed [15:0]      dual,
   input  logic                    result_line_start,
@@ -17,16 +20,12 @@ module pdr_line_smoother
   logic signed [15:0] dual_slot2;
   logic signed [15:0] dual_slot3;
 
-  always_ff @(posedge clk) begin
-    if (pixel_cycle[8]) begin
-      dual_slot2 <= dual;
-    end
+  always_ff @(posedge slot2_clock) begin
+    dual_slot2 <= dual;
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_cycle[16]) begin
-      dual_slot3 <= dual_slot2;
-    end
+  always_ff @(posedge slot3_clock) begin
+    dual_slot3 <= dual_slot2;
   end
 
   // line value x = clamp(d' + u)
@@ -63,31 +62,57 @@ module pdr_line_smoother
   logic [15:0]        current_reflectivity;
   logic signed [15:0] current_dual;
 
+  logic               pending_clock;
+  logic               current_clock;
+
   assign pending_load = pixel_cycle[19];
   assign current_load = pixel_cycle[27];
 
-  always_ff @(posedge clk) begin
-    if (pending_load) begin
-      line_value_next <= line_value_new;
-      pending_line_start <= result_line_start;
-      pending_line_end <= result_line_end;
-      pending_position <= new_position;
-      pending_reflectivity <= new_reflectivity;
-      pending_dual <= dual_slot3;
-    end
+  pdr_clock_gate u_pending_gate (
+    .clk      (clk),
+    .enable   (pending_load),
+    .scan_en  (scan_en),
+    .clk_gated(pending_clock)
+  );
+
+  pdr_clock_gate u_current_gate (
+    .clk      (clk),
+    .enable   (current_load),
+    .scan_en  (scan_en),
+    .clk_gated(current_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    line_value_next <= line_value_new;
+    pending_line_start <= result_line_start;
+    pending_line_end <= result_line_end;
+    pending_position <= new_position;
+    pending_reflectivity <= new_reflectivity;
+    pending_dual <= dual_slot3;
   end
 
-  always_ff @(posedge clk) begin
-    if (current_load) begin
-      line_value <= line_value_next;
-      line_value_previous <= line_value;
-      current_line_start <= pending_line_start;
-      current_line_end <= pending_line_end;
-      current_position <= pending_position;
-      current_reflectivity <= pending_reflectivity;
-      current_dual <= pending_dual;
-    end
+  always_ff @(posedge current_clock) begin
+    line_value <= line_value_next;
+    line_value_previous <= line_value;
+    current_line_start <= pending_line_start;
+    current_line_end <= pending_line_end;
+    current_position <= pending_position;
+    current_reflectivity <= pending_reflectivity;
+    current_dual <= pending_dual;
   end
+
+  // the smoothing stages run in cycles 28 to 30 of the pixel
+  logic stage_load;
+  logic stage_clock;
+
+  assign stage_load = |pixel_cycle[30:28];
+
+  pdr_clock_gate u_stage_gate (
+    .clk      (clk),
+    .enable   (stage_load),
+    .scan_en  (scan_en),
+    .clk_gated(stage_clock)
+  );
 
   // neighbours, mirrored at the line ends
   logic signed [15:0] left;
@@ -101,7 +126,7 @@ module pdr_line_smoother
   // m - x computed as (left + right - 2x) >> 1, which is exact
   assign neighbour_difference = 18'(left) + 18'(right) - signed'({line_value[15], line_value, 1'b0});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     half_difference <= neighbour_difference[17:1];
   end
 
@@ -111,7 +136,7 @@ module pdr_line_smoother
 
   assign correction_limit = signed'({1'b0, limit, 4'b0000});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     if (half_difference > 17'(correction_limit)) begin
       correction <= correction_limit;
     end else if (half_difference < -17'(correction_limit)) begin
@@ -127,7 +152,7 @@ module pdr_line_smoother
 
   assign corrected_value = 17'(line_value) + 17'(correction);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     if (corrected_value < 0) begin
       new_consensus <= 13'd0;
     end else if (corrected_value > 17'sd6144) begin

@@ -41,6 +41,8 @@ module pdr_tile
   logic                    slot3_first_pass;
   logic                    slot3_line_start;
   logic                    slot3_line_end;
+  logic                    slot2_clock;
+  logic                    slot3_clock;
   logic [6:0]              weight;
   logic [4:0]              candidate_base;
   logic [17:0]             penalty_even;
@@ -88,6 +90,7 @@ module pdr_tile
   pdr_tile_ctrl u_ctrl (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .in_valid        (in_valid),
     .in_pass_start   (in_pass_start),
     .in_first_pass   (in_first_pass),
@@ -99,13 +102,16 @@ module pdr_tile
     .slot1_first_pass(slot1_first_pass),
     .slot3_first_pass(slot3_first_pass),
     .slot3_line_start(slot3_line_start),
-    .slot3_line_end  (slot3_line_end)
+    .slot3_line_end  (slot3_line_end),
+    .slot2_clock     (slot2_clock),
+    .slot3_clock     (slot3_clock)
   );
 
   pdr_weight_gen u_weight (
     .clk         (clk),
     .scan_en     (scan_en),
     .phase       (phase),
+    .pixel_cycle (pixel_cycle[10:0]),
     .weight_load (weight_load),
     .template    (template),
     .background  (background),
@@ -115,6 +121,7 @@ module pdr_tile
 
   pdr_correlator u_correlator (
     .clk           (clk),
+    .scan_en       (scan_en),
     .pixel_cycle   (pixel_cycle),
     .first_pass    (slot1_first_pass),
     .candidate_base(candidate_base),
@@ -128,6 +135,9 @@ module pdr_tile
 
   pdr_depth_select u_select (
     .clk              (clk),
+    .scan_en          (scan_en),
+    .slot2_clock      (slot2_clock),
+    .slot3_clock      (slot3_clock),
     .phase            (phase),
     .pixel_cycle      (pixel_cycle),
     .first_pass       (slot1_first_pass),
@@ -148,6 +158,9 @@ module pdr_tile
 
   pdr_line_smoother u_smoother (
     .clk              (clk),
+    .scan_en          (scan_en),
+    .slot2_clock      (slot2_clock),
+    .slot3_clock      (slot3_clock),
     .pixel_cycle      (pixel_cycle),
     .dual             (dual),
     .result_line_start(slot3_line_start),
@@ -162,6 +175,7 @@ module pdr_tile
   pdr_tile_output u_output (
     .clk        (clk),
     .reset_n    (reset_n),
+    .scan_en    (scan_en),
     .state_load (state_load),
     .state_word (state_word),
     .ret_valid  (ret_valid),

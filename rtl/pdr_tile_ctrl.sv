@@ -3,6 +3,7 @@ module pdr_tile_ctrl
 (
   input  logic                    clk,
   input  logic                    reset_n,
+  input  logic                    scan_en,
   input  logic                    in_valid,
   input  logic                    in_pass_start,
   input  logic                    in_first_pass,
@@ -14,7 +15,9 @@ module pdr_tile_ctrl
   output logic                    slot1_first_pass,
   output logic                    slot3_first_pass,
   output logic                    slot3_line_start,
-  output logic                    slot3_line_end
+  output logic                    slot3_line_end,
+  output logic                    slot2_clock,
+  output logic                    slot3_clock
 );
 
   // phase of the input slot, aligned by every first word
@@ -45,16 +48,38 @@ module pdr_tile_ctrl
     end
   end
 
+  // slot clocks, in cycles 0, 8 and 16 of every pixel
+  logic slot1_clock;
+
+  pdr_clock_gate u_slot1_gate (
+    .clk      (clk),
+    .enable   (in_valid),
+    .scan_en  (scan_en),
+    .clk_gated(slot1_clock)
+  );
+
+  pdr_clock_gate u_slot2_gate (
+    .clk      (clk),
+    .enable   (pixel_cycle[8]),
+    .scan_en  (scan_en),
+    .clk_gated(slot2_clock)
+  );
+
+  pdr_clock_gate u_slot3_gate (
+    .clk      (clk),
+    .enable   (pixel_cycle[16]),
+    .scan_en  (scan_en),
+    .clk_gated(slot3_clock)
+  );
+
   // position along the line
   logic [4:0] position_count;
   logic [4:0] position;
 
   assign position = in_pass_start ? 5'd0 : position_count;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      position_count <= position + 5'd1;
-    end
+  always_ff @(posedge slot1_clock) begin
+    position_count <= position + 5'd1;
   end
 
   // pixel flags, handed on in cycles 8 and 16 of their pixel
@@ -64,28 +89,22 @@ module pdr_tile_ctrl
   logic slot2_line_start;
   logic slot2_line_end;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      slot1_first_pass <= in_first_pass;
-      slot1_line_start <= (position == 5'd0);
-      slot1_line_end <= (position == 5'd31);
-    end
+  always_ff @(posedge slot1_clock) begin
+    slot1_first_pass <= in_first_pass;
+    slot1_line_start <= (position == 5'd0);
+    slot1_line_end <= (position == 5'd31);
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_cycle[8]) begin
-      slot2_first_pass <= slot1_first_pass;
-      slot2_line_start <= slot1_line_start;
-      slot2_line_end <= slot1_line_end;
-    end
+  always_ff @(posedge slot2_clock) begin
+    slot2_first_pass <= slot1_first_pass;
+    slot2_line_start <= slot1_line_start;
+    slot2_line_end <= slot1_line_end;
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_cycle[16]) begin
-      slot3_first_pass <= slot2_first_pass;
-      slot3_line_start <= slot2_line_start;
-      slot3_line_end <= slot2_line_end;
-    end
+  always_ff @(posedge slot3_clock) begin
+    slot3_first_pass <= slot2_first_pass;
+    slot3_line_start <= slot2_line_start;
+    slot3_line_end <= slot2_line_end;
   end
 
   // clock-gate enables

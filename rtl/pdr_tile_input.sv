@@ -48,9 +48,6 @@ module pdr_tile_input
   end
 
   always_ff @(posedge clk) begin
-    in_pass_start <= fwd_pass_start;
-    in_first_pass <= fwd_first_pass;
-    in_data <= fwd_data;
     template <= cfg_template;
     background <= cfg_background;
     penalty_weight <= cfg_penalty;
@@ -58,28 +55,40 @@ module pdr_tile_input
     init_reflectivity <= cfg_init_refl;
   end
 
-  // start values, pass 0 takes the configured ones
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      depth_bin <= in_data[143:136];
-      if (in_first_pass) begin
-        reflectivity <= init_reflectivity;
-        consensus <= 16'd0;
-        dual <= 16'sd0;
-      end else begin
-        reflectivity <= in_data[159:144];
-        consensus <= in_data[175:160];
-        dual <= in_data[191:176];
-      end
-    end
+  // a pixel's words load only in its first two cycles, the state and the
+  // pass flags only in the first
+  logic word_clock;
+  logic state_clock;
+  logic word_load;
+
+  assign word_load = fwd_valid | in_valid;
+
+  pdr_clock_gate u_word_gate (
+    .clk      (clk),
+    .enable   (word_load),
+    .scan_en  (scan_en),
+    .clk_gated(word_clock)
+  );
+
+  pdr_clock_gate u_state_gate (
+    .clk      (clk),
+    .enable   (fwd_valid),
+    .scan_en  (scan_en),
+    .clk_gated(state_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    in_data[127:0] <= fwd_data[127:0];
   end
 
-  // histogram halves, then the whole histogram for the correlator
-  logic         low_clock;
-  logic         high_clock;
-  logic         buffer_clock;
-  logic [127:0] hist_low;
-  logic [127:0] hist_high;
+  always_ff @(posedge state_clock) begin
+    in_pass_start <= fwd_pass_start;
+    in_first_pass <= fwd_first_pass;
+    in_data[191:128] <= fwd_data[191:128];
+  end
+
+  // start values, pass 0 takes the configured ones
+  logic low_clock;
 
   pdr_clock_gate u_low_gate (
     .clk      (clk),
@@ -87,6 +96,25 @@ module pdr_tile_input
     .scan_en  (scan_en),
     .clk_gated(low_clock)
   );
+
+  always_ff @(posedge low_clock) begin
+    depth_bin <= in_data[143:136];
+    if (in_first_pass) begin
+      reflectivity <= init_reflectivity;
+      consensus <= 16'd0;
+      dual <= 16'sd0;
+    end else begin
+      reflectivity <= in_data[159:144];
+      consensus <= in_data[175:160];
+      dual <= in_data[191:176];
+    end
+  end
+
+  // histogram halves, then the whole histogram for the correlator
+  logic         high_clock;
+  logic         buffer_clock;
+  logic [127:0] hist_low;
+  logic [127:0] hist_high;
 
   pdr_clock_gate u_high_gate (
     .clk      (clk),

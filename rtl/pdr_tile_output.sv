@@ -1,6 +1,7 @@
 module pdr_tile_output (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        state_load,
   input  logic [63:0] state_word,
   output logic        ret_valid,
@@ -15,10 +16,17 @@ module pdr_tile_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state_load) begin
-      ret_data <= state_word;
-    end
+  logic data_clock;
+
+  pdr_clock_gate u_data_gate (
+    .clk      (clk),
+    .enable   (state_load),
+    .scan_en  (scan_en),
+    .clk_gated(data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    ret_data <= state_word;
   end
 
 endmodule

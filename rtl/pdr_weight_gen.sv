@@ -4,6 +4,7 @@ module pdr_weight_gen
   input  logic        clk,
   input  logic        scan_en,
   input  logic [2:0]  phase,
+  input  logic [10:0] pixel_cycle,
   input  logic        weight_load,
   input  logic [63:0] template,
   input  logic [3:0]  background,
@@ -18,10 +19,23 @@ module pdr_weight_gen
     7'd90, 7'd91, 7'd91, 7'd92, 7'd93, 7'd94, 7'd95, 7'd95, 7'd96, 7'd97, 7'd97, 7'd98, 7'd99, 7'd99, 7'd100, 7'd101
   };
 
+  // the tap, product and ratio stages run in cycles 0 to 10 of a pixel
+  logic stage_load;
+  logic stage_clock;
+
+  assign stage_load = |pixel_cycle;
+
+  pdr_clock_gate u_stage_gate (
+    .clk      (clk),
+    .enable   (stage_load),
+    .scan_en  (scan_en),
+    .clk_gated(stage_clock)
+  );
+
   // template tap j in phase j, ahead of the product
   logic [7:0] template_tap;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     template_tap <= template[8 * phase +: 8];
   end
 
@@ -34,14 +48,14 @@ module pdr_weight_gen
 
   assign low_partial = reflectivity * template_tap[3:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     product_low <= low_partial[19:4];
     product_high <= reflectivity * template_tap[7:4];
   end
 
   assign product_sum = product_high + 20'(product_low);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     product_shifted <= product_sum[19:4];
   end
 
@@ -51,7 +65,7 @@ module pdr_weight_gen
 
   assign ratio = product_shifted >> background;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     if (ratio > 16'd63) begin
       table_index <= 6'd63;
     end else begin
