@@ -283,8 +283,9 @@ state banks, so they never share a bank. The first pass of patch N + 1 starts
 when both the load of N + 1 and the read-out of N have ended. Back-pressure on
 either stream only delays that start.
 
-The first pass ignores the state words that it reads, so no initial state is
-written by the load.
+The first pass takes no state, so no initial state is written by the load,
+and the banks' state macros are not read in the first pass: the tiles
+receive whatever the state path last held, and ignore it.
 
 Slot
 ~~~~
@@ -292,7 +293,8 @@ Slot
 In each eight-cycle slot every tile receives the histogram word 2a of its
 pixel together with the pixel's state word in one cycle, and the histogram
 word 2a + 1 in the next cycle. Each bank therefore serves one state read, two
-histogram reads and one state write per slot. The state write carries the
+histogram reads and one state write per slot, and no state read in the
+first pass. The state write carries the
 result of a pixel that entered the tile ``TILE_LATENCY`` cycles earlier and
 is rotated back by that pixel's position. The centre holds each returned
 word for a whole slot, and a write that would fall on the slot's state-read

@@ -220,7 +220,8 @@ module pdr_sequencer
     end
   end
 
-  // address registers and strobes of every bank
+  // address registers and strobes of every bank; the first pass ignores the
+  // state that it would read, so its state reads are left out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hist_read <= '0;
@@ -228,7 +229,7 @@ module pdr_sequencer
       state_write <= '0;
     end else begin
       hist_read <= {NUM_BANKS{read_hist}};
-      state_read <= readout_issue ? (8'd1 << readout_target) : {NUM_BANKS{read_state}};
+      state_read <= readout_issue ? (8'd1 << readout_target) : {NUM_BANKS{read_state & (read_pass_q != 6'd0)}};
       state_write <= {NUM_BANKS{write_state}};
     end
   end
