@@ -4,10 +4,12 @@ load_stage 5_route 1
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 # timing repair on extracted wires: only new and resized cells move, and
-# only their nets are routed again
+# only their nets are routed again. Setup is repaired to the 30 ps that the
+# tile keeps at the sign-off, where the correlator's gated lanes take their
+# clock about 40 ps before the weights that feed them
 remove_fillers
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
