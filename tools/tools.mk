@@ -19,6 +19,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 EQUIV_SCRIPT := tools/equiv.tcl
 EQUIV_JOB := tools/equiv.yaml.in
 
+# the router's own options and messages, which the layout scripts source
+export ROUTER_HOOKS := tools/router.tcl
+
 # $(call synthesize,TOP,SDC,RTL,NETLIST,DIR[,BLACKBOXES[,MACRO_LIBS[,MACRO_LEFS]]])
 # writes NETLIST, and the stages, reports and log into DIR; DIR/summary.txt
 # gathers cells by threshold voltage and by unit, slack and the estimate of
