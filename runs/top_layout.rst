@@ -128,11 +128,12 @@ coarsely, and the smallest clock gate took 94 ps with 123 ps of slew at the
 ingress. Run 13 puts every clock gate at the x3 size before the tree is
 built, bounds the slew at the registers to 100 ps, and after the tree gives
 each port register that comes more than 20 ps early a clock buffer, one leaf
-net at a time:
+net at a time. The tree builder reported latencies of 439.4 to 660.1 ps, a
+skew of 220.8 ps and at most 79.2 ps of slew at a register. The port
+registers before and after the balance:
 
 .. code-block:: text
 
-   CTS-0901  Latency 439.4 - 660.1 ps, skew 220.8 ps, largest slew at a register 79.2 ps
    port registers: 322, mean arrival 611.4, 64 early by over 20.0
    port registers: 322, mean arrival 616.2, 0 early by over 20.0
 
@@ -151,7 +152,7 @@ The routed repair keeps 15% of the slew limit and 10 ps of setup in hand.
 
 Run 13's first sign-off found a band net 52 ps late with 0.47 ns of slew,
 where the flow read +16 ps: the router's extraction reaches the timer only
-through a SPEF or with ``-for_timing``, so the routed repair and the hand-off
+through a SPEF or when run for timing, so the routed repair and the hand-off
 views had been timed on estimates. Both now take the extraction. The tile's
 flow has the same gap, in its routed repair and in the timing views that the
 top reads; the tile's sign-off passes, and flat timing checks the views

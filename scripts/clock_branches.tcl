@@ -78,7 +78,7 @@ if {[catch {
     read_spef [input_file $spef]
     set parasitics "sign-off SPEF $spef"
   } elseif {[$root_net getWire] ne "NULL"} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
     set parasitics "router's extraction"
   } else {
     estimate_parasitics -placement

@@ -46,7 +46,7 @@ if {[catch {
   read_stage_constraints 1
   set_layout_rules
 
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
   flow_budgets $library_corner
   set flow [register_hold_slacks]
 

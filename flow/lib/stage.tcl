@@ -1,3 +1,9 @@
+# the router's own options and messages
+if {![info exists ::env(ROUTER_HOOKS)]} {
+  error "ROUTER_HOOKS is not set; it must name the file of the router's own options"
+}
+source $::env(ROUTER_HOOKS)
+
 # corners slow and fast read SLOW_LIB_FILES and FAST_LIB_FILES
 proc read_libraries {{corners {slow fast}}} {
   read_lef $::env(TECH_LEF)
@@ -206,7 +212,7 @@ proc report_stage {stage {more {}}} {
     utilization_pct [format "%.1f" [core_utilization]] \
     cells $cells \
     slvt_pct [format "%.1f" [expr {100.0 * $slvt / $cells}]] {*}$more]
-  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+  foreach corner [scene_names] {
     set scene [sta::find_scene $corner]
     lappend figures \
       setup_wns_${corner}_ps [format "%.1f" [expr {1e12 * [sta::worst_slack_scene $scene max]}]] \

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 5_route 1
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 
 # timing repair on extracted wires: only new and resized cells move, and
 # only their nets are routed again. Setup is repaired to the 30 ps that the
@@ -22,7 +22,7 @@ check_stage
 save_stage 6_eco 1
 write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $::env(RESULTS_DIR)/6_eco.v
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 write_spef $::env(RESULTS_DIR)/6_eco.spef
 report_stage 6_eco
 exit

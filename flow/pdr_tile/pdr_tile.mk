@@ -1,6 +1,6 @@
 pdr_tile_build := $(BUILD)/pdr_tile
 pdr_tile_flow := flow/pdr_tile
-pdr_tile_scripts := $(pdr_tile_flow)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
+pdr_tile_scripts := $(pdr_tile_flow)/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(ROUTER_HOOKS)
 pdr_tile_stage_names := 1_floorplan 2_power 3_place 4_cts 5_route 6_eco
 
 # settings that every stage reads from its environment

@@ -14,9 +14,9 @@ set ::sdc_no_drivers 1
 read_stage_constraints $routed
 set_layout_rules
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -corner $corner -library_name pdr_tile_$corner $::env(RESULTS_DIR)/views/pdr_tile_$corner.lib
+write_timing_model $::corner_option $corner -library_name pdr_tile_$corner $::env(RESULTS_DIR)/views/pdr_tile_$corner.lib
 exit

@@ -21,8 +21,7 @@ close $stream
 set total 0
 set band 0
 set cells {}
-foreach {all overflow x1 y1 x2 y2} [regexp -all -inline \
-  {congestion:([0-9]+)\n\tbbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+foreach {overflow x1 y1 x2 y2} [overflow_cells $text] {
   incr total $overflow
   if {$y1 >= $band_bottom && $y2 <= $band_top} {
     incr band $overflow

@@ -6,7 +6,7 @@ set constraints $::env(VIEW_CONSTRAINTS)
 read_libraries
 read_db $::env(RESULTS_DIR)/6_eco.odb
 set_layout_rules
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 set ::clock_tree_built 1
 read_constraints $constraints
 

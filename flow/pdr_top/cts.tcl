@@ -35,12 +35,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 clock_tree_synthesis -clk_nets [concat $gate_nets [[[[ord::get_db_block] findBTerm ahb_hclk] getNet] getName]] \
-  -root_buf BUFx8_ASAP7_75t_L -buf_list $leaf_buffers -max_skew 40 -max_sink_slew 100 -apply_ndr none
+  -root_buf BUFx8_ASAP7_75t_L -buf_list $leaf_buffers {*}[clock_tree_limits 40 100] -apply_ndr none
 set tap_nets [lmap branch $branches {
   expr {[string match tiles_* [lindex $branch 0]] ? [continue] : [[lindex $branch 2] getName]}
 }]
 clock_tree_synthesis -clk_nets $tap_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list $leaf_buffers \
-  -max_skew 40 -max_sink_slew 100 -apply_ndr none
+  {*}[clock_tree_limits 40 100] -apply_ndr none
 
 # port delays count from the tree's mean arrival once the tree exists
 read_stage_constraints 1

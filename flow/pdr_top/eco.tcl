@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] clock.tcl]
 
 load_stage 5_route 1
 relax_scan_enable
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 
 remove_fillers
 
@@ -14,7 +14,7 @@ rebalance_clock_branches [core_clock_branches] BUFx4_ASAP7_75t_R {35 20} [tile_r
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 
 global_route -start_incremental
 
@@ -24,7 +24,7 @@ global_route -start_incremental
 # round, because the nets that it changes have no wires until they are
 # routed again
 balance_port_registers {hist_t* res_tready} {hist_tready res_t*} clk 35 BUFx4f_ASAP7_75t_R 1 \
-  [list extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing]
+  [list extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options]
 set_hold_budget_references
 
 # Spare setup slack goes to power: cells on paths with more than 75 ps of
@@ -57,7 +57,7 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 
 # the hold buffers' own wires, once routed, took up to 9 ps back from ends
 # that the repair had left at the margin: those ends are repaired once more
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 global_route -start_incremental
 repair_timing -hold -hold_margin 13
 detailed_placement
@@ -71,7 +71,7 @@ check_stage
 save_stage 6_eco 1
 write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $::env(RESULTS_DIR)/6_eco.v
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 write_spef $::env(RESULTS_DIR)/6_eco.spef
 report_clock_branches [core_clock_branches] $::env(REPORTS_DIR)/6_eco.clock_tree [tile_register_count]
 report_stage 6_eco

@@ -21,7 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set power [expr {[dict get $own_share $master] * $own + [dict get $added_power $master]}]
   set_pdnsim_inst_power -inst [$inst getName] -power $power -corner slow
 }
-report_power -corner slow > $::env(REPORTS_DIR)/ir_power.txt
+report_power $::corner_option slow > $::env(REPORTS_DIR)/ir_power.txt
 
 # the bumps' feed points on the M9 straps under each pad
 set supply 0.63

@@ -10,10 +10,10 @@ read_db $::env(RESULTS_DIR)/6_eco.odb
 set ::sdc_no_drivers 1
 read_stage_constraints 1
 set_layout_rules
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 
 set view $::env(HANDOFF_DIR)/pdr_top_$corner.lib
-write_timing_model -corner $corner -library_name pdr_top_$corner $view
+write_timing_model $::corner_option $corner -library_name pdr_top_$corner $view
 
 # A Liberty file that serves both corners has a single corner, which is the
 # memories' typical view, so the library's comment marks the view as an
