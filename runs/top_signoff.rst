@@ -163,8 +163,8 @@ Tile views on extraction (trials, not kept)
 -------------------------------------------
 
 The tile's flow times its routed repair and writes its timing views on the
-router's estimates. Run 16 gave both the extraction (``-for_timing``, as the
-top's flow has it) on the build of run 14, as an uncommitted trial. The tile
+router's estimates. Run 16 gave both the extraction for timing, as the
+top's flow has it, on the build of run 14, as an uncommitted trial. The tile
 came out better and passed its sign-off (setup +32.0 ps, hold +11.2 ps,
 14,983 placed cells), and the top, synthesized and laid out again on the new
 views, met timing (setup +58.3 ps, hold +9.6 ps) but failed the port skew:
