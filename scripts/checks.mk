@@ -156,3 +156,17 @@ power-groups:
 	  python3 scripts/power_groups.py --signoff $(POWER_SIGNOFF) --tile-layout $(POWER_BUILD)/pdr_tile/final/pdr_tile.def \
 	  --top-netlist $(POWER_BUILD)/pdr_top/synth/pdr_top.v --lefs $(SC_LEFS) --models $(MEMORY_MODELS) \
 	  --limits signoff/pdr_top.limits.toml --report $(POWER_REPORT))
+
+# stuck-at-0 and stuck-at-1 of each clock-gate enable of the tile, each on its
+# own copy of the RTL, against the top's bench in four states and the tile's
+# own bench; ENABLE_GATES takes some gates by instance path
+ENABLE_MUTANT_JOBS ?= 4
+ENABLE_GATES ?=
+.PHONY: pdr_tile-enable-mutants
+pdr_tile-enable-mutants:
+	@$(call run_check,$(CHECKS)/enable_mutants/check.log, \
+	  python3 scripts/enable_mutants.py --design design.json --tile designs/pdr_tile.json \
+	  --extra-bench signoff/pdr_tile.toml --spec doc/specification.rst \
+	  --models rtl/models/ICGx1_ASAP7_75t_R.sv $(MEMORY_MODELS) \
+	  --sim '$(call rtl_sim,{files},{top})' --extra-sim '$(call rtl_sim_zero,{files},{top})' \
+	  -j $(ENABLE_MUTANT_JOBS) $(if $(ENABLE_GATES),--gates $(ENABLE_GATES)) --out $(CHECKS)/enable_mutants)
