@@ -344,13 +344,104 @@ proc mean_value {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# Each branch's ungated registers move from its tap to a buffer of their
+# own at their centre, so that the tap drives only clock gates and that
+# buffer. Returns the buffers' output nets.
+proc split_ungated_registers {branches master} {
+  set nets {}
+  foreach branch $branches {
+    lassign $branch name first tap_net
+    set registers [lmap iterm [clock_loads $tap_net] {
+      expr {[is_clock_gate [$iterm getInst]] ? [continue] : $iterm}
+    }]
+    if {[string match tiles_* $name] || [llength $registers] == 0} {
+      continue
+    }
+    lassign [centre_of [lmap iterm $registers {iterm_point $iterm}]] x y
+    set net [clock_stage clock_${name}_registers $master $tap_net $x $y]
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "clock branch %-18s %5d ungated registers behind their own buffer at %.1f %.1f" \
+      $name [llength $registers] $x $y]
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Delay right below the earlier loads of each tap (clock gates and the
+# buffer of the ungated registers), so that every load's registers come
+# with the latest load's at both corners. Below a gate the delay toggles
+# only while the gate is enabled. Counts are taken as for the branches.
+proc balance_tap_loads {branches tolerance buffer steps} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set corners {slow fast}
+  foreach branch $branches {
+    lassign $branch name first tap_net
+    set loads [lmap iterm [clock_loads $tap_net] {$iterm getInst}]
+    if {[string match tiles_* $name] || [llength $loads] < 2} {
+      continue
+    }
+    set means [dict create]
+    foreach load $loads {
+      set output [expr {[is_clock_gate $load] ? [$load findITerm GCLK] : [$load findITerm Y]}]
+      set sinks [clock_sinks_below [$output getNet]]
+      foreach corner $corners {
+        dict set means $load $corner [mean_value [lmap iterm $sinks {
+          rising_arrival_at [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $corner
+        }]]
+      }
+    }
+    set targets [dict create]
+    foreach corner $corners {
+      dict set targets $corner [tcl::mathfunc::max {*}[lmap load $loads {dict get $means $load $corner}]]
+    }
+    set added 0
+    foreach load $loads {
+      set asked {}
+      foreach corner $corners step $steps {
+        lappend asked [expr {([dict get $targets $corner] - [dict get $means $load $corner]) / $step}]
+      }
+      set count 0
+      set least_error ""
+      for {set trial 0} {$trial <= int(ceil([tcl::mathfunc::max 0 {*}$asked]))} {incr trial} {
+        set error 0.0
+        foreach corner $corners step $steps {
+          set missing [expr {[dict get $targets $corner] - [dict get $means $load $corner]}]
+          set error [expr {max($error, abs($missing - $trial * $step))}]
+        }
+        if {$least_error eq "" || $error < $least_error - 1.0} {
+          set count $trial
+          set least_error $error
+        }
+      }
+      if {[dict get $targets slow] - [dict get $means $load slow] <= $tolerance} {
+        set count 0
+      }
+      set output [expr {[is_clock_gate $load] ? [$load findITerm GCLK] : [$load findITerm Y]}]
+      lassign [inst_center $load] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set pins [lmap iterm [clock_loads [$output getNet]] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins $pins] \
+          -location [list [um $x] [um $y]] -buffer_name clock_load_delay -net_name clock_load_delay
+      }
+      incr added $count
+    }
+    puts [format "clock tap balance: %-18s %2d loads, latest %.1f ps slow and %.1f ps fast, %d buffers added" \
+      $name [llength $loads] [dict get $targets slow] [dict get $targets fast] $added]
+  }
+}
+
 # Delay buffers ahead of the first stage of the early branches, so that
 # every branch's mean comes near the latest branch's at both corners. Wires
 # take the same time at both, cells about 0.6 times as long at FF, so a
 # branch of long wires that is balanced at SS comes late at FF. Buffers are
 # counted at an assumed delay in the first round and at the delay that the
 # branch's own buffers gave after it, and the count is the one that leaves
-# the least error at the worse of the two corners.
+# the least error at the worse of the two corners. Later rounds correct only
+# the branches that took buffers in an earlier one.
 proc balance_clock_branches {branches tolerance buffer steps rounds} {
   set corners {slow fast}
   set targets [dict create]
@@ -399,7 +490,8 @@ proc balance_clock_branches {branches tolerance buffer steps rounds} {
           set least_error $error
         }
       }
-      if {[dict get $targets slow] - [dict get $means $name slow] <= $tolerance} {
+      if {[dict get $targets slow] - [dict get $means $name slow] <= $tolerance
+          || ($round > 1 && ![dict exists $measured $name slow])} {
         set count 0
       }
       dict set added $name $count

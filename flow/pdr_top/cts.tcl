@@ -19,35 +19,51 @@ set stream_gates [lsort -unique [lmap register [port_registers [sorted_ports his
 place_clock_gates [[[ord::get_db_block] findBTerm clk] getNet]
 set branches [build_core_clock clk BUFx16f_ASAP7_75t_L 100.0 $stream_gates]
 
-# leaves below every clock gate first, then below every tap, so that a tap's
-# tree counts the delay behind its gates. The sign-off allows 60 ps of
-# clock slew at the typical corner, which the ingress registers' leaves
-# missed by 4 ps on a tree without a bound. Leaf trees take no wider
-# spacing: on the upper half of each of the 91 gates' trees it put 231 clock
-# nets at double spacing into the full feeder channels, where the tree
-# builder's own tree had given it to its 32 top nets alone
+# The taps get no tree. Each drives its branch's clock gates and one buffer
+# for the branch's ungated registers, and the tree builder builds only the
+# trees below these. A tree over the taps padded the earlier gates and
+# registers with delay that toggled in every cycle, and sized the gates'
+# trees up to SLVT x12 to x24 cells to meet the latest gates, which doubled
+# their internal power
+set register_nets [split_ungated_registers $branches BUFx8_ASAP7_75t_L]
+
+# leaves below every clock gate, then below the ungated registers. Only the
+# roots of these trees are x12 cells, since x12 leaves drew twice the power
+# of x6 ones. The sign-off allows 60 ps of clock slew at the typical corner,
+# which the ingress registers' leaves missed by 4 ps on a tree without a
+# bound. Leaf trees take no wider spacing: on the upper half of each of the
+# 91 gates' trees it put 231 clock nets at double spacing into the full
+# feeder channels, where the tree builder's own tree had given it to its 32
+# top nets alone. A gate that clocks a memory alone drives its clock pin
+# directly, since a tree gave each of the sixteen an x8 and an x12 cell for
+# that one pin
 set_wire_rc -clock -layer M5
-set leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set gate_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[is_clock_gate $inst]} {
-    lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    set net [[$inst findITerm GCLK] getNet]
+    set masters [lsort -unique [lmap iterm [clock_loads $net] {[[$iterm getInst] getMaster] getName}]]
+    if {[llength $masters] != 1 || ![string match fakeram* [lindex $masters 0]]} {
+      lappend gate_nets [$net getName]
+    }
   }
 }
 clock_tree_synthesis -clk_nets [concat $gate_nets [[[[ord::get_db_block] findBTerm ahb_hclk] getNet] getName]] \
-  -root_buf BUFx8_ASAP7_75t_L -buf_list $leaf_buffers {*}[clock_tree_limits 40 100] -apply_ndr none
-set tap_nets [lmap branch $branches {
-  expr {[string match tiles_* [lindex $branch 0]] ? [continue] : [[lindex $branch 2] getName]}
-}]
-clock_tree_synthesis -clk_nets $tap_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list $leaf_buffers \
-  {*}[clock_tree_limits 40 100] -apply_ndr none
+  -root_buf BUFx12f_ASAP7_75t_L -buf_list $leaf_buffers {*}[clock_tree_limits 40 100] -apply_ndr none
+clock_tree_synthesis -clk_nets [lmap net $register_nets {$net getName}] -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list $leaf_buffers {*}[clock_tree_limits 40 100] -apply_ndr none
+
+balance_tap_loads $branches 10 BUFx4_ASAP7_75t_R {35 20}
 
 # port delays count from the tree's mean arrival once the tree exists
 read_stage_constraints 1
 relax_scan_enable
 detailed_placement
 
-balance_clock_branches $branches 10 BUFx4_ASAP7_75t_R {35 20} 3
+# a branch within 20 ps of the latest takes no delay: one buffer on the
+# tiles, which hold three quarters of the registers, moved the mean by 38 ps
+balance_clock_branches $branches 20 BUFx4_ASAP7_75t_R {35 20} 3
 detailed_placement
 
 # the repairs below leave the tree's cells as balanced
