@@ -101,11 +101,11 @@ proc place_clock_gates {net} {
 }
 
 # the branch of each sink of the clock net: tiles by row and half, the
-# gate that captures the stream input alone, the rest by the place of the
+# stream port registers' gate and ungated registers, the rest by the place of the
 # sink, or of a gate's registers: the end strips outside the memory cluster,
 # the centre between the state bank columns' outer edges, and otherwise the
 # nearest pair of histogram banks with its feeder channel
-proc clock_branch_of {iterm plan stream_gates} {
+proc clock_branch_of {iterm plan stream_sinks} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "pdr_tile"} {
     lassign [iterm_point $iterm] x y
@@ -113,7 +113,7 @@ proc clock_branch_of {iterm plan stream_gates} {
     set half [expr {$x < [dict get $plan pin_x] ? "west" : "east"}]
     return tiles_${row}_$half
   }
-  if {$inst in $stream_gates} {
+  if {$inst in $stream_sinks} {
     return stream_input
   }
   if {[is_clock_gate $inst]} {
@@ -203,7 +203,7 @@ proc clock_chain {prefix master from_net points spacing} {
 # there is no gate. The end strips' and the stream input's branches run
 # along the north lane, clear of the keep-out and the memories.
 # Returns branch name, first stage and tap net for each branch
-proc build_core_clock {port master spacing stream_gates} {
+proc build_core_clock {port master spacing stream_sinks} {
   set block [ord::get_db_block]
   set plan [clock_floorplan]
   set port_net [[$block findBTerm $port] getNet]
@@ -213,7 +213,7 @@ proc build_core_clock {port master spacing stream_gates} {
 
   set sinks [dict create]
   foreach iterm [clock_loads $port_net] {
-    dict lappend sinks [clock_branch_of $iterm $plan $stream_gates] $iterm
+    dict lappend sinks [clock_branch_of $iterm $plan $stream_sinks] $iterm
   }
 
   set mouth_y [expr {[dict get $plan band_top] - 3}]

@@ -15,9 +15,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # trunk and branches of the core clock
-set stream_gates [lsort -unique [lmap register [port_registers [sorted_ports hist_tdata*]] {clock_gate_of $register}]]
+# the stream input's branch takes the stream port registers' gate and the
+# ungated ones among them: hist_tready's register, which sits at the west
+# edge, came 37 ps after the mean as a leaf of the west strip's registers
+set stream_sinks [lsort -unique [lmap register [port_path_registers {hist_t*} {hist_tready}] {
+  set gate [clock_gate_of $register]
+  expr {$gate eq "" ? $register : $gate}
+}]]
 place_clock_gates [[[ord::get_db_block] findBTerm clk] getNet]
-set branches [build_core_clock clk BUFx16f_ASAP7_75t_L 100.0 $stream_gates]
+set branches [build_core_clock clk BUFx16f_ASAP7_75t_L 100.0 $stream_sinks]
 
 # The taps get no tree. Each drives its branch's clock gates and one buffer
 # for the branch's ungated registers, and the tree builder builds only the
