@@ -19,11 +19,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 global_route -start_incremental
 
 # the port registers on extracted wires, as the sign-off times them, into
-# 35 ps of the mean, 12 ps inside the sign-off's window. Earlier ones are not
-# moved, since an input register clocked later needs more hold buffers. One
+# 35 ps of the mean, 12 ps inside the sign-off's window. The scan ports'
+# registers count as port registers there too. One
 # round, because the nets that it changes have no wires until they are
 # routed again
-balance_port_registers {hist_t* res_tready} {hist_tready res_t*} clk 35 BUFx4f_ASAP7_75t_R 1 \
+balance_port_registers {hist_t* res_tready scan_in*} {hist_tready res_t* scan_out*} clk 35 BUFx4f_ASAP7_75t_R 1 \
   [list extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options]
 set_hold_budget_references
 

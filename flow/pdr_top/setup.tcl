@@ -125,7 +125,9 @@ proc port_path_registers {inputs outputs} {
 # gated branches against free ones only coarsely, so a clock gate whose port
 # registers come early as a whole gets one more buffer ahead of it, and a
 # port register that is still early after that gets its clock through one
-# more buffer, a leaf net at a time. Arrivals are taken again after each
+# more buffer, a leaf net at a time. A port register that comes late takes
+# its clock from the input of its leaf buffer, one buffer earlier, where that
+# buffer lies below the same gate. Arrivals are taken again after each
 # round, on the parasitics that the given command makes.
 proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasitics} {
   set registers [port_path_registers $inputs $outputs]
@@ -135,10 +137,19 @@ proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasi
     set mean [mean_of $all]
     set early_gates [dict create]
     set early_leaves [dict create]
+    set late_registers {}
     set count 0
     foreach register $registers {
       set pin "[$register getName]/CLK"
-      set arrival [dict get $all [string map {\\ {}} $pin]]
+      set key [string map {\\ {}} $pin]
+      if {![dict exists $all $key]} {
+        continue
+      }
+      set arrival [dict get $all $key]
+      if {$arrival > $mean + $tolerance} {
+        lappend late_registers $register
+        continue
+      }
       if {$arrival >= $mean - $tolerance} {
         continue
       }
@@ -149,8 +160,20 @@ proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasi
       }
       dict lappend early_leaves [[[$register findITerm CLK] getNet] getName] $pin
     }
-    puts [format "port registers: %d, mean arrival over all registers %.1f, %d early by over %.1f" \
-      [llength $registers] $mean $count $tolerance]
+    puts [format "port registers: %d, mean arrival over all registers %.1f, %d early and %d late by over %.1f" \
+      [llength $registers] $mean $count [llength $late_registers] $tolerance]
+    set advanced 0
+    foreach register $late_registers {
+      set clock_pin [$register findITerm CLK]
+      set driver [clock_driver_of [$clock_pin getNet]]
+      if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set upper [[$driver findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        incr advanced
+      }
+    }
+    puts "port registers: $advanced late ones moved one clock buffer up"
     if {$count == 0} {
       return
     }
@@ -183,6 +206,16 @@ proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasi
 
 proc mean_of_list {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# the cell that drives a clock net, or ""
+proc clock_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # the clock gate that drives a register through clock buffers, or ""
