@@ -507,9 +507,18 @@ platform's M5 values (19.3 ohm and 0.172 fF a micron) a stage of 100 um
 takes about 52 ps at SS and 36 ps at FF: the wire part, 17 ps, is the same
 at both corners. A clock gate is an
 ``ICGx3_ASAP7_75t_L`` placed at the centre of its own registers, so that the
-distance lies in its enable wire and not in its leaves. The tree builder
-then builds a tree below each gate and below each branch tap, in that
-order, so that a tap's tree counts the delay behind the gates that it drives.
+distance lies in its enable wire and not in its leaves. A tap has no tree
+of its own: it drives its branch's clock gates directly and one buffer at
+the centre of the branch's ungated registers, and the tree builder builds
+only the trees below these, with x12 cells only at their roots. A gate that
+clocks one memory alone drives the memory's clock pin directly. Where a
+tap's load comes earlier than its latest load, delay buffers go right below
+it, on a gate's output, so that they toggle only while the gate is enabled.
+A tree over the taps would have padded the earlier loads with delay that
+toggles in every cycle, and the tree builder then resized the gates' trees
+to larger, faster cells. The stream input's branch takes the gate of the
+stream's input registers and the ungated stream port registers, such as
+``hist_tready``'s, which stand at the west edge.
 
 The mouth drives the branches that run along the band's north edge: the
 end strips and the stream input, which pass north of the keep-out
@@ -533,7 +542,11 @@ corners and a cell about 0.6 times as long at FF, so a branch of long wires
 that is balanced at SS comes late at FF, and neither corner alone can be
 the target. With whole buffers of 35 ps the branch means can come within
 about 20 ps of the target at both corners, and so within the tree builder's
-skew bound of 40 ps of each other.
+skew bound of 40 ps of each other. A branch within 20 ps of the target takes
+no buffer, since the tiles hold three quarters of the registers and delay
+on their branches moves the mean over all registers nearly as much, and
+later rounds correct only the
+branches that took buffers in the first.
 
 Before balancing, the placement estimate of run 28 gives the outer west
 bank pair 378 ps at SS, the south tiles 375 to 376 ps, the west strip
