@@ -170,3 +170,24 @@ pdr_tile-enable-mutants:
 	  --models rtl/models/ICGx1_ASAP7_75t_R.sv $(MEMORY_MODELS) \
 	  --sim '$(call rtl_sim,{files},{top})' --extra-sim '$(call rtl_sim_zero,{files},{top})' \
 	  -j $(ENABLE_MUTANT_JOBS) $(if $(ENABLE_GATES),--gates $(ENABLE_GATES)) --out $(CHECKS)/enable_mutants)
+
+.PHONY: pdr_tile-equiv-release
+# equivalence of the tile's RTL with a release, whose sources are taken from
+# git into the build folder
+REFERENCE ?= 7223930
+PDR_TILE_RELEASE := $(BUILD)/pdr_tile/release
+reference_commit = $(shell git rev-parse --verify -q '$(REFERENCE)^{commit}')
+release_name = $(REFERENCE) ($(reference_commit))
+
+pdr_tile-equiv-release: $(PDR_TILE_RELEASE)/proved
+
+$(eval $(call stamp_rule,$(PDR_TILE_RELEASE).hash, \
+	$(PDR_TILE_RTL) designs/pdr_tile.json $(RELEASE_EQUIV_SCRIPT) $(RELEASE_GATES_SCRIPT) $(RELEASE_EQUIV_JOB) tools/checks.mk, \
+	'$(reference_commit)' '$(EQUIV_VERSION)' '$(SYNTH_VERSION)' '$(LIB_SS)'))
+
+$(PDR_TILE_RELEASE)/proved: $(PDR_TILE_RELEASE).hash
+	@test -n "$(reference_commit)" || { echo "no commit $(REFERENCE) in this repository"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)/reference
+	git archive $(reference_commit) rtl designs | tar -x -C $(@D)/reference
+	$(call prove_release,pdr_tile,$(PDR_TILE_RTL),$(@D)/reference,designs/pdr_tile.json,$(release_name),$(@D)/equiv,clk,rst_n 0)
+	@touch $@
