@@ -441,7 +441,10 @@ A clock gate belongs to the branch in which the centre of its registers
 stands, an ungated register to the branch in which it stands itself. The
 edges are the memory cluster's outer edges and the state bank columns' outer
 edges, and inside the cluster each sink goes to the nearest pair of
-histogram banks. Counts below are from the routed top of run 28.
+histogram banks. Counts below are from the routed top of run 38. Which
+branch a gate joins follows the placement of its registers: in run 28 the
+west strip held 271 registers, in run 38 196, as part of the stream input's
+hold registers lay east of the cluster's edge.
 
 .. list-table::
    :header-rows: 1
@@ -452,27 +455,27 @@ histogram banks. Counts below are from the routed top of run 28.
      - Tap
    * - centre
      - network, return and state data gates, state banks with their macro
-       gates, sequencer, result select: 3,428 registers behind 49 gates and
+       gates, sequencer, result select: 3,300 registers behind 49 gates and
        ungated, 8 SRAMs
      - 231 to 321
      - at the root
    * - four bank pairs
      - a pair of histogram banks with their feeders and output registers:
-       543 to 571 registers, most behind 8 gates, 2 SRAMs each
+       543 to 635 registers, most behind 8 gates, 2 SRAMs each
      - 139 to 231, 321 to 414
      - 70 to 135 um from the root
    * - west strip
      - the stream input's hold registers and control, the configuration
-       synchronizers, the reset synchronizer: 271 registers
+       synchronizers, the reset synchronizer: 196 registers
      - 0 to 139
      - 284 um from the mouth
    * - stream input
-     - the 258 registers that capture ``hist_tdata``, behind one gate, at
-       the west edge
+     - the 258 registers that capture ``hist_tdata``, behind one gate, and
+       the register of ``hist_tready``, at the west edge
      - 0 to 5
      - 340 um from the mouth
    * - east strip
-     - the result entries and their output registers: 600 registers, most
+     - the result entries and their output registers: 599 registers, most
        behind 8 gates
      - 414 to 552
      - 340 um from the mouth
@@ -533,8 +536,9 @@ Balance
 
 A tile's registers are counted at the pin's arrival plus the tile's own
 insertion delay, midway between the minimum and maximum clock tree paths of
-its timing view at the transition that reaches the pin: 149 ps at SS and
-85 ps at FF at 20 ps. The latest branch sets the target. Every earlier
+its timing view at the transition that reaches the pin: 148 ps at SS and
+83 ps at FF at 20 ps for the gated tile of release 1.2 (149 and 85 ps
+before). The latest branch sets the target. Every earlier
 branch gets delay buffers (``BUFx4_ASAP7_75t_R``, about 35 ps at SS and
 20 ps at FF each) ahead of its first stage, in the number that leaves the
 least error at the worse of SS and FF. A wire takes the same time at both
@@ -548,22 +552,23 @@ on their branches moves the mean over all registers nearly as much, and
 later rounds correct only the
 branches that took buffers in the first.
 
-Before balancing, the placement estimate of run 28 gives the outer west
-bank pair 378 ps at SS, the south tiles 375 to 376 ps, the west strip
-370 ps, the stream input and the outer east pair 364 to 365 ps, the east
-strip 355 ps, the inner pairs 335 to 345 ps, the centre 310 ps and the north
-tiles 287 to 291 ps. After balancing, the mean over all registers is 381 ps
-at SS and 222 ps at FF on that estimate.
+Before balancing, the placement estimate of run 38 gives the west strip
+403 ps at SS, the south tiles 377 to 378 ps, the east strip 377 ps, the
+centre 369 ps, the stream input and the outer pairs 350 to 364 ps, the inner
+pairs 311 to 318 ps and the north tiles 286 to 293 ps. After balancing, the
+mean over all registers is 400 ps at SS and 230 ps at FF on that estimate.
+The west strip is the latest branch because the stream input's hold
+registers, behind one gate, spread over most of the strip.
 
 The router's extraction of the routed top reads the long branches earlier
 than the estimate, because their wires run on M6 and M7: the stream input
 branch by 43 ps at SS. The ECO stage therefore balances the branches once
 more on the extraction, toward the mean over all registers at both corners,
 by adding or taking out whole delay buffers, and routes those changes before
-anything else is repaired. On the routed top of run 28 the branch means then
-lie between 335 and 367 ps at SS and between 196 and 228 ps at FF, 33 and
-32 ps apart, and the mean over all registers is 355 ps at SS and 205 ps at
-FF.
+anything else is repaired. On the routed top of run 38 the branch means then
+lie between 357 and 397 ps at SS and between 200 and 232 ps at FF, 40 and
+33 ps apart, and the mean over all registers is 374 ps at SS and 213 ps at
+FF on the router's extraction.
 
 Port registers and hold
 ^^^^^^^^^^^^^^^^^^^^^^^
