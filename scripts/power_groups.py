@@ -557,19 +557,25 @@ lines += [f"{'total':<32}{sum(cells.values()):>7}{fixed(sums)}{grouped:>9.4f}{10
           "(lanes gives their count). Clocked is the clock pin's toggle rate over clk's, loads the output's",
           "toggles per cycle, the mean and the largest over the group's bits. Power is the registers' own.",
           "",
-          f"{'group':<44}{'lanes':>6}{'bits':>6}{'mW':>9}{'clock':>24}{'clocked':>9}{'loads':>8}{'max':>7}"]
+          f"{'group':<44}{'lanes':>6}{'bits':>6}{'mW':>9}{'clocked':>9}{'loads':>8}{'max':>7}  clock"]
 ordered = sorted(groups.items(), key=lambda item: -item[1]["power"])
 for label, group in ordered:
     lanes = len(group["lanes"]) if any(group["lanes"]) else ""
     clock = ", ".join(sorted(group["clocks"]))
-    lines.append(f"{label:<44}{lanes:>6}{group['bits']:>6}{group['power']:>9.4f}{clock:>24}"
+    lines.append(f"{label:<44}{lanes:>6}{group['bits']:>6}{group['power']:>9.4f}"
                  f"{sum(group['clocked']) / group['bits']:>9.3f}{sum(group['loads']) / group['bits']:>8.3f}"
-                 f"{max(group['loads']):>7.3f}")
+                 f"{max(group['loads']):>7.3f}  {clock}")
 register_total = sum(group["power"] for group in groups.values())
+all_bits = sum(group["bits"] for group in groups.values())
+gated_bits = sum(group["bits"] for group in groups.values() if group["clocks"] != {"clk"})
+clocked_bits = sum(sum(group["clocked"]) for group in groups.values())
 free = [(label, group) for label, group in ordered if group["clocks"] == {"clk"}]
 idle = [(label, group) for label, group in free if max(group["loads"]) < 0.25]
 never = [(label, group) for label, group in free if max(group["loads"]) < 1e-3]
 lines += [f"{'total':<44}{'':>6}{sum(group['bits'] for group in groups.values()):>6}{register_total:>9.4f}", "",
+          f"Behind clock gates: {gated_bits} of {all_bits} bits ({100.0 * gated_bits / all_bits:.1f}%). Clock edges "
+          f"that reach register clock pins: {100.0 * clocked_bits / all_bits:.1f}% of those of a free-running clock, so "
+          f"gating removes {100.0 * (1 - clocked_bits / all_bits):.1f}% of them.",
           f"On the free-running clk: {sum(group['bits'] for _, group in free)} bits, "
           f"{sum(group['power'] for _, group in free):.4f} mW. Of these, {len(idle)} groups whose every bit loads "
           f"in under a quarter",
