@@ -601,8 +601,8 @@ lines += ["3. Memories at the top", "",
           f"what it reads, and each read-out reads every word once, so the workload needs "
           f"{patches} x ({passes} + {passes - 1} + 1) x {pixels_per_bank}",
           f"= {needs['fakeram7_128x64'][1]} accesses per bank, against {needs['fakeram7_128x64'][0]} "
-          f"that the schedule makes.", "",
-          f"{'macro':<22}{'mW':>8}{'clocked':>9}{'enabled':>9}{'writes':>8}{'accesses':>10}{'schedule':>10}"
+          f"where the first pass reads its state too (pass 0).", "",
+          f"{'macro':<22}{'mW':>8}{'clocked':>9}{'enabled':>9}{'writes':>8}{'accesses':>10}{'pass 0':>10}"
           f"{'needs':>8}{'extra':>7}"]
 extras = Counter()
 for name in macros:
