@@ -252,10 +252,11 @@ changes and scan worked as planned. The plan was then fixed.
        registers, from which port budgets count, by about 30 ps.
      - medium
      - The top's balance reads the tile's insertion from its new timing
-       view, as it did before; the tile's tree balances gated and free
-       registers, and the port skew and the hold paths between tile and
-       top are judged again at the sign-off.
-     - the tile's timing view and the top's branch report, run 34
+       view, as it did before (148 and 83 ps at SS and FF, against 149 and
+       85). The tile's tree leaves the gated lanes about 40 ps early, so the
+       tile's ECO repairs setup to a 30 ps margin. The port skew and the
+       hold paths between tile and top are judged again at the sign-off.
+     - the tile's timing view and the top's branch report, run 38
    * - G-2
      - The lanes, the penalty units and the weight pipeline are busy in
        every cycle of a pass, since the windows of consecutive pixels
@@ -263,7 +264,7 @@ changes and scan worked as planned. The plan was then fixed.
      - low
      - Kept, and stated: these gates hold the operands while no pixel is
        in flight, and the power table counts them as such.
-     - the power table of run 34
+     - the power table of run 38
    * - G-3
      - The claim that the result is unchanged for pixels at least eight
        cycles apart is broader than the reasoning given: the smoother's
@@ -272,7 +273,7 @@ changes and scan worked as planned. The plan was then fixed.
      - low
      - Each group's release 1.1 behaviour is given, held groups keep their
        strobes, and the claim is stated for the interface's spacing.
-     - the locked testbench and the comparison with release 1.1, run 34
+     - the locked testbench, the enable mutants and the comparison with release 1.1 (unproved), run 38
    * - G-4
      - Counts and wording: the number of candidates and the latency are not
        given, the initial reflectivity is counted twice, the input state's

@@ -2,15 +2,17 @@ Renfrew-PDR integration notes
 =============================
 
 The block is handed to chip integration as one hard macro, ``pdr_top``, of
-552.312 x 221.940 um with its eight tiles and sixteen SRAMs inside. Its
+551.718 x 221.400 um with its eight tiles and sixteen SRAMs inside. Its
 ports, registers and behaviour are given in the interface document
 (Renfrew-PDR interface). This page gives what the chip must provide around
 the macro and what it can expect from it.
 
 Every measured figure below names the run that made it, as numbered in the
-run table (Runs). Run 28 is the sign-off of both levels on a build of commit
-4b05dea, and run 29 wrote the hand-off views from that build and read them
-back. A later sign-off replaces the figures row by row.
+run table (Runs). Run 38 is the sign-off of both levels on a build of commit
+8c32673, and run 40 wrote the hand-off views from that build and read them
+back. Release 1.2 is commit 6419145, whose RTL, constraints and layout
+scripts are those of that build. A later sign-off replaces the figures row by
+row.
 
 Views
 -----
@@ -19,8 +21,8 @@ Views
 taken from the routed top after its ECO stage and from the routed tile, and
 they are written again when the top is routed again or when a script, a
 constraint or a setting behind them changes. The figures on this page that
-come from the views were read from those written from run 28's routed top in
-run 29, in which the hand-off check read them back without a fault (Hand-off
+come from the views were read from those written from run 38's routed top in
+run 40, in which the hand-off check read them back without a fault (Hand-off
 views read back).
 
 .. list-table::
@@ -80,11 +82,11 @@ without the sign-off's own procedures.
      - Reference pin of the port budgets
      - Run
    * - ``clk``
-     - ``u_result_egress.res_tdata[0]$_DFFE_PP_/CLK``
-     - 29
+     - ``u_feeder1.hist_address_q[3]$_DFF_P_/CLK``
+     - 40
    * - ``ahb_hclk``
-     - ``u_ahb_regs.ahb_hrdata[3]$_SDFFE_PP0P_/CLK``
-     - 29
+     - ``u_ahb_regs.staged_penalty[0]$_DFFE_PP_/CLK``
+     - 40
 
 Note that OpenSTA passes no rising clock edge through a clock gate whose test
 enable is held high, so with the shift constraints it leaves the registers
@@ -118,43 +120,43 @@ no pin. Bus bits run upward from bit 0 unless the table says otherwise.
      - ``scan_en``
      - 1.020
      -
-     - 29
+     - 40
    * - west
      - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to
        ``scan_out[8]``
-     - 3.276 to 41.916
-     - 2.3
-     - 29
+     - 3.276 to 41.628
+     - 2.256
+     - 40
    * - west
      - ``hist_tlast``, ``hist_tready``, ``hist_tvalid``, ``rst_n``
-     - 43.932 to 45.468
+     - 43.692 to 45.228
      - 0.5
-     - 29
+     - 40
    * - west
      - ``hist_tdata``, bit k beside bit k + 128: 0, 128, 1, 129 and so on to
        127, 255
-     - 45.996 to 177.996
+     - 45.756 to 177.708
      - 0.5
-     - 29
+     - 40
    * - west
      - ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_hwrite``,
        ``ahb_hready``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hsize``,
        ``ahb_htrans``, ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hrdata``,
        ``ahb_hreadyout``, ``ahb_hresp``
-     - 180.012 to 220.908
+     - 179.772 to 220.380
      - 0.432
-     - 29
+     - 40
    * - north
      - ``clk``
-     - 221.844, at x = 276.204
+     - 221.304, at x = 275.868
      -
-     - 29
+     - 40
    * - east
      - ``res_tdata[31:0]``, ``res_tvalid``, ``res_tready``, ``res_tlast``,
        ``res_tdata[63:32]``
-     - 43.932 to 177.996
+     - 43.692 to 177.708
      - 2.0
-     - 29
+     - 40
 
 The supply pins are given in the abstract only (Power).
 
@@ -207,8 +209,8 @@ arrival, with the constraints' driver (``BUFx4_ASAP7_75t_R``) on the clock
 port. The timing views give the same delay as the minimum and maximum clock
 tree paths, from the pin itself, with the early and late derates, as a table
 over the transition at the pin. The view figures below are at a 20 ps rising
-transition. The flat timing figures are from run 28, and the view figures from
-the views written in run 29.
+transition. The flat timing figures are from run 38, and the view figures from
+the views written in run 40.
 
 .. list-table::
    :header-rows: 1
@@ -220,28 +222,28 @@ the views written in run 29.
      - Run
    * - ``clk``
      - SS
-     - 309.5 to 406.9 ps (356.4 ps), 29,649 registers
-     - 279.6 ps, 376.3 ps
-     - 28, 29
+     - 343.2 to 424.5 ps (375.2 ps), 29,649 registers
+     - 308.1 ps, 405.7 ps
+     - 38, 40
    * - ``clk``
      - FF
-     - 177.9 to 268.3 ps (205.1 ps), 29,649 registers
-     - 166.7 ps, 252.4 ps
-     - 28, 29
+     - 188.1 to 254.1 ps (214.6 ps), 29,649 registers
+     - 173.4 ps, 247.2 ps
+     - 38, 40
    * - ``ahb_hclk``
      - SS
-     - 97.3 to 99.3 ps (98.1 ps), 191 registers
-     - 66.3 ps, 74.1 ps
-     - 28, 29
+     - 87.0 to 88.5 ps (88.0 ps), 191 registers
+     - 55.2 ps, 61.6 ps
+     - 38, 40
    * - ``ahb_hclk``
      - FF
-     - 51.4 to 53.6 ps (52.4 ps), 191 registers
-     - 40.7 ps, 45.4 ps
-     - 28, 29
+     - 46.6 to 48.2 ps (47.6 ps), 191 registers
+     - 34.3 ps, 38.1 ps
+     - 38, 40
 
-The port registers of the core clock lie within 23.7 ps of the clock's mean
-arrival at FF and 21.6 ps at SS, where the specification allows 5% of the
-period (46.9 ps), in run 28.
+The port registers of the core clock lie within 35.2 ps of the clock's mean
+arrival at SS and 30.6 ps at FF, where the specification allows 5% of the
+period (46.9 ps), in run 38.
 
 Port budgets
 ------------
@@ -353,7 +355,7 @@ Resets) gives what each reset clears.
 
 A four-state simulation of the RTL finds ``hist_tready``, ``res_tvalid``,
 ``res_tlast``, ``ahb_hreadyout`` and ``ahb_hresp`` known in every sample
-after reset (run 28).
+after reset (run 38).
 
 Scan
 ----
@@ -390,67 +392,67 @@ placement (``flow/pdr_top/chains.tcl``) and lists every chain position in
      - ``u_tile0``, 1,428 + 1,429
      - 424
      - 3,704
-     - 28
+     - 38
    * - 1
      - ``clk``
      - 423
      - ``u_tile1``, 1,428 + 1,429
      - 424
      - 3,704
-     - 28
+     - 38
    * - 2
      - ``clk``
      - 423
      - ``u_tile2``, 1,428 + 1,429
      - 424
      - 3,704
-     - 28
+     - 38
    * - 3
      - ``clk``
-     - 423
+     - 422
      - ``u_tile3``, 1,428 + 1,429
-     - 424
-     - 3,704
-     - 28
+     - 426
+     - 3,705
+     - 38
    * - 4
      - ``clk``
      - 423
      - ``u_tile4``, 1,428 + 1,429
      - 423
      - 3,703
-     - 28
+     - 38
    * - 5
      - ``clk``
      - 423
      - ``u_tile5``, 1,428 + 1,429
-     - 424
-     - 3,704
-     - 28
+     - 423
+     - 3,703
+     - 38
    * - 6
      - ``clk``
      - 423
      - ``u_tile6``, 1,428 + 1,429
      - 423
      - 3,703
-     - 28
+     - 38
    * - 7
      - ``clk``
      - 423
      - ``u_tile7``, 1,428 + 1,429
      - 425
      - 3,705
-     - 28
+     - 38
    * - 8
      - ``ahb_hclk``
      - 191
      -
      -
      - 191
-     - 28
+     - 38
 
-The tile's chain lengths come from its own layout (run 28). A shift
+The tile's chain lengths come from its own layout (run 38). A shift
 simulation of the routed netlists passes every chain of the top with the
-lengths above and both chains of the tile (run 28).
+lengths above and both chains of the tile (run 38).
 
 Power
 -----
@@ -469,10 +471,10 @@ M4 pins through M5 straps and the tiles' M6 pins through M7 straps.
    * - ``VDD``
      - M9
      - vertical straps 2.4 um wide over the whole height of the die, centred
-       at x = 2.456 + 10k um, each stopping 1 um short of the keep-out
+       at x = 2.159 + 10k um, each stopping 1 um short of the keep-out
    * - ``VSS``
      - M9
-     - the same, centred at x = 7.456 + 10k um
+     - the same, centred at x = 7.159 + 10k um
    * - ``VDD``, ``VSS``
      - M8
      - ends of the horizontal straps (0.3 um, a pair every 10.8 um) on the
@@ -495,17 +497,17 @@ the chip's own.
      - Value
      - Run
    * - pads
-     - 12 um, on a 20 um lattice from (16.156, 10.970) um, the two rails
+     - 12 um, on a 20 um lattice from (15.859, 10.700) um, the two rails
        alternating along rows and columns, so each rail's bumps stand 40 um
        apart along a row or a column
-     - 21
+     - 38
    * - bumps
      - 141 on ``VDD`` and 141 on ``VSS``; none over the keep-out
-     - 21
+     - 38
    * - feed points
      - three on the rail's M9 strap under each pad, on the pad's centre line
        and 4 um either side of it: 423 on each rail
-     - 28
+     - 38
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -525,17 +527,18 @@ are estimates (Open items and estimates).
      - Run
    * - top's grid, feed points to the cells, memory and tile pins
      - 2%
-     - ``VDD`` 1.53% (10.7 mV), ``VSS`` 1.54% (10.8 mV), worst at tile
-       supply pins
-     - 28
+     - ``VDD`` 1.12% (7.86 mV), ``VSS`` 1.33% (9.29 mV), worst at clock
+       buffers among the bank pairs, with the feed points of the new die
+     - 38
    * - inside each tile
      - 1%
-     - 0.31% (2.2 mV)
-     - 28
+     - ``VDD`` 0.27% (1.87 mV), ``VSS`` 0.28% (1.98 mV)
+     - 38
    * - both, at a tile's cells
      - 3%
-     - 1.85%
-     - 28
+     - at most 1.39% on ``VDD`` and 1.61% on ``VSS``, the sums of the worst
+       drops
+     - 38
 
 The layout flow's own drop estimate on the placed top is not a sign-off
 figure (top IR record in the runs).
@@ -555,22 +558,22 @@ parasitics and activity from a simulation without cell delays.
      - Basis
      - Run
    * - eight tiles
-     - 60.1
-     - 7.518 mW a tile, the tile's own sign-off
-     - 28
+     - 43.4
+     - 5.429 mW a tile, the tile's own sign-off
+     - 38
    * - sixteen memories
-     - 49.2
-     - Liberty power at the workload's activity, 13.2 mW, plus the stated
+     - 49.1
+     - Liberty power at the workload's activity, 13.05 mW, plus the stated
        3.0 mW a 256x128 macro and 1.5 mW a 128x64 macro, 36.0 mW
-     - 28
+     - 38
    * - the top's own cells, clock tree included
-     - 7.7
+     - 7.0
      -
-     - 28
+     - 38
    * - total
-     - 117.1
+     - 99.5
      -
-     - 28
+     - 38
 
 Keep-out
 --------
@@ -588,16 +591,16 @@ on every layer, bumps included.
      - Value
      - Run
    * - corners
-     - (50.004, 82.080) um and (134.568, 139.860) um
-     - 28
+     - (50.004, 81.810) um and (134.244, 139.590) um
+     - 38
    * - size
-     - 84.564 x 57.780 um, 3.99% of the die
-     - 28
+     - 84.240 x 57.780 um, 3.98% of the die
+     - 38
 
 Open items and estimates
 ------------------------
 
-Both levels give SIGNOFF PASS (run 28, commit 4b05dea). The following rest
+Both levels give SIGNOFF PASS (run 38, commit 8c32673). The following rest
 on estimates, stay open or were checked only in part:
 
 - The kit's memories have typical-only Liberty views. Paths through them are
@@ -606,23 +609,32 @@ on estimates, stay open or were checked only in part:
   above, so power and IR drop are estimates too. The GDS holds no memory
   layout, so no layout check covers them.
 - The band target of no global-route overflow is open (``band_overflow`` in
-  ``signoff/pending``): 885 tracks before repair and 569 after it in run 28,
-  all on edges with free tracks, against 70 and 122 in run 21, the best so
-  far. Detailed routing ends with no violation.
-- The worst hold slack at FF is 7.8 ps in the sign-off (run 28). The layout
+  ``signoff/pending``): 85 tracks before repair and 75 after it in run 38,
+  all on edges with free tracks, the least after repair so far, against 70
+  and 122 in run 21 and 885 and 569 in run 28. Detailed routing ends with no
+  violation.
+- The worst hold slack at FF is 10.0 ps in the sign-off (run 38). The layout
   flow repairs hold to 13 ps on its own extraction and once more after
   routing, because single endpoints read up to 7.2 ps worse in the sign-off
   than in the flow (hold correlation, run 21).
-- The top holds 4,899 hold buffers (run 28). The stream inputs take about
-  five each (1,297 in all), because an input's hold is timed from the
-  reference register's early arrival to the capturing register's late one,
-  and their branch comes about 15 ps after the mean at FF. Setup repair adds
-  3,662 buffers and design repair for slew and capacitance 4,900, mostly on
-  the band's long wires (run 28).
-- The DRC deck ran on 258 of the die's 1,288 windows in run 28, and three
-  draws on that layout judged 476 of them without a violation (run 32,
-  Release 1.1). The kit has no LVS deck, so the layout's metal and vias were
-  traced to the cells' pins and no device was extracted.
+- The top holds 4,739 hold buffers (run 38). The stream inputs take about
+  three and a half each (913 in all), because an input's hold is timed from
+  the reference register's early arrival to the capturing register's late
+  one (Renfrew-PDR specification, Core clock tree). The cell report counts
+  no setup repair buffer in the routed top, and design repair for slew and
+  capacitance adds 6,454, 5,793 of them in the band (run 38).
+- The DRC deck judged a single draw of 258 of the die's 1,288 windows in
+  run 38, without a violation, and no further draw was run on this layout.
+  The kit has no LVS deck, so the layout's metal and vias were traced to the
+  cells' pins and no device was extracted.
+- Most of the tile's registers (2,719 of 2,857 bits in run 38) stand behind
+  clock gates that open in one step of each pixel (Renfrew-PDR
+  specification, Tile clock gating). At the macro's ports this shows only as
+  power.
+- The equivalence tool gave no answer on the tile's RTL against release 1.1's
+  (run 38), because the gated registers no longer load in every cycle and
+  pair with none of release 1.1's, so that comparison is unproved. The locked
+  testbench passes on both levels (run 38).
 - Power leaves out glitches, because the activity comes from a simulation
   without cell delays.
 - No test patterns were generated. The chains are checked by the shift

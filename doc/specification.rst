@@ -491,7 +491,7 @@ Pin and trunk
 ^^^^^^^^^^^^^
 
 The clock pin stands on the north edge in the 8 um channel between tiles 1
-and 2, on the centre line (x = 276.2 um, M5). The trunk runs 43 um down the
+and 2, on the centre line (x = 275.9 um, M5). The trunk runs 43 um down the
 channel, which has no rows, to its first buffer, the mouth, where the
 channel enters the band (y = 176 um), and 65 um on to the root buffer at the
 band's centre (y = 111 um). With the pin on the west edge, where it stood
@@ -797,7 +797,9 @@ Tile
 
 The tile is a 2:1 rectangle at 58% utilization of its synthesized cells. The
 first estimate of 27,000 cells gave about 113 x 57 um; at RTL freeze the tile
-has 13,003 cells, and its die is 85.86 x 42.93 um (core 83.70 x 40.77 um),
+had 13,003 cells and a die of 85.86 x 42.93 um. The clock gating of
+release 1.2 removed the load-enable multiplexers: the tile now has 12,683
+synthesized cells, and its die is 85.32 x 42.66 um (core 83.16 x 40.50 um),
 routed on M1 to M6. All its ports, the clock included,
 lie on M5 in the half of one long edge that faces the die's centre line.
 Power uses the M1 and M2 rails and straps on M5 and M6, with the supply pins
@@ -807,7 +809,8 @@ top spends its cycle on the wire.
 Top
 ~~~
 
-The top's die is 552.31 x 221.94 um (2.49:1), and its core fills the die.
+The top's die is 551.72 x 221.40 um (2.49:1), set by the tiles, and its core
+fills the die (552.31 x 221.94 um with release 1.1's larger tile).
 Tiles 0 to 3 stand in the north row and tiles 4 to 7 in the south row, west
 to east, with 8 um channels. West tiles
 are placed R0 (north) and MX (south), east tiles MY and R180, so that every
@@ -821,7 +824,7 @@ channel that holds their feeders and output registers. The gaps between
 the memory columns hold no cell rows, so that the wires crossing the cluster
 pass there. The cluster spans about 275 um about the centre line.
 
-The TSV keep-out of the stacked SPAD die, 4% of the die (84.56 x 57.78 um),
+The TSV keep-out of the stacked SPAD die, 4% of the die (84.24 x 57.78 um),
 lies west of the cluster, centred vertically in the band. It is a hard
 placement blockage and a routing blockage on M1 to M9. End strips of about
 45 um hold the input and AHB-Lite logic (west) and the result output (east).

@@ -373,3 +373,80 @@ route; where two figures stand, they are before and after its repair.
      - 0
      - -
      - release_1_1.rst
+   * - 33
+     - 806749c
+     - both
+     - gated tile, first layout: tile setup +27.1 ps at the sign-off (slack group), 5.43 mW; top on release 1.1's clock stage, mean insertion 480 ps at SS in the flow; not kept
+     - +27.1 tile
+     - 0
+     - +10.4 tile
+     - -
+     - -
+     - -
+     - release_1_2.rst
+   * - 34
+     - b7d20f5
+     - both
+     - tile ECO repairs setup to 30 ps; first pass reads no state; sign-off slack, power, clocks groups: tile 5.43 mW, top's own cells 7.61 mW, port skew 19.8 ps
+     - +40.9 tile, +56.4 top
+     - 0
+     - +10.4 tile, +6.0 top
+     - -
+     - -
+     - -
+     - release_1_2.rst
+   * - 35
+     - ad96ecc
+     - both
+     - router's own options moved to a hook file: rebuilt, figures of the flow unchanged from run 34
+     - +31.2 tile, +54.9 top (flow)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - release_1_2.rst
+   * - 36
+     - fd0f249
+     - pdr_top
+     - taps without trees, delay below the earlier loads: top's own cells 7.08 mW; port skew 37.4 ps, 9.5 ps inside the window
+     - +72.0
+     - 0
+     - +7.3
+     - -
+     - -
+     - -
+     - release_1_2.rst
+   * - 37
+     - b6a36ad
+     - pdr_top
+     - stream port registers on the stream input's branch: port skew 38.5 ps (a scan port register), top's own cells 7.01 mW
+     - +64.6
+     - 0
+     - +10.0
+     - -
+     - -
+     - -
+     - release_1_2.rst
+   * - 38
+     - 8c32673
+     - both
+     - whole sign-off with --record: tile PASS, top PASS; project checks pass; mean insertion delay 375 ps at SS; power 99.50 mW
+     - +40.9 tile, +67.4 top
+     - 0
+     - +10.4 tile, +10.0 top
+     - 85, 75
+     - 0
+     - 2,355 tile, 5,036 top
+     - release_1_2.rst
+   * - 40
+     - e496d9e
+     - pdr_top
+     - hand-off views written from run 38 and read back: PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_2.rst

@@ -13,64 +13,71 @@ sequencer and an AHB-Lite slave on a 250 MHz fabric clock.
 
 ## Status
 
-Releases are named by their commit. Release 1.1 is commit 7223930:
-`make signoff` built both levels from nothing in a clean clone of that commit
-and passed the whole sign-off and every project check (run 30), and
-`signoff run --release` then gave SIGNOFF PASS on both levels there (run 31).
-The commits after it change only run records and this README. Release 1.0 is
-commit b49993b, and builds from that commit as before. Each release has a
-record under `runs/` (Release 1.1, Release 1.0).
+Releases are named by their commit. Release 1.2 is commit 6419145: `make
+signoff` built both levels from nothing in a clean clone of that commit and
+passed the whole sign-off and every project check (run 39), and `signoff run
+--release` then gave SIGNOFF PASS on both levels there (run 41). The commits
+after it change only documents, run records and this README. Release 1.1 (commit 7223930) and release 1.0
+(commit b49993b) build from their commits as before. Each release has a
+record under `runs/` (Release 1.2, Release 1.1, Release 1.0).
 
-Release 1.1 gives the top a designed core clock tree and takes the cells
-that the layout added at their cause. The clock pin moved from the west
-edge to the north edge, between tiles 1 and 2 on the centre line; a trunk
-reaches the band's centre and twelve branches, balanced at SS and FF, feed
-the centre, the four memory pairs, the end strips, the stream input and the
-tiles' clock pins. The tree builder builds only the leaves. The mean
-insertion delay at SS fell from 594 to 356 ps. The derivation stands in the
-specification (core clock tree), its review in the design review (core clock
-tree), and the runs in the record "Top clock structure, repair cells and
-power".
+Release 1.2 takes the block's power at its cause: 117.07 mW in release 1.1
+and 99.50 mW now (run 38), both on the testbench's sustained workload at the
+typical corner. A tile fell from 7.52 to 5.43 mW: every register group that
+loads in one step of a pixel now sits behind a clock gate on that step's
+strobe, so 2,719 of a tile's 2,857 register bits are gated (519 before) and
+the gates remove 51% of the register clock edges (16% before). The gating
+plan stands in the specification (tile clock gating) and its review in the
+design review (tile clock gating). The top's own cells fell from 7.72 to
+7.01 mW, below release 1.0's 7.17 mW: the taps of the designed clock tree no
+longer carry trees of their own, delay sits below the earlier gates, and
+the gates' leaves stay small LVT cells. The state memories are no longer
+read in the first pass, which ignores what it reads. The power table by
+unit, kind and register group stands under `runs/power` with its generator,
+`scripts/power_groups.py`.
 
-Both levels give SIGNOFF PASS from a build of the committed scripts at
-commit 4b05dea (run 28): the tile `pdr_tile` and the top `pdr_top`, each
-with every group of checks, both modes and the slow, typical and fast
-corners. The project's own checks pass on the same build: flat timing across
-the hierarchy in both modes at both corners, a scan shift through all nine
-chains of the top and both of the tile, the four-state reset check and the
-layout targets. The hand-off views written from it read back without a
-fault (run 29). Timing of paths through the SRAMs rests on their typical-only
-views, derated by 10%, and so is an estimate; the top's SS and FF timing
-views say so.
+Both levels give SIGNOFF PASS from a build of commit 8c32673 (run 38),
+whose RTL and layout scripts are those of release 1.2: the tile `pdr_tile`
+and the top `pdr_top`, each with every group of checks, both modes and the
+slow, typical and fast corners. The project's own checks pass on the same
+build: flat timing across the hierarchy in both modes at both corners, a
+scan shift through all nine chains of the top and both of the tile, the
+four-state reset check and the layout targets. The hand-off views written
+from it read back without a fault (run 40). Timing of paths through the
+SRAMs rests on their typical-only views, derated by 10%, and so is an
+estimate; the top's SS and FF timing views say so.
 
-RTL freeze is declared at commit 6395c59, the last change to `rtl/`. From
-there on an RTL change needs a reason from a report, a review or a failing
-test, and CI runs coverage with the other function checks.
+RTL freeze was declared at commit 6395c59. Release 1.2 changed the tile's
+RTL and the sequencer for power, each change with its reason in the power
+table of run 28. The comparison of the new tile RTL with release 1.1's by
+the equivalence tool (`make pdr_tile-equiv-release`) gives no answer: no
+register of the regrouped pipeline pairs one to one, and no run from reset
+was found in which the two differ, so their equality rests on the locked
+testbench and stands unproved. Of the enables' stuck-at mutants
+(`make pdr_tile-enable-mutants`), all stuck-at-0 and 7 of 19 stuck-at-1 are
+caught; the 12 survivors only restore release 1.1's clocking or reload
+values that nothing reads (Release 1.2 record).
 
 Open (see `signoff/pending`): the top's global route reports edges over the
-capacity that is left after the router's 25% reduction, 885 tracks before
-its repair and 569 after it in run 28, against 70 and 122 in run 21, all
-with free tracks and with no violation after detailed routing. In the trials
-of run 27 this figure moved by hundreds of tracks with small changes of the
-clock tree stage.
+capacity that is left after the router's 25% reduction, 85 tracks before
+its repair and 75 after it in run 38 (885 and 569 in run 28, 70 and 122 in
+run 21), all with free tracks and with no violation after detailed routing.
 
-Missed aims of release 1.1 (same run record): the cells that the layout
-adds fell from 17,586 to 15,160, not by half, because the band's long wires
-need repeaters for their slew and the hold buffers stayed at 4,899; the
-top's own power rose from 7.17 to 7.72 mW, against an aim of a fifth less,
-because the designed tree's ungated taps and LVT leaves cost 0.60 mW more in
-the clock network.
+Missed in release 1.2: the SLVT share of the placed tile is 5.6% by the
+layout check, against 5.4% in release 1.1, with nearly the same count of
+SLVT cells among fewer cells; the routed tile's share fell from 5.5% to 3.6%.
 
-Weaknesses that no check fails: the stream inputs take about five hold
-buffers each, because an input's hold is timed from the reference register's
-early arrival to the capturing register's late one, and their long branch
-comes about 15 ps after the mean at FF; the worst hold slack at FF is 7.8 ps
-at the sign-off, where the flow repairs to 13 ps and single endpoints read
-up to 7.2 ps worse at the sign-off than in the flow; the clock groups spread
-wider at FF (rms 14.8 ps) than in release 1.0 (8.4 ps); the DRC deck judges
-a random fifth of the top's 1,288 windows in each draw, and three draws
-judged 476 of them (run 32, Release 1.1 record). The design has 124,064
-cells in all (13,003 a tile, 20,083 synthesized in the top).
+Weaknesses that no check fails: the tile's gated correlator lanes take
+their clock about 40 ps before the weights that feed them, which the tile's
+ECO covers by repairing setup to 30 ps; the west strip is the latest branch
+of the top's tree, because the stream input's hold registers behind one
+gate spread over the strip, and the other branches are padded toward it;
+the long branches still come late at FF; the tile bench run in four states
+sees `ret_valid` unknown in the first cycle, since the tile registers its
+own reset without a reset (two-state runs and the top's four-state check
+pass); the DRC deck judges a random fifth of the top's 1,288 windows in
+each draw. The design has 121,591 synthesized cells in all (12,683 a tile,
+20,127 in the top).
 
 ## Targets and results
 
@@ -79,24 +86,24 @@ the command's own.
 
 | Target | Limit | Measured | Release, run, commit |
 |---|---|---|---|
-| Core clock, tile | 937.5 ps at SS | setup +32.0 ps, hold +11.2 ps (sign-off) | 1.1, 28, 4b05dea |
-| Core clock, top | 937.5 ps at SS | setup +72.0 ps, hold +7.8 ps (sign-off) | 1.1, 28, 4b05dea |
-| Flat timing, both levels | met in both modes | setup +32.0 ps at SS, hold +7.8 ps at FF, func and shift | 1.1, flat timing on 28 |
-| Clock tree, core clock | port registers within 5% of the period | insertion delay 310 to 407 ps (mean 356) at SS and 178 to 268 ps (mean 205) at FF over all 29,649 registers, skew 97.3 ps; port skew 23.7 ps (limit 46.9) | 1.1, flat timing on 28; 28 |
-| Clock tree, core clock, before | | insertion delay 542 to 674 ps (mean 594) at SS, skew 131.2 ps; port skew 34.2 ps | 1.0, flat timing on 21; 21 |
-| Patch interval, 16 passes | at most 17,500 cycles | 17,440 | 1.1, bench `workload`, 28 |
-| Tile outline | 2:1, 58%, at most 3,700 um2 | 85.86 x 42.93 um (3,686 um2, core 83.70 x 40.77), 57.7% of synthesized cells | 1.1, 28 |
-| Top outline | about 5:2, at most 123,000 um2 | 552.31 x 221.94 um (2.49:1, 122,580 um2), core = die, 136 um band | 1.1, 28 |
-| Keep-out | 4% of the top, all layers | 3.99% (84.56 x 57.78 um), blocked on M1 to M9 | 1.1, layout check, 28 |
-| Tile channels | at most 10 um | 7.97 to 8.03 um | 1.1, layout check, 28 |
-| SLVT share | at most 32% a level | tile 5.4%, top 4.6% placed and 3.6% routed (5.7% routed in 1.0) | 1.1, layout check and cell report, 28 |
-| Static IR drop | 1% tile, 2% top | tile 0.31%, top 1.54% (10.8 mV), an estimate, since the memories count with their stated power (sign-off, bump feed points) | 1.1, 28 |
-| Power | | 117.07 mW (top's own cells 7.72 mW, 7.17 in 1.0), an estimate for the memories | 1.1, 28 |
-| Band routing | no global-route overflow | 885 tracks before repair and 569 after it over the reduced capacity, 0 router violations; best 70 and 122 | open; 1.1, 28; 1.0, 21 |
-| Coverage | 90% of lines and branches | tile 99.2%, 98.8%; top 98.2%, 97.8% | 1.1, 28 |
-| Mutants | the specification's bars | tile 96.7% (control 100%); top 93.3% (control 90%) | 1.1, 28 |
-| Tile cells | estimate 27,000 | 13,003 | 1.1, 28 |
-| Top's own cells | estimate 18,000 | 20,083 synthesized, 15,160 added by the layout (17,586 in 1.0) | 1.1, 28 |
+| Core clock, tile | 937.5 ps at SS | setup +40.9 ps, hold +10.4 ps (sign-off) | 1.2, 38, 8c32673 |
+| Core clock, top | 937.5 ps at SS | setup +67.4 ps, hold +10.0 ps (sign-off) | 1.2, 38, 8c32673 |
+| Flat timing, both levels | met in both modes | setup +40.9 ps at SS, hold +10.0 ps at FF, func and shift | 1.2, flat timing on 38 |
+| Clock tree, core clock | port registers within 5% of the period | insertion delay 343 to 425 ps (mean 375) at SS and 188 to 254 ps (mean 215) at FF over all 29,649 registers; port skew 35.2 ps (limit 46.9) | 1.2, flat timing on 38; 38 |
+| Clock tree, core clock, before | | mean 356 ps at SS, port skew 23.7 ps (1.1, run 28); mean 594 ps at SS, port skew 34.2 ps (1.0, run 21) | 1.1, 28; 1.0, 21 |
+| Patch interval, 16 passes | at most 17,500 cycles | 17,440 | 1.2, bench `workload`, 38 |
+| Tile outline | 2:1, 58%, at most 3,700 um2 | 85.32 x 42.66 um (3,640 um2, core 83.16 x 40.50), 57.3% of synthesized cells | 1.2, 38 |
+| Top outline | about 5:2, at most 123,000 um2 | 551.72 x 221.40 um (2.49:1, 122,150 um2), core = die, 136 um band | 1.2, 38 |
+| Keep-out | 4% of the top, all layers | 3.98% (84.24 x 57.78 um), blocked on M1 to M9 | 1.2, layout check, 38 |
+| Tile channels | at most 10 um | 7.99 to 8.04 um | 1.2, layout check, 38 |
+| SLVT share | at most 32% a level | tile 5.6% placed, 3.6% routed; top 2.6% placed, 0.1% routed | 1.2, layout check, flow and cell report, 38 |
+| Static IR drop | 1% tile, 2% top | tile 0.28%, top 1.33% (9.3 mV), an estimate, since the memories count with their stated power (sign-off, bump feed points) | 1.2, 38 |
+| Power | | 99.50 mW: tiles 8 x 5.43 mW, memories 49.1 mW (an estimate), top's own cells 7.01 mW; 117.07 mW in 1.1 | 1.2, 38 |
+| Band routing | no global-route overflow | 85 tracks before repair and 75 after it over the reduced capacity, 0 router violations | open; 1.2, 38 |
+| Coverage | 90% of lines and branches | tile 99.1%, 98.3%; top 98.2%, 97.6% | 1.2, 38 |
+| Mutants | the specification's bars | tile 100% (control 100%); top 90% (control 95%) | 1.2, 38 |
+| Tile cells | estimate 27,000 | 12,683 | 1.2, 38 |
+| Top's own cells | estimate 18,000 | 20,127 synthesized, 12,834 added by the layout | 1.2, 38 |
 
 ## Building and testing
 
@@ -116,6 +123,10 @@ project's own scripts, the top's layout and scan checks and flat timing
 among them. `make handoff` writes the views for chip integration into
 `build/handoff` (integration notes), and `make handoff-check` reads them
 back in a session of their own and fails where they disagree.
+`make power-groups` writes the power table by unit, kind and register group
+from the sign-off's power, `make pdr_tile-enable-mutants` runs the stuck-at
+mutants of the tile's clock-gate enables, and `make pdr_tile-equiv-release`
+compares the tile's RTL with a release (`REFERENCE`, 7223930 by default).
 `make pdr_top-clock-branches` and `make pdr_top-hold-correlation` measure
 the routed top's clock arrivals by clock-gate branch and the flow's hold
 slack against the sign-off's, and `make pdr_top-cells` counts the cells that
