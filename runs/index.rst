@@ -450,3 +450,25 @@ route; where two figures stand, they are before and after its repair.
      - -
      - -
      - release_1_2.rst
+   * - 39
+     - 6419145
+     - both
+     - make signoff on a clean clone, 33 min: tile PASS, top PASS, figures as run 38, project checks pass
+     - +40.9 tile, +67.4 top
+     - 0
+     - +10.4 tile, +10.0 top
+     - 85, 75
+     - 0
+     - 2,355 tile, 5,036 top
+     - release_1_2.rst
+   * - 41
+     - 6419145
+     - both
+     - signoff run --release on the clone of run 39: tile PASS, top PASS
+     - +40.9 tile, +67.4 top
+     - 0
+     - +10.4 tile, +10.0 top
+     - 85, 75
+     - 0
+     - 2,355 tile, 5,036 top
+     - release_1_2.rst

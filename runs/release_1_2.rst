@@ -308,6 +308,32 @@ failed there first; the points were written again for the new die, and the
 top's IR group was run once more on run 38's build with them (IR figures
 below).
 
+Release
+-------
+
+Release 1.2 is commit 6419145. In a clean clone of it, ``make signoff``
+built both levels from nothing, ran the whole sign-off and the project's
+checks in 33 minutes at 8 threads (run 39), and gave SIGNOFF PASS on both
+levels with every figure of run 38, which the ``record`` check compares;
+the project's checks passed 58 items and failed none. The release bars were
+then run there with ``signoff run --release`` (run 41), and passed on both
+levels.
+
+.. code-block:: text
+
+   run 39  SIGNOFF PASS pdr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   run 39  SIGNOFF PASS pdr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   run 39  PASS  record       16 of 16 items passed, 0 s
+   run 41  SIGNOFF PASS pdr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   run 41  SIGNOFF PASS pdr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Release 1.1 still builds from its commit: the test command of its README
+(``make ci``) passed in a clean clone of 7223930 with an empty HOME, in
+about 8 minutes; its whole ``make signoff`` was not run again.
+
+The clone lies outside the specification's folder, so ``lock`` had nothing to
+compare there; in the project's own checkout it passes (run 38).
+
 Missed and open
 ---------------
 
