@@ -23,3 +23,11 @@ proc overflow_cells {text} {
   }
   return $cells
 }
+
+# the placer's seed, for placements that differ in nothing else
+proc placement_seed_options {} {
+  if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+    return [list -random_seed $::env(PLACE_SEED)]
+  }
+  return {}
+}
