@@ -28,6 +28,10 @@ pdr_top_env.MIN_ROUTING_LAYER := M2
 pdr_top_env.MIN_CLK_ROUTING_LAYER := M4
 pdr_top_env.MAX_ROUTING_LAYER := M7
 pdr_top_env.PLACE_DENSITY := 0.55
+# the placer draws from this seed; runs that differ only in it show how
+# much a result owes to the draw
+PLACE_SEED ?= 1
+pdr_top_env.PLACE_SEED := $(PLACE_SEED)
 pdr_top_env.TILE_SCAN_CHAINS := $(BUILD)/pdr_tile/scan_chains.txt
 
 pdr_top_env_names := $(sort $(patsubst pdr_top_env.%,%,$(filter pdr_top_env.%,$(.VARIABLES))))
@@ -84,6 +88,18 @@ $(pdr_top_build)/reports/congestion.txt: $(pdr_top_build)/3_place.odb $(pdr_top_
 $(pdr_top_build)/reports/ir.txt: $(pdr_top_build)/3_place.odb $(pdr_top_flow)/ir.tcl
 	$(call pdr_top_stage,ir,ir)
 
+# the route stage's global routing alone, for trials of floorplans and
+# placements
+$(pdr_top_build)/reports/5_groute.figures: $(pdr_top_build)/4_cts.odb $(pdr_top_flow)/groute.tcl
+	$(call pdr_top_stage,groute,5_groute)
+
+# the band's wiring demand and routing resources on a placed stage, as lines
+# for scripts/band_wiring.py
+$(pdr_top_build)/reports/wiring_%.txt: $(pdr_top_build)/%.odb $(pdr_top_flow)/wiring.tcl
+	$(call pdr_top_stage,wiring,wiring_$*)
+$(pdr_top_build)/reports/wiring_%.txt: export WIRING_STAGE = $*
+$(pdr_top_build)/reports/wiring_%.txt: export WIRING_FILE = $@
+
 # the routed top for sign-off, with the kit's cell layouts and the tile's
 # merged in
 $(pdr_top_build)/final/pdr_top.def: $(pdr_top_build)/6_eco.odb
@@ -110,9 +126,10 @@ $(pdr_top_build)/%.png: $(pdr_top_build)/%.odb $(pdr_top_flow)/image.tcl
 	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) \
 	  -exit $(pdr_top_flow)/image.tcl > $(pdr_top_build)/logs/$*_image.log 2>&1
 
-.PHONY: pdr_top-floorplan pdr_top-place pdr_top-congestion pdr_top-ir pdr_top-images pdr_top-cts pdr_top-route \
+.PHONY: pdr_top-floorplan pdr_top-groute pdr_top-place pdr_top-congestion pdr_top-ir pdr_top-images pdr_top-cts pdr_top-route \
   pdr_top-final
 pdr_top-floorplan: $(pdr_top_build)/2_power.odb
+pdr_top-groute: $(pdr_top_build)/reports/5_groute.figures
 pdr_top-place: $(pdr_top_build)/3_place.odb
 pdr_top-congestion: $(pdr_top_build)/reports/congestion.txt
 pdr_top-ir: $(pdr_top_build)/reports/ir.txt

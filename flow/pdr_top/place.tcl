@@ -6,7 +6,7 @@ relax_scan_enable
 
 # a first placement by wire length only, to order the scan chains
 set density $::env(PLACE_DENSITY)
-global_placement -density $density
+global_placement -density $density {*}[placement_seed_options]
 
 set tiles [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
   expr {[[$inst getMaster] getName] eq "pdr_tile" ? $inst : [continue]}
@@ -35,7 +35,8 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 # and setup repair run on the final places instead
 set scan_cells [get_cells $scan_cells]
 set_dont_touch $scan_cells
-global_placement -timing_driven -skip_initial_place -density $density -keep_resize_below_overflow 0
+global_placement -timing_driven -skip_initial_place -density $density -keep_resize_below_overflow 0 \
+  {*}[placement_seed_options]
 unset_dont_touch $scan_cells
 
 estimate_parasitics -placement

@@ -268,3 +268,33 @@ proc gate_branch_arrivals {gate all} {
   }
   return $found
 }
+
+# global routing of the clocked top, with setup repair on its wires. Each
+# route's congestion report and guides stand under REPORTS_DIR with the name
+# given, before repair and after it
+proc route_globally {name} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt
+  write_guides $::env(REPORTS_DIR)/${name}.guides
+
+  # no design repair here: on global routes it buffered some 23,000 nets over
+  # the tiles and memories for sharper edges, which no limit asks for, and the
+  # incremental route then overflowed
+  # hold waits for the extracted wires of the routed top
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -max_buffer_percent 0
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion_repaired.rpt
+  write_guides $::env(REPORTS_DIR)/${name}_repaired.guides
+}
+
+# the gcell grid of the last global route, for the wiring table
+proc write_gcell_grid {file} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set out [open $file w]
+  puts $out "x [lmap x [$grid getGridX] {expr {$x / double($dbu)}}]"
+  puts $out "y [lmap y [$grid getGridY] {expr {$y / double($dbu)}}]"
+  close $out
+}
