@@ -60,9 +60,10 @@ set state_width [expr {[$state_master getWidth] / double($dbu)}]
 set state_height [expr {[$state_master getHeight] / double($dbu)}]
 
 # The die is as wide as the larger of the tile row with its end strips and
-# the band's content: the west strip, the keep-out with its margins and half
-# the memory cluster, west of the centre line. The keep-out's width grows with
-# the die (4% of it at a height of 58 um), so the band's share is solved for.
+# the band's content west of the centre line: the west strip, the keep-out
+# with its margins and the memory cluster's west half. The keep-out's width
+# grows with the die (4% of it at a height of 58 um), so the band's share is
+# solved for.
 set end_strip 45.0
 set tile_channel 8.0
 # the band is taller than the 120 um first planned: on the tile's abstract
@@ -72,14 +73,23 @@ set band_height 136.0
 set keepout_height 58.0
 set keepout_margin 5.0
 set keepout_gap 4.0
-set centre_width 56.0
+# The centre is 56 um wide, but only 18 um of it lies west of the centre
+# line. The 10 um so gained on the west widens the gap between each outer
+# pair and its inner pair to 13 um, a channel without rows in which the
+# outer pair's read wires, which leave from the lowest 37 um of the banks,
+# spread upward before they cross the inner pair and the state column on M6,
+# the only horizontal layer over a memory. The east half keeps the same
+# order and gaps, shifted east by 20 um.
+set centre_west 18.0
+set centre_east 38.0
+set outer_gap 13.0
 set bank_gap 3.0
 set feeder_channel 10.0
 # the state banks stand 0.48 um apart, on the M4 tracks: abutted, the router
 # could not keep spacing to the pins at their common edge, and a wider gap
 # takes height from the strips above and below each column
 set state_gap 0.48
-set cluster_half [expr {$centre_width / 2 + $state_width + 2 * $bank_gap + 2 * (2 * $hist_width + $feeder_channel)}]
+set cluster_half [expr {$centre_west + $state_width + $bank_gap + $outer_gap + 2 * (2 * $hist_width + $feeder_channel)}]
 set die_height [snap_up [expr {2 * $tile_height + $band_height}] $row_height]
 set tile_row [expr {4 * $tile_width + 3 * $tile_channel}]
 set band_half [expr {$end_strip + $keepout_margin + $keepout_gap + $cluster_half}]
@@ -112,8 +122,8 @@ set macro_y_step 2.16
 # state banks 0 to 3 west (pins east), 4 to 7 east (pins west), stacked from the south
 set column_height [expr {4 * $state_height + 3 * $state_gap}]
 set column_bottom [snap [expr {$centre_y - $column_height / 2}] $macro_y_step]
-set state_west_x [expr {$centre_x - $centre_width / 2 - $state_width}]
-set state_east_x [expr {$centre_x + $centre_width / 2}]
+set state_west_x [expr {$centre_x - $centre_west - $state_width}]
+set state_east_x [expr {$centre_x + $centre_east}]
 foreach index {0 1 2 3} {
   set y [expr {$column_bottom + $index * ($state_height + $state_gap)}]
   place_macro -macro_name [[lindex $state_banks $index] getName] \
@@ -129,9 +139,9 @@ foreach index {0 1 2 3} {
 set hist_y [snap [expr {$centre_y - $hist_height / 2}] $macro_y_step]
 set pair_width [expr {2 * $hist_width + $feeder_channel}]
 set inner_west [expr {$state_west_x - $bank_gap - $pair_width}]
-set outer_west [expr {$inner_west - $bank_gap - $pair_width}]
+set outer_west [expr {$inner_west - $outer_gap - $pair_width}]
 set inner_east [expr {$state_east_x + $state_width + $bank_gap}]
-set outer_east [expr {$inner_east + $pair_width + $bank_gap}]
+set outer_east [expr {$inner_east + $pair_width + $outer_gap}]
 set pair_origins [list $outer_west $inner_west $inner_east $outer_east]
 set pair_orients {{MY R0} {R180 MX} {R180 MX} {MY R0}}
 foreach pair {0 1 2 3} {
@@ -186,7 +196,64 @@ proc named {patterns {except {}}} {
 fence west [list 0 0 [expr {$end_strip - 1}] $die_height] \
   [named {u_hist_ingress.* u_ahb_regs.*} [concat [named {u_hist_ingress.load_second*}] [port_registers [sorted_ports hist_t*]]]]
 
-# each histogram pair's output registers and write registers in its channel
+# cells whose every signal net stays among the given cells and memories,
+# found from the cells' own nets
+proc linked_cells {insts memories} {
+  set members [dict create]
+  foreach inst [concat $insts $memories] {
+    dict set members $inst 1
+  }
+  set added {}
+  set frontier $insts
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[dict exists $members $cell] || [[$cell getMaster] isBlock] || [[$cell getMaster] isSequential]} {
+            continue
+          }
+          if {[links_only_to $cell $members]} {
+            dict set members $cell 1
+            lappend added $cell
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $added
+}
+
+proc links_only_to {cell members} {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $cell && ![dict exists $members $inst]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# each histogram pair's output registers and write registers in its channel.
+# The cells that stand only between those registers and the pair's memories
+# (the inverters behind the flops' inverted outputs) join them: left outside,
+# they stood beyond the channel's ends, and each bit crossed an end twice
 foreach pair {0 1 2 3} {
   set west_bank [lindex $hist_banks [expr {2 * $pair}]]
   set east_bank [lindex $hist_banks [expr {2 * $pair + 1}]]
@@ -196,7 +263,29 @@ foreach pair {0 1 2 3} {
   foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
     lappend patterns u_hist_bank$bank.* u_feeder$bank.hist_* u_feeder$bank.u_hist_*
   }
-  fence channel$pair [list $x1 $hist_y $x2 [expr {$hist_y + $hist_height}]] [named $patterns]
+  set registers [named $patterns]
+  fence channel$pair [list $x1 $hist_y $x2 [expr {$hist_y + $hist_height}]] \
+    [concat $registers [linked_cells $registers [list $west_bank $east_bank]]]
+}
+
+# the network's registers of each tile row, with the cells that stand only
+# between them and the tiles, in the strip between the state columns' end
+# and that row. Unfenced, the placer put most of them below the state
+# columns, and the centre's southern edge overflowed; a fence over the
+# whole centre would push the rotation stages out of it
+set network_x1 [expr {$state_west_x + $state_width}]
+set network_x2 $state_east_x
+foreach {row tile_indices y1 y2} [list north {0 1 2 3} [expr {$column_bottom + $column_height}] $band_top \
+    south {4 5 6 7} $band_bottom $column_bottom] {
+  set patterns {}
+  foreach index $tile_indices {
+    foreach path {gen_network gen_return} {
+      lappend patterns [string map [list @path $path @index $index] {u_rotator.@path\\\[@index\\\].*}]
+    }
+  }
+  set registers [named $patterns]
+  set row_tiles [lmap index $tile_indices {lindex $tiles $index}]
+  fence network_$row [list $network_x1 $y1 $network_x2 $y2] [concat $registers [linked_cells $registers $row_tiles]]
 }
 
 # TSV keep-out: 4% of the die, west of the cluster and centred in the band
