@@ -511,7 +511,7 @@ def main():
         lines.append("")
         lines.append(f"gcell edges of the band ({band_rows.sum()} gcell rows of {grid_y[1] - grid_y[0]:.2f} um): nets on an edge over its tracks")
         bins = [0, 0.25, 0.5, 0.75, 0.9, 1.0, 1.0001, 1.25, 1.5, 2.0, float("inf")]
-        labels = ["0-25%", "25-50%", "50-75%", "75-90%", "90-100%", "100%", "100-125%", "125-150%", "150-200%", "over 200% or no track"]
+        labels = ["0-25%", "25-50%", "50-75%", "75-90%", "90-100%", "full", "100-125%", "125-150%", "150-200%", "over 200% or no track"]
         for direction in ("horizontal", "vertical"):
             u, s = usage[direction], supply[direction]
             if direction == "horizontal":
@@ -525,7 +525,9 @@ def main():
             ratio = ratio[used]
             counts, _ = np.histogram(ratio, bins=bins)
             worst = u[used] - s[used]
-            lines.append(f"{direction} edges with wires {used.sum()}, most used {np.max(ratio) * 100 if ratio.size else 0:.0f}%, "
+            finite = ratio[np.isfinite(ratio)]
+            lines.append(f"{direction} edges with wires {used.sum()}, most used {np.max(finite) * 100 if finite.size else 0:.0f}% "
+                         f"where the model has tracks, {int((~np.isfinite(ratio)).sum())} where it has none; "
                          f"over the tracks {int((worst > 0).sum())} by {int(worst[worst > 0].sum())}")
             lines.append("  " + ", ".join(f"{label} {count}" for label, count in zip(labels, counts)))
         if arguments.congestion:
@@ -546,6 +548,12 @@ def main():
                 if abs(table[row, column] - int(cap)) <= 1:
                     agree += 1
             lines.append(f"router's reported capacity on its {compared} overflowing edges matched within one track on {agree}")
+            if found:
+                worst_ratio = max(int(use) / int(cap) if int(cap) else float("inf") for _, cap, use, _, _ in found)
+                over = sum(int(use) - int(cap) for _, cap, use, _, _ in found)
+                lines.append(f"router: {len(found)} edges over their capacity by {over} tracks, worst {worst_ratio * 100:.0f}% of capacity")
+            else:
+                lines.append("router: no edge over its capacity")
         if arguments.picture:
             usage_picture(arguments.picture, layout, usage, supply, grid_x, grid_y)
 

@@ -170,7 +170,10 @@ run_checks pdr_top {
       [um $band_bottom] [um $band_top] $offset [um $kx2] [um $middle_x] [um $cluster_west]]
 
   set open_layers {}
-  foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set routing_layers [lmap layer [[[$block getDb] getTech] getLayers] {
+    expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}
+  }]
+  foreach name $routing_layers {
     set closed 0
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
@@ -183,7 +186,7 @@ run_checks pdr_top {
     }
   }
   verdict $level keepout_routing_blockage [expr {[llength $open_layers] == 0}] \
-    "[expr {[llength $open_layers] ? "no blockage on [join $open_layers ,]" : "blocked on M1 to M9"}]"
+    "[expr {[llength $open_layers] ? "no blockage on [join $open_layers ,]" : "blocked on [join $routing_layers ,]"}]"
 
   set inside_cells 0
   foreach inst [$block getInsts] {

@@ -71,7 +71,10 @@ proc clock_floorplan {} {
   foreach {west east} $sorted {
     lappend pairs [list [lindex $west 0] [lindex $east 1]]
   }
+  set state_top [tcl::mathfunc::max {*}[lmap inst $state {um [[$inst getBBox] yMax]}]]
+  set state_bottom [tcl::mathfunc::min {*}[lmap inst $state {um [[$inst getBBox] yMin]}]]
   return [dict create pairs $pairs cluster_top $cluster_top cluster_bottom $cluster_bottom \
+    state_top $state_top state_bottom $state_bottom \
     band_bottom $band_bottom band_top $band_top centre_y [expr {($band_bottom + $band_top) / 2}] \
     north_lane [expr {($north_clear + $band_top) / 2}] south_lane [expr {($band_bottom + $cluster_bottom) / 2}] \
     cluster_west [tcl::mathfunc::min {*}[lmap inst $hist {um [[$inst getBBox] xMin]}]] \
@@ -103,8 +106,9 @@ proc place_clock_gates {net} {
 # the branch of each sink of the clock net: tiles by row and half, the
 # stream port registers' gate and ungated registers, the rest by the place of the
 # sink, or of a gate's registers: the end strips outside the memory cluster,
-# the centre between the state bank columns' outer edges, and otherwise the
-# nearest pair of histogram banks with its feeder channel
+# the centre between the state bank columns' outer edges, split into the
+# network's strips beyond the columns' ends and the part between them, and
+# otherwise the nearest pair of histogram banks with its feeder channel
 proc clock_branch_of {iterm plan stream_sinks} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "pdr_tile"} {
@@ -127,6 +131,12 @@ proc clock_branch_of {iterm plan stream_sinks} {
   } elseif {$x > [dict get $plan cluster_east]} {
     return east_strip
   } elseif {$x >= [dict get $plan centre_west] && $x <= [dict get $plan centre_east]} {
+    set y [lindex $point 1]
+    if {$y > [dict get $plan state_top]} {
+      return network_north
+    } elseif {$y < [dict get $plan state_bottom]} {
+      return network_south
+    }
     return centre
   }
   set nearest ""
@@ -196,8 +206,9 @@ proc clock_chain {prefix master from_net points spacing} {
 
 # The trunk runs from the pin down the channel to its mouth and on to the
 # root at the band's centre. The mouth drives the branches of the end
-# strips, the stream input and the north tiles, the root those of the
-# centre, the bank pairs and the south tiles. A branch is a chain of stages
+# strips, the stream input, the north tiles and the north network strip,
+# the root those of the centre, the bank pairs, the south network strip and
+# the south tiles. A branch is a chain of stages
 # that ends in a tap: for a tile pair midway between the two pins, for the
 # others at the centre of their clock gates, or of their registers where
 # there is no gate. The end strips' and the stream input's branches run
@@ -240,6 +251,12 @@ proc build_core_clock {port master spacing stream_sinks} {
       if {$branch in {west_strip east_strip stream_input}} {
         set start $mouth_net
         set points [list [list $pin_x $mouth_y] [list $pin_x $north] [list $tap_x $north] [list $tap_x $tap_y]]
+      } elseif {$branch eq "network_north"} {
+        set start $mouth_net
+        set points [list [list $pin_x $mouth_y] [list $tap_x $mouth_y] [list $tap_x $tap_y]]
+      } elseif {$branch eq "network_south"} {
+        set start $root_net
+        set points [list [list $pin_x $centre_y] [list $tap_x $centre_y] [list $tap_x $tap_y]]
       } else {
         set start $root_net
         set points [list [list $pin_x $centre_y] [list $tap_x $centre_y] [list $tap_x $tap_y]]

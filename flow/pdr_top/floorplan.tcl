@@ -164,16 +164,18 @@ swap_scan_flops {} INVx2
 
 # fences for the registers that the data flow puts at the edges and in the
 # feeder channels; the placer keeps all other cells out of them
-proc fence {name box insts} {
+proc fence {name boxes insts} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType SUGGESTED
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  }
   foreach inst $insts {
     $region addInst $inst
   }
-  puts "fence $name: [llength $insts] cells in $box"
+  puts "fence $name: [llength $insts] cells in [join $boxes {, }]"
 }
 
 proc named {patterns {except {}}} {
@@ -191,10 +193,11 @@ proc named {patterns {except {}}} {
 }
 
 # the stream input's control and AHB-Lite in the west strip; the write
-# holding register stays free, to stand between the input registers and the
-# farthest feeder
-fence west [list 0 0 [expr {$end_strip - 1}] $die_height] \
-  [named {u_hist_ingress.* u_ahb_regs.*} [concat [named {u_hist_ingress.load_second*}] [port_registers [sorted_ports hist_t*]]]]
+# holding register and its clock gate have a fence of their own by the
+# keep-out
+set holding_register [named {u_hist_ingress.load_second* u_hist_ingress.u_hold_gate.*}]
+fence west [list [list 0 0 [expr {$end_strip - 1}] $die_height]] \
+  [named {u_hist_ingress.* u_ahb_regs.*} [concat $holding_register [port_registers [sorted_ports hist_t*]]]]
 
 # cells whose every signal net stays among the given cells and memories,
 # found from the cells' own nets
@@ -250,31 +253,70 @@ proc links_only_to {cell members} {
   return 1
 }
 
-# each histogram pair's output registers and write registers in its channel.
+# each histogram pair's registers in its channel, the output registers
+# beside the read pins and the write and address registers beside theirs.
 # The cells that stand only between those registers and the pair's memories
 # (the inverters behind the flops' inverted outputs) join them: left outside,
-# they stood beyond the channel's ends, and each bit crossed an end twice
+# they stood beyond the channel's ends, and each bit crossed an end twice.
+# Held apart, each group's clock tree stays as short as its pins' span
+proc pin_span {insts pattern} {
+  set ys {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        lappend ys [[$iterm getBBox] yMin] [[$iterm getBBox] yMax]
+      }
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
+}
+
 foreach pair {0 1 2 3} {
   set west_bank [lindex $hist_banks [expr {2 * $pair}]]
   set east_bank [lindex $hist_banks [expr {2 * $pair + 1}]]
+  set banks [list $west_bank $east_bank]
   set x1 [expr {[[$west_bank getBBox] xMax] / double($dbu)}]
   set x2 [expr {[[$east_bank getBBox] xMin] / double($dbu)}]
-  set patterns {}
+  set y1 $hist_y
+  set y2 [expr {$hist_y + $hist_height}]
+  set read_patterns {}
+  set other_patterns {}
   foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    lappend patterns u_hist_bank$bank.* u_feeder$bank.hist_* u_feeder$bank.u_hist_*
+    lappend read_patterns u_hist_bank$bank.read_data* u_hist_bank$bank.u_output_gate.*
+    lappend other_patterns u_hist_bank$bank.* u_feeder$bank.hist_* u_feeder$bank.u_hist_*
   }
-  set registers [named $patterns]
-  fence channel$pair [list $x1 $hist_y $x2 [expr {$hist_y + $hist_height}]] \
-    [concat $registers [linked_cells $registers [list $west_bank $east_bank]]]
+  set read_registers [named $read_patterns]
+  set other_registers [named $other_patterns $read_registers]
+
+  # the read pins lie at one end of the pair; the boundary stands 0.5 um past them
+  lassign [pin_span $banks rd_out*] read_low read_high
+  if {$read_low - $y1 < $y2 - $read_high} {
+    set boundary [snap [expr {$read_high + 0.5}] $row_height]
+    set read_box [list $x1 $y1 $x2 $boundary]
+    set other_box [list $x1 $boundary $x2 $y2]
+  } else {
+    set boundary [snap [expr {$read_low - 0.5}] $row_height]
+    set read_box [list $x1 $boundary $x2 $y2]
+    set other_box [list $x1 $y1 $x2 $boundary]
+  }
+  fence channel${pair}_read [list $read_box] [concat $read_registers [linked_cells $read_registers $banks]]
+  fence channel${pair}_write [list $other_box] [concat $other_registers [linked_cells $other_registers $banks]]
 }
 
 # the network's registers of each tile row, with the cells that stand only
 # between them and the tiles, in the strip between the state columns' end
 # and that row. Unfenced, the placer put most of them below the state
 # columns, and the centre's southern edge overflowed; a fence over the
-# whole centre would push the rotation stages out of it
+# whole centre would push the rotation stages out of it. A 6 um lane on the
+# centre line stays outside the fence for the clock's trunk, mouth and root.
+# The shadow configuration joins the north strip: left free, its registers
+# drifted with the placement into the west strip or a bank pair, whose clock
+# branch they then made the latest
 set network_x1 [expr {$state_west_x + $state_width}]
 set network_x2 $state_east_x
+set lane_x1 [expr {$centre_x - 3.0}]
+set lane_x2 [expr {$centre_x + 3.0}]
 foreach {row tile_indices y1 y2} [list north {0 1 2 3} [expr {$column_bottom + $column_height}] $band_top \
     south {4 5 6 7} $band_bottom $column_bottom] {
   set patterns {}
@@ -283,9 +325,13 @@ foreach {row tile_indices y1 y2} [list north {0 1 2 3} [expr {$column_bottom + $
       lappend patterns [string map [list @path $path @index $index] {u_rotator.@path\\\[@index\\\].*}]
     }
   }
+  if {$row eq "north"} {
+    lappend patterns u_cfg_sync.*
+  }
   set registers [named $patterns]
   set row_tiles [lmap index $tile_indices {lindex $tiles $index}]
-  fence network_$row [list $network_x1 $y1 $network_x2 $y2] [concat $registers [linked_cells $registers $row_tiles]]
+  fence network_$row [list [list $network_x1 $y1 $lane_x1 $y2] [list $lane_x2 $y1 $network_x2 $y2]] \
+    [concat $registers [linked_cells $registers $row_tiles]]
 }
 
 # TSV keep-out: 4% of the die, west of the cluster and centred in the band
@@ -296,8 +342,20 @@ set keepout_y1 [snap [expr {$centre_y - $keepout_height / 2}] $row_height]
 set keepout_y2 [snap [expr {$centre_y + $keepout_height / 2}] $row_height]
 set keepout [list $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]
 create_blockage -region $keepout
-foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  odb::dbObstruction_create $block [$tech findLayer $name] \
+
+# The write holding register stands between the stream's input registers
+# and the feeders, in a 20 um square north of the keep-out's east end where
+# the write data pass. Left free, its 128 registers spread over 125 x 100 um
+# under their one clock gate, whose tree then came 90 ps later than any
+# other load and set the balance of the whole tree
+fence holding [list [list [expr {$keepout_x2 - 20}] [expr {$keepout_y2 + 2}] $keepout_x2 [expr {$keepout_y2 + 22}]]] \
+  [concat $holding_register [linked_cells $holding_register {}]]
+# every routing layer of the kit, the bump layer above M9 included
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  odb::dbObstruction_create $block $layer \
     [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}] \
     [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]
 }

@@ -591,7 +591,7 @@ def check_outline(abstract, layout):
 
 def check_keepout(abstract, layout):
     import klayout.db as db
-    metals = [layer for layer in abstract["routing"] if re.fullmatch(r"M\d+", layer)]
+    metals = list(abstract["routing"])
     left, bottom, right, top = layout["die"]
     die_area = (right - left) * (top - bottom)
     share = 100.0 * layout["keepout_area"] / die_area
