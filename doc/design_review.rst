@@ -281,3 +281,72 @@ changes and scan worked as planned. The plan was then fixed.
      - low
      - Corrected in the plan.
      - none needed
+
+Band arrangement
+----------------
+
+The arrangement of the middle band in release 1.3 (specification, floorplan,
+top and band wiring) was reviewed on the requirements and the plan alone,
+with public data of the kit, before it was built at full size. The reviewer
+worked the most loaded crossing against its tracks, the bank read from the
+farthest bank at SS with OCV and its hold at FF, the clock's branches to the
+moved memories and registers, the static drop over the moved memories, the
+keep-out and the result path to the east edge. The crossing (about 260 nets
+against 407 M6 tracks at the outer pairs' read pins), the channel ends, the
+bank read (about 490 of 937.5 ps in the rotator's cycle, 240 ps of the
+wire's 562.5), the keep-out's margins and the result path held. The static
+drop could not be worked from the plan, which gives no strap sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - B-1
+     - The keep-out is closed on M1 to M9 only. The kit has one more
+       routing layer, the bump layer above M9, and the requirements close
+       the keep-out to every layer. A bump pitch of at most 40 um cannot hold
+       across the 84 um keep-out either.
+     - medium
+     - The keep-out is blocked on every routing layer of the kit, and the
+       layout and hand-off checks look at all of them. The bump pitch is
+       stated for the area outside the keep-out, where the grid's M9 straps
+       and feed points already stop.
+     - layout check ``keepout_routing_blockage`` and ``make handoff-check``, run 43
+   * - B-2
+     - The clock's mouth stands 2.7 um inside the fence of the north network
+       strip, and its delay buffers with it, where no other cell may stand.
+     - medium
+     - The network strips leave a 6 um lane on the centre line for the
+       trunk, the mouth and the root.
+     - the placed top of run 43
+   * - B-3
+     - The plan aims the mean insertion delay at 450 ps, above the 380 ps
+       bound, and its own estimate gives 400 ps. Strip registers 59 to 87 um
+       from the centre's tap would make the centre the latest branch and
+       raise every other branch with it.
+     - medium
+     - The bound is stated as 380 ps. The network strips are branches of
+       their own, north from the mouth and south from the root, and the
+       stream input's holding register, which made its branch the latest,
+       has a compact fence. The first full layout with the strips under the
+       centre's tap gave 385.4 ps on the router's extraction.
+     - clock branch report and flat timing, run 43
+   * - B-4
+     - An output register 35 ps early at FF, inside the port window, misses
+       hold at the pin by about 23 ps on an estimated clock to output of
+       40 ps.
+     - low
+     - No change to the plan: the sign-off times every output's hold at FF
+       in both modes against its budget.
+     - the sign-off's port checks, run 43
+   * - B-5
+     - Stale figures: the branch table's places, an east strip of 45 um
+       (it is 118 um), the network register in the middle of the centre.
+     - low
+     - Corrected in the plan.
+     - none needed

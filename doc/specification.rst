@@ -349,7 +349,7 @@ to the tile's input register.
      - macro output register
      - 218 ps clock to output, 10% derate for the typical-only view
    * - 4
-     - network register (centre)
+     - network register (centre, in the strip facing its tile row)
      - wire to the centre and three rotation stages
    * - 5
      - tile input register
@@ -430,8 +430,8 @@ tile's clock pin, and 6,785 in the top, with the sixteen SRAMs. The tree is
 designed from where these sinks stand, and the tree builder only fills in the
 leaves below each branch. Its figure of merit is the mean insertion delay at
 SS over all registers, since the chip pays the derates on that latency in
-hold buffers and in the margin of every path that leaves the macro. The aim
-is at most 450 ps at SS, against 594 ps for the tree that the tree builder
+hold buffers and in the margin of every path that leaves the macro. The
+bound is 380 ps at SS, against 594 ps for the tree that the tree builder
 built alone from a pin on the west edge (flat timing on run 21).
 
 Sinks and branches
@@ -440,11 +440,15 @@ Sinks and branches
 A clock gate belongs to the branch in which the centre of its registers
 stands, an ungated register to the branch in which it stands itself. The
 edges are the memory cluster's outer edges and the state bank columns' outer
-edges, and inside the cluster each sink goes to the nearest pair of
-histogram banks. Counts below are from the routed top of run 38. Which
-branch a gate joins follows the placement of its registers: in run 28 the
-west strip held 271 registers, in run 38 196, as part of the stream input's
-hold registers lay east of the cluster's edge.
+edges; between the columns, the network strips beyond the columns' ends are
+branches of their own, and inside the cluster each other sink goes to the
+nearest pair of histogram banks. Counts below are from the routed top of
+run 43. Which branch a gate joins follows the placement of its registers,
+so a gate over widely spread registers makes its branch late. In release
+1.2 the stream input's write holding register, 128 registers behind one
+gate, spread over most of the west strip; in the first layouts of release
+1.3 its centre fell into the outer west pair's branch, whose latest load it
+became by 90 ps. It now has a fence of its own (section top).
 
 .. list-table::
    :header-rows: 1
@@ -454,21 +458,26 @@ hold registers lay east of the cluster's edge.
      - Place (x, um)
      - Tap
    * - centre
-     - network, return and state data gates, state banks with their macro
-       gates, sequencer, result select: 3,300 registers behind 49 gates and
-       ungated, 8 SRAMs
-     - 231 to 321
+     - state data gates, state banks with their macro gates, sequencer,
+       result select: 1,306 registers, 8 SRAMs
+     - 241 to 331
      - at the root
+   * - network strips
+     - the network and return registers of a tile row and, in the north,
+       the shadow configuration: 1,197 registers (north) and 1,037 (south),
+       behind 8 gates each
+     - 258 to 314
+     - north from the mouth, south from the root (23 and 66 um away)
    * - four bank pairs
      - a pair of histogram banks with their feeders and output registers:
-       543 to 635 registers, most behind 8 gates, 2 SRAMs each
-     - 139 to 231, 321 to 414
-     - 70 to 135 um from the root
+       546 to 562 registers, most behind 8 gates, 2 SRAMs each
+     - 138 to 241, 331 to 433
+     - 69 to 154 um from the root
    * - west strip
-     - the stream input's hold registers and control, the configuration
-       synchronizers, the reset synchronizer: 196 registers
-     - 0 to 139
-     - 284 um from the mouth
+     - the stream input's control and holding register, the AHB-side
+       configuration crossing, the reset synchronizer: 171 registers
+     - 0 to 138
+     - 171 um from the mouth
    * - stream input
      - the 258 registers that capture ``hist_tdata``, behind one gate, and
        the register of ``hist_tready``, at the west edge
@@ -477,8 +486,8 @@ hold registers lay east of the cluster's edge.
    * - east strip
      - the result entries and their output registers: 599 registers, most
        behind 8 gates
-     - 414 to 552
-     - 340 um from the mouth
+     - 433 to 552
+     - 334 um from the mouth
    * - four tile pairs
      - the clock pins of tiles 0 and 1, 2 and 3, 4 and 5, 6 and 7, on M5 at
        the band's edges (y = 179.0 and 42.9 um), at x = 154.8, 248.7, 303.6
@@ -525,8 +534,9 @@ stream's input registers and the ungated stream port registers, such as
 
 The mouth drives the branches that run along the band's north edge: the
 end strips and the stream input, which pass north of the keep-out
-(y > 140 um) and of the memories (y > 155 um), and the north tile pairs. The
-root drives the centre, the four bank pairs and the south tile pairs. A
+(y > 140 um) and of the memories (y > 155 um), the north network strip and
+the north tile pairs. The root drives the centre, the four bank pairs, the
+south network strip and the south tile pairs. A
 tile pair's tap stands midway between its two pins, so both pins of a row
 lie at the same depth. One tap for a row of four put the outer pins a stage
 deeper than the inner ones, 59 ps apart (design review, core clock tree).
@@ -552,23 +562,24 @@ on their branches moves the mean over all registers nearly as much, and
 later rounds correct only the
 branches that took buffers in the first.
 
-Before balancing, the placement estimate of run 38 gives the west strip
-403 ps at SS, the south tiles 377 to 378 ps, the east strip 377 ps, the
-centre 369 ps, the stream input and the outer pairs 350 to 364 ps, the inner
-pairs 311 to 318 ps and the north tiles 286 to 293 ps. After balancing, the
-mean over all registers is 400 ps at SS and 230 ps at FF on that estimate.
-The west strip is the latest branch because the stream input's hold
-registers, behind one gate, spread over most of the strip.
+Before balancing, the placement estimate of run 43 gives the south tiles
+383 ps at SS, the stream input 368 ps, the east strip 351 ps, the centre
+337 ps, the bank pairs 293 to 352 ps, the north tiles 289 to 291 ps, the
+south network strip 281 ps, the west strip 278 ps and the north network
+strip 212 ps. The south tiles are the latest branch, since their tap is
+139 um from the root; the others take 1 to 5 delay buffers. After
+balancing, the mean over all registers is 381 ps at SS and 221 ps at FF on
+that estimate.
 
 The router's extraction of the routed top reads the long branches earlier
-than the estimate, because their wires run on M6 and M7: the stream input
-branch by 43 ps at SS. The ECO stage therefore balances the branches once
-more on the extraction, toward the mean over all registers at both corners,
-by adding or taking out whole delay buffers, and routes those changes before
-anything else is repaired. On the routed top of run 38 the branch means then
-lie between 357 and 397 ps at SS and between 200 and 232 ps at FF, 40 and
-33 ps apart, and the mean over all registers is 374 ps at SS and 213 ps at
-FF on the router's extraction.
+than the estimate, because their wires run on M6 and M7. The ECO stage
+therefore balances the branches once more on the extraction, toward the
+mean over all registers at both corners, by adding or taking out whole
+delay buffers, and routes those changes before anything else is repaired.
+On the routed top of run 43 the branch means then lie between 346 and
+384 ps at SS and between 200 and 223 ps at FF, and the mean over all
+registers is 365.5 ps at SS and 210.4 ps at FF on the router's extraction
+(374 and 213 ps in run 38).
 
 Port registers and hold
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -809,26 +820,123 @@ top spends its cycle on the wire.
 Top
 ~~~
 
-The top's die is 551.72 x 221.40 um (2.49:1), set by the tiles, and its core
-fills the die (552.31 x 221.94 um with release 1.1's larger tile).
+The top's die is 551.72 x 221.40 um (2.49:1), and its core fills the die.
 Tiles 0 to 3 stand in the north row and tiles 4 to 7 in the south row, west
-to east, with 8 um channels. West tiles
-are placed R0 (north) and MX (south), east tiles MY and R180, so that every
-tile's ports face the band. The middle band is 136 um tall, grown from the
-120 um first planned for the crossing wires of the memory cluster. Its centre
-holds the network, the sequencer and the shadow configuration. Beside them
+to east, with 8 um channels. West tiles are placed R0 (north) and MX
+(south), east tiles MY and R180, so that every tile's ports face the band.
+The middle band is 136 um tall, grown from the 120 um first planned for the
+crossing wires of the memory cluster. The die's width is set by the band
+west of the centre line: the west strip (45 um), a 5 um margin, the
+keep-out (84.24 um, whose width follows from the die's area), a 4 um gap
+and the cluster's west half of 137.6 um.
+
+The memory cluster is arranged from the wires that it has to carry
+(section band wiring). Its centre, 56 um wide, holds the rotation stages,
+the sequencer and the shadow configuration. Only 18 um of it lies west of
+the centre line and 38 um east of it, because the west half of the band is
+bounded by the keep-out while the east half has room. Beside the centre
 stand two columns of four state banks, pins toward the centre (MY on the
-west, R0 on the east), with their registers on the centre side. Outside
-those, four mirrored pairs of histogram banks (84 um tall) face a shared
-channel that holds their feeders and output registers. The gaps between
-the memory columns hold no cell rows, so that the wires crossing the cluster
-pass there. The cluster spans about 275 um about the centre line.
+west, R0 on the east), 0.48 um apart, with their registers on the centre
+side. Outside those, 3 um away, stand the inner pairs of histogram banks
+(R180 and MX), then a 13 um gap, then the outer pairs (MY and R0). The
+two banks of a pair face a 10 um feeder channel that holds their feeders,
+write and output registers. The gaps between the memory columns hold no
+cell rows, so that the wires crossing the cluster pass there. The cluster
+spans 138.2 to 433.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - West (x, um)
+     - East (x, um)
+   * - outer pair, channel
+     - 138.2 to 181.7, 155.0 to 165.0
+     - 390.0 to 433.4, 406.8 to 416.7
+   * - gap, no rows
+     - 181.7 to 194.7
+     - 377.0 to 390.0
+   * - inner pair, channel
+     - 194.7 to 238.1, 211.4 to 221.4
+     - 333.6 to 377.0, 350.3 to 360.3
+   * - state column
+     - 241.2 to 257.9
+     - 313.8 to 330.6
+   * - centre
+     - 257.9 to 275.9
+     - 275.9 to 313.8
+
+The placer keeps these registers inside fences:
+
+* In each feeder channel, the output registers beside the pair's read pins,
+  in the part of the channel level with them (the lowest 37.3 um for the
+  outer pairs, the highest for the inner pairs), and the write data,
+  address and enable registers with the feeders' registers in the rest.
+  Each fence also holds every cell whose nets reach only its registers and
+  the pair's two memories, such as the inverters behind the flops' inverted
+  outputs on the write data.
+* The network's registers of the north tiles, with the return registers
+  that receive from them and the shadow configuration, in the strip between
+  the state columns' north end and the north tile row (y = 154.8 to
+  178.7 um, x = 257.9 to 313.8 um); those of the south tiles in the strip
+  below the columns (y = 42.7 to 67.0 um). Each strip also holds the cells
+  that stand only between its registers and its tiles, and leaves a 6 um
+  lane on the centre line free for the clock's trunk, mouth and root.
+* The write holding register of the stream input, with its clock gate, in
+  a 20 um square north of the keep-out's east end (x = 114.2 to 134.2 um,
+  y = 141.6 to 161.6 um), where the write data leave for the feeders.
+* The stream input's control and the AHB-Lite slave in the west strip.
+
+Band wiring
+^^^^^^^^^^^
+
+Only M6 crosses a memory horizontally, since the memories block M1 to M4
+and M5 and M7 run vertically, and the power grid's vias from the memories'
+M5 straps to the M8 straps cut M6 under every M8 strap. At the flow's 25%
+reduction the band offers about 11 M6 tracks a micron of height over a
+memory, and about 45 on M2, M4 and M6 together beside it. A vertical cut
+through the band meets about 3,000 to 3,200 tracks over a state column or
+a histogram bank, against 5,600 to 6,200 in a gap or a channel. The wiring
+table of the release 1.3 run record counts, for each cut, the nets with
+pins on both sides, and for each feeder channel and the centre the nets
+that leave it. No full cut carries more than two thirds of its tracks, so
+the band's total is not what overflows; the overflow of release 1.2 sat at
+local crossings:
+
+* A feeder channel's ends. The channel's registers were fenced by name,
+  but the inverters between the write data flops and the memory pins were
+  not, and the placer kept them beyond the channel's ends. Each of the 256
+  write bits of a channel then crossed an end twice: 553 nets left the inner
+  west channel southward against 463 tracks across its end, and 572 the
+  outer west channel northward against 460. With those cells fenced, the
+  ends carry 100 to 300 nets.
+* The centre's south edge. Unfenced, most of the 1,536 network registers
+  stood below the state columns, and the centre's south edge overflowed
+  (608 tracks before repair in a trial with the channels fenced alone).
+  The strips hold each row's registers on the side of its tiles.
+* Over the inner pairs and the state columns at the height of the outer
+  pairs' read pins, where the outer pairs' 256 read wires each cross on M6.
+  The 13 um gap beside each outer pair, which has no rows, gives them about
+  580 vertical tracks in which to spread before they cross.
+
+The arrangement does not reach zero. The busiest cut of release 1.3 is the
+one over the west state column (1,882 nets against 3,016 tracks, 568 of
+them above the cluster against 981 tracks), where the north strip's wires
+to the west tiles pass, and the global route's remaining overflow sits
+there and at the clock's root.
+
+The bank read from the farthest bank grows by about 20 um on the east side,
+where the outer pair's channel moves from 116 to 136 um from the centre
+line, and the network register stands up to about 50 um further toward the
+tile rows. The west side keeps its distances.
 
 The TSV keep-out of the stacked SPAD die, 4% of the die (84.24 x 57.78 um),
 lies west of the cluster, centred vertically in the band. It is a hard
-placement blockage and a routing blockage on M1 to M9. End strips of about
-45 um hold the input and AHB-Lite logic (west) and the result output (east).
-Signals use M1 to M7. Power runs on M8 and M9 from bumps at most 40 um apart,
+placement blockage, and every routing layer of the kit, the bump layer above
+M9 included, is blocked over it. The west strip is 45 um wide and holds the
+input and AHB-Lite logic. The result output stands at the east edge, in the
+118 um between the cluster and the die's edge. Signals use M1 to M7. Power
+runs on M8 and M9 from bumps at most 40 um apart outside the keep-out,
 joined to the cell rails, to the macros' M4 pins by M5 straps and to the
 tiles' M6 pins, and stops at the keep-out. The 3% static drop per rail is
 shared as 1% inside the tile and 2% in the top's grid.
