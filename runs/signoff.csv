@@ -13,16 +13,16 @@ pdr_tile,synth_cells,12683
 pdr_tile,timed_endpoints,11532
 pdr_tile,wire_length_um,69123.2
 pdr_top,bench_patch_cycles,17440
-pdr_top,cell_area_um2,5036.4
+pdr_top,cell_area_um2,5168.86
 pdr_top,core_area_um2,122150
 pdr_top,die_area_um2,122150
 pdr_top,excepted_endpoints,460
 pdr_top,exceptions,14
-pdr_top,hold_slack_ns,0.009981
+pdr_top,hold_slack_ns,0.010037
 pdr_top,max_delays_ns,10.9375
 pdr_top,period_ns,0.9375
-pdr_top,power_mw,99.4957
-pdr_top,setup_slack_ns,0.067407
+pdr_top,power_mw,99.552
+pdr_top,setup_slack_ns,0.053776
 pdr_top,synth_cells,20127
 pdr_top,timed_endpoints,36304
-pdr_top,wire_length_um,1.06547e+06
+pdr_top,wire_length_um,1.04976e+06
