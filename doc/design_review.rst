@@ -350,3 +350,53 @@ drop could not be worked from the plan, which gives no strap sizes.
      - low
      - Corrected in the plan.
      - none needed
+
+The changes that the trials added after this review (the channels' fences
+split by pins, the holding register's fence, the network strips as clock
+branches with the lane, the shadow configuration in the north strip) went to
+a second reviewer on the same terms. The write path from the holding
+register to the farthest feeder (about +385 ps at SS), the first half of a
+pixel from the input register, the density of the new fences (13 to 42%) and
+the lane held; hold at FF from the strips to the nearest tiles was marginal
+before repair (about -1 to +11 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C-1
+     - The shadow configuration in the north strip drives all eight tiles.
+       If its repeaters had to stand in the fence, the run of about 252 um
+       to tile 4's far port would have none, and its slew at the placement
+       estimate would be about 390 ps against the library's 320 ps.
+     - medium
+     - No change: buffers added by repair join no fence, and the placement
+       repair buffered these nets outside the strip. Stated in the plan.
+     - the sign-off's slew and capacitance checks, run 43
+   * - C-2
+     - The lane is said to hold the trunk, mouth and root, but the root
+       stands at the band's centre, outside both strips.
+     - low
+     - Corrected in the plan: the north lane holds the trunk and the mouth,
+       the south lane the south tile pairs' branches.
+     - none needed
+   * - C-3
+     - After balancing, the placement estimate gives 381 ps, over the
+       380 ps bound; only the routed figure meets it. The stream input,
+       15 ps from the target, takes no buffer, against the plan's "1 to 5".
+     - low
+     - Corrected in the plan: the bound holds for the routed top on the
+       sign-off's parasitics, which flat timing measures.
+     - flat timing, run 43 (366.6 ps)
+   * - C-4
+     - A 100 um stage of the trunk takes about 58 ps at SS with the next
+       buffer's input counted, not 52 ps.
+     - low
+     - No change: the balance counts timed arrivals, not the stage figure.
+     - clock branch report, run 43
+

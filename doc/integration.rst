@@ -8,11 +8,21 @@ ports, registers and behaviour are given in the interface document
 the macro and what it can expect from it.
 
 Every measured figure below names the run that made it, as numbered in the
-run table (Runs). Run 38 is the sign-off of both levels on a build of commit
-8c32673, and run 40 wrote the hand-off views from that build and read them
-back. Release 1.2 is commit 6419145, whose RTL, constraints and layout
+run table (Runs). Run 43 is the sign-off of both levels on a build of commit
+ae0436c, and run 44 wrote the hand-off views from that build and read them
+back. Release 1.3 is commit 873e1ce, whose RTL, constraints and layout
 scripts are those of that build. A later sign-off replaces the figures row by
 row.
+
+Release 1.3 changed only the arrangement inside the middle band: where the
+memories, their feeder channels and the fenced registers stand (Renfrew-PDR
+specification, Floorplan). The outline, every port's place, layer and name,
+the supply pins, the bumps and the keep-out's place are those of release
+1.2, and the RTL and the tile are unchanged, so nothing changes at the ports.
+What an integrator sees change is in the figures: the core clock's
+insertion delay, which is shorter, and the fabric clock's, which is longer
+(insertion delay), and the keep-out, which is now blocked on the bump layer
+too.
 
 Views
 -----
@@ -21,8 +31,8 @@ Views
 taken from the routed top after its ECO stage and from the routed tile, and
 they are written again when the top is routed again or when a script, a
 constraint or a setting behind them changes. The figures on this page that
-come from the views were read from those written from run 38's routed top in
-run 40, in which the hand-off check read them back without a fault (Hand-off
+come from the views were read from those written from run 43's routed top in
+run 44, in which the hand-off check read them back without a fault (Hand-off
 views read back).
 
 .. list-table::
@@ -209,8 +219,8 @@ arrival, with the constraints' driver (``BUFx4_ASAP7_75t_R``) on the clock
 port. The timing views give the same delay as the minimum and maximum clock
 tree paths, from the pin itself, with the early and late derates, as a table
 over the transition at the pin. The view figures below are at a 20 ps rising
-transition. The flat timing figures are from run 38, and the view figures from
-the views written in run 40.
+transition. The flat timing figures are from run 43, and the view figures from
+the views written in run 44.
 
 .. list-table::
    :header-rows: 1
@@ -222,28 +232,34 @@ the views written in run 40.
      - Run
    * - ``clk``
      - SS
-     - 343.2 to 424.5 ps (375.2 ps), 29,649 registers
-     - 308.1 ps, 405.7 ps
-     - 38, 40
+     - 336.7 to 393.6 ps (366.6 ps), 29,649 registers
+     - 297.6 ps, 376.4 ps
+     - 43, 44
    * - ``clk``
      - FF
-     - 188.1 to 254.1 ps (214.6 ps), 29,649 registers
-     - 173.4 ps, 247.2 ps
-     - 38, 40
+     - 191.3 to 245.7 ps (212.2 ps), 29,649 registers
+     - 179.0 ps, 231.6 ps
+     - 43, 44
    * - ``ahb_hclk``
      - SS
-     - 87.0 to 88.5 ps (88.0 ps), 191 registers
-     - 55.2 ps, 61.6 ps
-     - 38, 40
+     - 164.7 to 170.9 ps (165.7 ps), 191 registers
+     - 129.7 ps, 138.7 ps
+     - 43, 44
    * - ``ahb_hclk``
      - FF
-     - 46.6 to 48.2 ps (47.6 ps), 191 registers
-     - 34.3 ps, 38.1 ps
-     - 38, 40
+     - 94.5 to 101.7 ps (95.8 ps), 191 registers
+     - 79.3 ps, 84.6 ps
+     - 43, 44
 
-The port registers of the core clock lie within 35.2 ps of the clock's mean
-arrival at SS and 30.6 ps at FF, where the specification allows 5% of the
-period (46.9 ps), in run 38.
+The port registers of the core clock lie within 26.5 ps of the clock's mean
+arrival at SS and 28.0 ps at FF, where the specification allows 5% of the
+period (46.9 ps), in run 43.
+
+The fabric clock's insertion delay nearly doubled in release 1.3 (88.0 to
+165.7 ps at SS), because the fabric side of the configuration crossing now
+stands with the shadow configuration in the centre's north strip, about
+250 um from the west edge where ``ahb_hclk`` enters. Its port budgets
+(2.0 ns) still hold at both corners (run 44).
 
 Port budgets
 ------------
@@ -355,7 +371,7 @@ Resets) gives what each reset clears.
 
 A four-state simulation of the RTL finds ``hist_tready``, ``res_tvalid``,
 ``res_tlast``, ``ahb_hreadyout`` and ``ahb_hresp`` known in every sample
-after reset (run 38).
+after reset (run 43).
 
 Scan
 ----
@@ -390,69 +406,69 @@ placement (``flow/pdr_top/chains.tcl``) and lists every chain position in
      - ``clk``
      - 423
      - ``u_tile0``, 1,428 + 1,429
-     - 424
-     - 3,704
-     - 38
+     - 423
+     - 3,703
+     - 43
    * - 1
      - ``clk``
      - 423
      - ``u_tile1``, 1,428 + 1,429
-     - 424
-     - 3,704
-     - 38
+     - 425
+     - 3,705
+     - 43
    * - 2
      - ``clk``
      - 423
      - ``u_tile2``, 1,428 + 1,429
-     - 424
-     - 3,704
-     - 38
+     - 423
+     - 3,703
+     - 43
    * - 3
      - ``clk``
-     - 422
+     - 424
      - ``u_tile3``, 1,428 + 1,429
-     - 426
+     - 424
      - 3,705
-     - 38
+     - 43
    * - 4
      - ``clk``
      - 423
      - ``u_tile4``, 1,428 + 1,429
-     - 423
-     - 3,703
-     - 38
+     - 424
+     - 3,704
+     - 43
    * - 5
      - ``clk``
      - 423
      - ``u_tile5``, 1,428 + 1,429
      - 423
      - 3,703
-     - 38
+     - 43
    * - 6
      - ``clk``
-     - 423
+     - 424
      - ``u_tile6``, 1,428 + 1,429
      - 423
-     - 3,703
-     - 38
+     - 3,704
+     - 43
    * - 7
      - ``clk``
      - 423
      - ``u_tile7``, 1,428 + 1,429
-     - 425
-     - 3,705
-     - 38
+     - 424
+     - 3,704
+     - 43
    * - 8
      - ``ahb_hclk``
      - 191
      -
      -
      - 191
-     - 38
+     - 43
 
-The tile's chain lengths come from its own layout (run 38). A shift
+The tile's chain lengths come from its own layout (run 43). A shift
 simulation of the routed netlists passes every chain of the top with the
-lengths above and both chains of the tile (run 38).
+lengths above and both chains of the tile (run 43).
 
 Power
 -----
@@ -500,14 +516,14 @@ the chip's own.
      - 12 um, on a 20 um lattice from (15.859, 10.700) um, the two rails
        alternating along rows and columns, so each rail's bumps stand 40 um
        apart along a row or a column
-     - 38
+     - 43
    * - bumps
      - 141 on ``VDD`` and 141 on ``VSS``; none over the keep-out
-     - 38
+     - 43
    * - feed points
      - three on the rail's M9 strap under each pad, on the pad's centre line
        and 4 um either side of it: 423 on each rail
-     - 38
+     - 43
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -527,18 +543,18 @@ are estimates (Open items and estimates).
      - Run
    * - top's grid, feed points to the cells, memory and tile pins
      - 2%
-     - ``VDD`` 1.12% (7.86 mV), ``VSS`` 1.33% (9.29 mV), worst at clock
-       buffers among the bank pairs, with the feed points of the new die
-     - 38
+     - ``VDD`` 1.19% (8.33 mV) at a state memory, ``VSS`` 1.10%
+       (7.68 mV) at a tile
+     - 43
    * - inside each tile
      - 1%
      - ``VDD`` 0.27% (1.87 mV), ``VSS`` 0.28% (1.98 mV)
-     - 38
+     - 43
    * - both, at a tile's cells
      - 3%
-     - at most 1.39% on ``VDD`` and 1.61% on ``VSS``, the sums of the worst
+     - at most 1.46% on ``VDD`` and 1.38% on ``VSS``, the sums of the worst
        drops
-     - 38
+     - 43
 
 The layout flow's own drop estimate on the placed top is not a sign-off
 figure (top IR record in the runs).
@@ -560,20 +576,20 @@ parasitics and activity from a simulation without cell delays.
    * - eight tiles
      - 43.4
      - 5.429 mW a tile, the tile's own sign-off
-     - 38
+     - 43
    * - sixteen memories
-     - 49.1
-     - Liberty power at the workload's activity, 13.05 mW, plus the stated
+     - 49.0
+     - Liberty power at the workload's activity, 13.03 mW, plus the stated
        3.0 mW a 256x128 macro and 1.5 mW a 128x64 macro, 36.0 mW
-     - 38
+     - 43
    * - the top's own cells, clock tree included
-     - 7.0
+     - 7.1
      -
-     - 38
+     - 43
    * - total
-     - 99.5
+     - 99.6
      -
-     - 38
+     - 43
 
 Keep-out
 --------
@@ -581,7 +597,8 @@ Keep-out
 The stacked SPAD die's TSV field lies over a keep-out in the middle band,
 west of the memory cluster and centred vertically in the band. The macro
 holds no cell, row, grid shape or signal wire inside it, blocks it to
-routing on M1 to M9 and places no bump over it. The chip must leave it free
+routing on every layer of the kit (M1 to M9 and the bump layer above them)
+and places no bump over it. The chip must leave it free
 on every layer, bumps included.
 
 .. list-table::
@@ -592,15 +609,15 @@ on every layer, bumps included.
      - Run
    * - corners
      - (50.004, 81.810) um and (134.244, 139.590) um
-     - 38
+     - 43
    * - size
      - 84.240 x 57.780 um, 3.98% of the die
-     - 38
+     - 43
 
 Open items and estimates
 ------------------------
 
-Both levels give SIGNOFF PASS (run 38, commit 8c32673). The following rest
+Both levels give SIGNOFF PASS (run 43, commit ae0436c). The following rest
 on estimates, stay open or were checked only in part:
 
 - The kit's memories have typical-only Liberty views. Paths through them are
@@ -609,22 +626,21 @@ on estimates, stay open or were checked only in part:
   above, so power and IR drop are estimates too. The GDS holds no memory
   layout, so no layout check covers them.
 - The band target of no global-route overflow is open (``band_overflow`` in
-  ``signoff/pending``): 85 tracks before repair and 75 after it in run 38,
-  all on edges with free tracks, the least after repair so far, against 70
-  and 122 in run 21 and 885 and 569 in run 28. Detailed routing ends with no
-  violation.
-- The worst hold slack at FF is 10.0 ps in the sign-off (run 38). The layout
+  ``signoff/pending``): 63 tracks before repair and 63 after it in run 43,
+  and 43/71 and 81/92 for two placements that differ only in the placer's
+  seed, all on edges with free tracks, against 85/75, 134/125 and 698/556
+  for release 1.2's floorplan. Detailed routing ends with no violation.
+- The worst hold slack at FF is 10.0 ps in the sign-off (run 43). The layout
   flow repairs hold to 13 ps on its own extraction and once more after
   routing, because single endpoints read up to 7.2 ps worse in the sign-off
   than in the flow (hold correlation, run 21).
-- The top holds 4,739 hold buffers (run 38). The stream inputs take about
-  three and a half each (913 in all), because an input's hold is timed from
+- The top holds 5,381 hold buffers (run 43). The stream inputs take about
+  four and a half each (1,222 in all), because an input's hold is timed from
   the reference register's early arrival to the capturing register's late
-  one (Renfrew-PDR specification, Core clock tree). The cell report counts
-  no setup repair buffer in the routed top, and design repair for slew and
-  capacitance adds 6,454, 5,793 of them in the band (run 38).
-- The DRC deck judged a single draw of 258 of the die's 1,288 windows in
-  run 38, without a violation, and no further draw was run on this layout.
+  one (Renfrew-PDR specification, Core clock tree). Setup repair adds 4,417
+  buffers and design repair for slew and capacitance 4,865 (run 43).
+- The DRC deck judged a single draw of the die's windows in run 43,
+  without a violation, and no further draw was run on this layout.
   The kit has no LVS deck, so the layout's metal and vias were traced to the
   cells' pins and no device was extracted.
 - Most of the tile's registers (2,719 of 2,857 bits in run 38) stand behind

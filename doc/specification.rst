@@ -567,9 +567,10 @@ Before balancing, the placement estimate of run 43 gives the south tiles
 337 ps, the bank pairs 293 to 352 ps, the north tiles 289 to 291 ps, the
 south network strip 281 ps, the west strip 278 ps and the north network
 strip 212 ps. The south tiles are the latest branch, since their tap is
-139 um from the root; the others take 1 to 5 delay buffers. After
-balancing, the mean over all registers is 381 ps at SS and 221 ps at FF on
-that estimate.
+139 um from the root; the stream input takes no delay buffer and the others
+1 to 5. After balancing, the mean over all registers is 381 ps at SS and
+221 ps at FF on that estimate. The 380 ps bound holds for the routed top on
+the sign-off's parasitics, which flat timing measures.
 
 The router's extraction of the routed top reads the long branches earlier
 than the estimate, because their wires run on M6 and M7. The ECO stage
@@ -881,7 +882,9 @@ The placer keeps these registers inside fences:
   178.7 um, x = 257.9 to 313.8 um); those of the south tiles in the strip
   below the columns (y = 42.7 to 67.0 um). Each strip also holds the cells
   that stand only between its registers and its tiles, and leaves a 6 um
-  lane on the centre line free for the clock's trunk, mouth and root.
+  lane on the centre line free for the clock: the trunk and the mouth in
+  the north, the south tile pairs' branches in the south. Buffers that
+  repair adds to the strips' nets join no fence.
 * The write holding register of the stream input, with its clock gate, in
   a 20 um square north of the keep-out's east end (x = 114.2 to 134.2 um,
   y = 141.6 to 161.6 um), where the write data leave for the feeders.
