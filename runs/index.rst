@@ -472,3 +472,69 @@ route; where two figures stand, they are before and after its repair.
      - 0
      - 2,355 tile, 5,036 top
      - release_1_2.rst
+   * - 42
+     - 0533d48 to ae0436c
+     - pdr_top
+     - trials of the band's arrangement on release 1.2's tile, global route and whole layout at 4 threads, seeds 1 to 3
+     - -
+     - -
+     - -
+     - 29/29 to 812/529
+     - 0 where routed
+     - -
+     - release_1_3.rst
+   * - 43
+     - ae0436c
+     - both
+     - whole sign-off with --record on one build: tile PASS, top PASS; project checks pass
+     - +40.9 tile, +53.8 top
+     - 0
+     - +10.4 tile, +10.0 top
+     - 63, 63
+     - 0
+     - 2,355 tile, 5,169 top
+     - release_1_3.rst
+   * - 44
+     - 06029a9
+     - pdr_top
+     - hand-off views written from run 43 and read back: PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_3.rst
+   * - 45
+     - ae0436c
+     - pdr_top
+     - layout of run 43's floorplan with placer seeds 2 and 3, 4 threads, to the ECO stage
+     - +73.9, +78.7 (flow)
+     - 0
+     - +13.0, +13.0 (flow)
+     - 43, 71; 81, 92
+     - 0, 0
+     - -
+     - release_1_3.rst
+   * - 46
+     - 873e1ce
+     - both
+     - make signoff on a clean clone, 29 min: tile PASS, top PASS, figures as run 43, project checks pass
+     - +40.9 tile, +53.8 top
+     - 0
+     - +10.4 tile, +10.0 top
+     - 63, 63
+     - 0
+     - 2,355 tile, 5,169 top
+     - release_1_3.rst
+   * - 47
+     - 873e1ce
+     - both
+     - signoff run --release on the clone of run 46
+     - +40.9 tile, +53.8 top
+     - 0
+     - +10.4 tile, +10.0 top
+     - 63, 63
+     - 0
+     - 2,355 tile, 5,169 top
+     - release_1_3.rst

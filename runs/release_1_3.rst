@@ -260,6 +260,33 @@ Checks of run 43
 The hand-off views written from run 43 read back without a fault (run 44):
 the abstract closes the keep-out on all ten routing layers.
 
+Release
+-------
+
+Release 1.3 is commit 873e1ce, which holds run 43's sign-off figures. In a
+clean clone of it, ``make signoff`` built both levels from nothing, ran the
+whole sign-off and the project's checks in 29 minutes at 8 threads with an
+empty HOME (run 46), and gave SIGNOFF PASS on both levels with every figure
+of run 43, which the ``record`` check compares; the project's checks passed
+58 items and failed none. The release bars were then run there with
+``signoff run --release`` (run 47), and passed on both levels.
+
+.. code-block:: text
+
+   run 46  SIGNOFF PASS pdr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   run 46  SIGNOFF PASS pdr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   run 46  PASS  record       16 of 16 items passed, 0 s
+   run 46  RECORD pdr_top flat_timing func SS clock clk insertion delay 336.7 to 393.6 ps, mean 366.6 ps, skew 56.9 ps over 29649 registers
+   run 47  SIGNOFF PASS pdr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   run 47  SIGNOFF PASS pdr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clone lies outside the specification's folder, so ``lock`` had nothing to
+compare there; in the project's own checkout it passes (run 43). The test
+command of the README (``make ci``) passed in a clean clone of 34ebc22, whose
+changes after the release commit are documents only, with an empty HOME in
+9 minutes. Release 1.2 was not built again this time; its clean-clone build
+is run 39.
+
 Spent
 -----
 
