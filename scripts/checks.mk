@@ -22,7 +22,7 @@ run_check = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL|RECORD) ' $(1) || tail -n 20 $(1); exit $$status; }
 
 .PHONY: check-layout check-layout-tile check-layout-top check-scan check-scan-tile check-scan-top \
-  check-xprop check-flat
+  check-xprop check-xprop-tile check-xprop-tile-gates check-flat
 # CI places only the tile, so the top's checks run with the sign-off
 CI_TARGETS += check-layout-tile check-scan-tile check-xprop
 
@@ -76,6 +76,22 @@ check-xprop:
 	@$(call run_check,$(CHECKS)/xprop.log, \
 	  python3 scripts/xprop.py --design design.json --models rtl/models/ICGx1_ASAP7_75t_R.sv $(MEMORY_MODELS) \
 	  --out $(CHECKS)/xprop --sim '$(call rtl_sim,$(CHECKS)/xprop/files.f,pdr_tb pdr_xprop_monitor)')
+
+# the tile alone from an unknown start through its own reset, in four states,
+# on its RTL and on a netlist; XPROP_TILE_NETLIST takes another netlist, which
+# make does not build
+XPROP_TILE_NETLIST ?= $(pdr_tile_build)/6_eco.v
+tile_xprop = python3 scripts/xprop.py --level tile
+
+check-xprop-tile:
+	@$(call run_check,$(CHECKS)/xprop_tile/rtl.log, \
+	  $(tile_xprop) --design designs/pdr_tile.json --models rtl/models/ICGx1_ASAP7_75t_R.sv \
+	  --out $(CHECKS)/xprop_tile/rtl --sim '$(call rtl_sim,$(CHECKS)/xprop_tile/rtl/files.f,pdr_tile_xprop_bench)')
+
+check-xprop-tile-gates:
+	@$(call run_check,$(CHECKS)/xprop_tile/gates.log, \
+	  $(tile_xprop) --netlist $(XPROP_TILE_NETLIST) --models $(KIT_MODELS) \
+	  --out $(CHECKS)/xprop_tile/gates --sim '$(call netlist_sim,$(CHECKS)/xprop_tile/gates/files.f,pdr_tile_xprop_bench)')
 
 # flat timing of the top with every tile, from the sign-off's netlists and
 # parasitics of both levels, one mode and corner a session (make -k -j3)

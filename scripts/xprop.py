@@ -7,41 +7,71 @@ import subprocess
 import sys
 from pathlib import Path
 
-MONITOR = Path(__file__).resolve().parent / "pdr_xprop_monitor.sv"
-OUTPUTS = 13
+from scan_shift import write_wrappers
+
+SCRIPTS = Path(__file__).resolve().parent
+
+# design, bench or monitor, and verdicts of each level
+LEVELS = {
+    "top": ("pdr_top", SCRIPTS / "pdr_xprop_monitor.sv", 13),
+    "tile": ("pdr_tile", SCRIPTS / "pdr_tile_xprop_bench.sv", 1),
+}
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", type=Path, required=True)
+    parser.add_argument("--level", choices=LEVELS, default="top")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--design", type=Path)
+    source.add_argument("--netlist", type=Path)
     parser.add_argument("--models", type=Path, nargs="+", required=True)
     parser.add_argument("--sim", required=True)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
+    name, bench, outputs = LEVELS[args.level]
     args.out.mkdir(parents=True, exist_ok=True)
 
-    # the RTL top, the models of its macros and clock gates, the bench and the monitor
-    design = json.loads(args.design.read_text())
-    files = [Path(name) for name in design["files"]] + args.models
-    files += [Path(name) for name in design["bench"]["files"]] + [MONITOR]
+    def fail(message):
+        print(f"FAIL {name} xprop {message}")
+        sys.exit(1)
+
+    if args.netlist and args.level == "top":
+        fail("runs on the RTL only")
+    inputs = [args.design or args.netlist, *args.models, bench]
+    missing = [str(path) for path in inputs if not path.is_file()]
+    if missing:
+        fail(f"inputs missing: {' '.join(missing)}")
+
+    # the RTL or netlist, the models of its macros and cells, and the bench or monitor
+    if args.design:
+        design = json.loads(args.design.read_text())
+        files = [Path(path) for path in design["files"]] + args.models
+        if args.level == "top":
+            files += [Path(path) for path in design["bench"]["files"]]
+    else:
+        wrappers = args.out / "cell_wrappers.v"
+        write_wrappers(name, args.models, [args.netlist], wrappers)
+        files = [*args.models, wrappers, args.netlist]
+    files.append(bench)
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
-        print(f"FAIL pdr_top xprop inputs missing: {' '.join(missing)}")
-        sys.exit(1)
+        fail(f"inputs missing: {' '.join(missing)}")
     (args.out / "files.f").write_text("\n".join(str(path) for path in files) + "\n")
 
     log = args.out / "sim.log"
     with open(log, "w") as stream:
         code = subprocess.run(shlex.split(args.sim), stdout=stream, stderr=subprocess.STDOUT).returncode
     lines = log.read_text(errors="replace").splitlines()
-    verdicts = [line for line in lines if re.match(r"(PASS|FAIL) pdr_top xprop ", line)]
+    verdicts = [line for line in lines if re.match(rf"(PASS|FAIL) {name} xprop ", line)]
     for line in verdicts:
         print(line)
-    if code != 0 or "xprop: done" not in lines or len(verdicts) != OUTPUTS:
-        print(f"FAIL pdr_top xprop the simulation ended with {code} and {len(verdicts)} of {OUTPUTS} verdicts, see {log}")
-        sys.exit(1)
+    if code != 0 or "xprop: done" not in lines or len(verdicts) != outputs:
+        fail(f"the simulation ended with {code} and {len(verdicts)} of {outputs} verdicts, see {log}")
     failures = sum(line.startswith("FAIL") for line in verdicts)
-    print(f"pdr_top: {failures} control outputs unknown after reset")
+    if args.level == "top":
+        print(f"pdr_top: {failures} control outputs unknown after reset")
+    else:
+        print(f"pdr_tile: {failures} of {outputs} outputs wrong from the first edge of reset on, {args.design or args.netlist}")
     sys.exit(1 if failures else 0)
 
 
