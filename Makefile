@@ -77,6 +77,7 @@ HANDOFF_FILES ?=
 -include flow/pdr_top/pdr_top.mk
 -include flow/pdr_top/handoff.mk
 include scripts/checks.mk
+include scripts/eco_checks.mk
 
 all: synth
 

@@ -1,0 +1,74 @@
+# guards of a metal-only ECO: the instances of the database and the layers
+# below V1 of the GDS must come out as they went in
+KIT_LAYERS := $(PLATFORM)/KLayout/asap7.lyp
+KIT_TECH := $(PLATFORM)/KLayout/asap7.lyt
+KIT_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ECO_XOR_THREADS := 4
+LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+
+# $(call write_instances,DATABASE,LIST), $(call compare_instances,BASE_LIST,ECO_LIST)
+# and $(call compare_frozen_layers,BASE_GDS,ECO_GDS,TOP)
+write_instances = INSTANCE_LAYOUT=$(1) INSTANCE_LIST=$(2) $(CHECK_ROUTER) scripts/instance_list.tcl
+compare_instances = python3 scripts/eco_instances.py $(1) $(2)
+compare_frozen_layers = $(LAYOUT_PYTHON) scripts/gds_frozen_xor.py --base $(1) --eco $(2) --top $(3) \
+  --layers-from $(KIT_LAYERS) --tech $(KIT_TECH) --cells $(KIT_CELL_GDS) --threads $(ECO_XOR_THREADS)
+
+# each guard refuses layouts made bad from a routed database and its GDS, and
+# accepts the unchanged and the M2-only ones; a refusal counts only with the
+# verdict line of its own fault
+ECO_BASE_ODB ?= $(BUILD)/pdr_tile/6_eco.odb
+ECO_BASE_GDS ?= $(BUILD)/pdr_tile/final/pdr_tile.gds
+ECO_TOP ?= pdr_tile
+ECO_FAULTS := $(CHECKS)/eco_faults
+
+# $(call eco_case,NAME,accept|refuse,VERDICT_PATTERN,COMMAND)
+eco_case = $(4) > $(ECO_FAULTS)/$(1).log 2>&1; status=$$?; \
+  case $(2)/$$status in accept/0|refuse/1) expected=yes;; *) expected=no;; esac; \
+  if [ $$expected = yes ] && grep -q -E '$(3)' $(ECO_FAULTS)/$(1).log; then \
+    echo "PASS eco-check-faults $(1) $(if $(filter accept,$(2)),accepted,refused): $$(grep -m 1 -E '$(3)' $(ECO_FAULTS)/$(1).log)"; \
+  else \
+    echo "FAIL eco-check-faults $(1) not $(if $(filter accept,$(2)),accepted,refused) as expected (exit $$status), see $(ECO_FAULTS)/$(1).log"; \
+    failed=1; \
+  fi
+
+.PHONY: eco-check-faults
+eco-check-faults:
+	@for input in $(ECO_BASE_ODB) $(ECO_BASE_GDS); do \
+	  test -f $$input || { echo "FAIL eco-check-faults no routed layout $$input"; exit 1; }; done
+	@rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)
+	@FAULT_LAYOUT=$(ECO_BASE_ODB) FAULT_DIR=$(ECO_FAULTS) $(CHECK_ROUTER) scripts/eco_faults.tcl \
+	  > $(ECO_FAULTS)/faults.log 2>&1 || { tail -n 20 $(ECO_FAULTS)/faults.log; exit 1; }
+	@grep -E '^(moved|resized) ' $(ECO_FAULTS)/faults.log
+	@for name in base moved resized; do \
+	  database=$(ECO_FAULTS)/$$name.odb; [ $$name = base ] && database=$(ECO_BASE_ODB); \
+	  $(call write_instances,$$database,$(ECO_FAULTS)/$$name.list) > $(ECO_FAULTS)/$$name.list.log 2>&1 \
+	    || { tail -n 20 $(ECO_FAULTS)/$$name.list.log; exit 1; }; done
+	@: > $(ECO_FAULTS)/empty.list
+	@$(LAYOUT_PYTHON) scripts/eco_gds_faults.py --base $(ECO_BASE_GDS) --top $(ECO_TOP) --def $(ECO_FAULTS)/routed.def \
+	  --tech $(KIT_TECH) --lefs $(TECH_LEF) $(SC_LEFS) --out $(ECO_FAULTS) > $(ECO_FAULTS)/gds_faults.log 2>&1 \
+	  || { tail -n 20 $(ECO_FAULTS)/gds_faults.log; exit 1; }
+	@head -c 1000000 $(ECO_BASE_GDS) > $(ECO_FAULTS)/truncated.gds
+	@failed=0; \
+	$(call eco_case,instances_same,accept,^PASS eco_instances , \
+	  $(call compare_instances,$(ECO_FAULTS)/base.list,$(ECO_FAULTS)/base.list)); \
+	$(call eco_case,instances_resized,refuse,^FAIL eco_instances resized or swapped: , \
+	  $(call compare_instances,$(ECO_FAULTS)/base.list,$(ECO_FAULTS)/resized.list)); \
+	$(call eco_case,instances_moved,refuse,^FAIL eco_instances moved: , \
+	  $(call compare_instances,$(ECO_FAULTS)/base.list,$(ECO_FAULTS)/moved.list)); \
+	$(call eco_case,instances_empty,refuse,^FAIL eco_instances .* lists no instances, \
+	  $(call compare_instances,$(ECO_FAULTS)/base.list,$(ECO_FAULTS)/empty.list)); \
+	$(call eco_case,layers_same,accept,^PASS gds_frozen_xor $(ECO_TOP) [0-9]+ frozen layers, \
+	  $(call compare_frozen_layers,$(ECO_BASE_GDS),$(ECO_BASE_GDS),$(ECO_TOP))); \
+	$(call eco_case,layers_m1_added,refuse,^FAIL gds_frozen_xor $(ECO_TOP) frozen 19/0 M1 drawing: , \
+	  $(call compare_frozen_layers,$(ECO_BASE_GDS),$(ECO_FAULTS)/m1_added.gds,$(ECO_TOP))); \
+	$(call eco_case,layers_m2_added,accept,^PASS gds_frozen_xor $(ECO_TOP) [0-9]+ frozen layers, \
+	  $(call compare_frozen_layers,$(ECO_BASE_GDS),$(ECO_FAULTS)/m2_added.gds,$(ECO_TOP))); \
+	$(call eco_case,layers_unmerged,refuse,^FAIL gds_frozen_xor $(ECO_TOP) frozen .* empty in eco: , \
+	  $(call compare_frozen_layers,$(ECO_BASE_GDS),$(ECO_FAULTS)/unmerged.gds,$(ECO_TOP))); \
+	$(call eco_case,layers_unmerged_both,refuse,^FAIL gds_frozen_xor $(ECO_TOP) frozen .* empty in both: , \
+	  $(call compare_frozen_layers,$(ECO_FAULTS)/unmerged.gds,$(ECO_FAULTS)/unmerged.gds,$(ECO_TOP))); \
+	$(call eco_case,layers_no_top,refuse,^FAIL gds_frozen_xor .* has no cell no_such_cell, \
+	  $(call compare_frozen_layers,$(ECO_BASE_GDS),$(ECO_BASE_GDS),no_such_cell)); \
+	$(call eco_case,layers_truncated,refuse,^FAIL gds_frozen_xor .*truncated.gds cannot be read, \
+	  $(call compare_frozen_layers,$(ECO_BASE_GDS),$(ECO_FAULTS)/truncated.gds,$(ECO_TOP))); \
+	exit $$failed

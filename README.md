@@ -146,7 +146,11 @@ route stage's global routing alone, to judge a floorplan before detailed
 routing, and `scripts/band_wiring.py` writes the band's wiring table from
 `build/pdr_top/reports/wiring_3_place.txt` (made by that name) and, with a
 route's guides, the usage of the band's gcell edges. `PLACE_SEED` draws
-another placement. `make pictures` redraws the pictures under `runs/images`.
+another placement. `make eco-check-faults` shows the guards of a metal-only
+ECO refusing layouts made bad from a routed database and its GDS
+(`ECO_BASE_ODB`, `ECO_BASE_GDS`): a resized or moved cell in the instance
+list, and an added M1 rectangle or missing cell layouts below V1, while an
+added M2 rectangle passes. `make pictures` redraws the pictures under `runs/images`.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and
