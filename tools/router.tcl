@@ -31,3 +31,9 @@ proc placement_seed_options {} {
   }
   return {}
 }
+
+# setup repair that changes only the cells of failing paths; by default the
+# router sizes every cell together before detailed routing
+proc failing_path_repair_options {} {
+  return {-few_cells}
+}
