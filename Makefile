@@ -73,6 +73,9 @@ CI_TARGETS ?=
 SIGNOFF_TARGETS ?=
 HANDOFF_FILES ?=
 
+# the metal-only ECO's own procedures, which only its stage reads
+METAL_ECO_SCRIPTS := flow/lib/metal_eco.tcl flow/lib/instance_list.tcl
+
 -include flow/pdr_tile/pdr_tile.mk
 -include flow/pdr_top/pdr_top.mk
 -include flow/pdr_top/handoff.mk

@@ -400,3 +400,137 @@ before repair (about -1 to +11 ps).
      - No change: the balance counts timed arrivals, not the stage figure.
      - clock branch report, run 43
 
+
+Spare cells and metal-only changes
+----------------------------------
+
+The spare cells and the metal-only ECO of release 1.4 (specification, spare
+cells and metal-only changes) were reviewed on the requirements and the
+plan alone, with the kit's Liberty, LEF and GDS, before the spares were
+built at full size. The reviewer timed the cases in OpenSTA with hand-set
+wire parasitics and ideal clocks: a fix that needs a flip-flop at the
+tile's corner farthest from a spare (setup at SS with derates, hold at FF),
+a fix in the top's busiest crossing, the ties' fanout and place, a used
+spare flip-flop in scan, the frozen layers against the kit's cell layouts,
+and the static drop with the spares. The static drop held: a group draws
+about 1.3 uA, some 0.05 mV of drop against 6.3 mV in the tile and 12.6 mV
+at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D-1
+     - A group was said to hold one fix twice over, but holds it once, and
+       a fix with four NAND2 does not fit in one group.
+     - low
+     - Corrected in the plan: a group holds one fix, and a larger fix takes
+       the next group within the distance rule.
+     - none needed
+   * - D-2
+     - On the 4 x 2 grid the second-nearest group of a point can be 40.8 um
+       away, so a corner gets one flip-flop fix. An AND2 costs 21 ps at SS
+       placed on the path, 51 ps 20.5 um away and 66 ps 30 um away, so a
+       path with under about 50 ps of slack fails, and the stage did not
+       time the change.
+     - high
+     - 4 x 4 grid in the tile (nearest group within about 16 um, the second
+       within 26 um). The ECO stage fails on negative setup or hold slack
+       at either corner on the extracted wires.
+     - spares report and the ECO stage, release 1.4.1
+   * - D-3
+     - A used spare flip-flop fed from a register beside its group has
+       13.7 ps of hold slack at FF with ideal clocks, which leaf skew can
+       take, and the stage adds no cell to repair it.
+     - medium
+     - Each group holds a delay cell (HB1xp67).
+     - spares report, release 1.4
+   * - D-4
+     - The kind ``flop`` carried no clock, so a core fix in the west strip
+       could map onto a fabric flip-flop and make an unsynchronized
+       crossing. The stream input and the network strips held no group.
+     - high
+     - The fabric spares are of kind ``hflop``. Groups on ``clk`` were added
+       for the stream input's control in the west fence and in each
+       network strip.
+     - spares report, release 1.4
+   * - D-5
+     - The nearest spare to the crossing over the west state column was
+       about 60 um away (77 ps of detour at SS), its new wires land where
+       the remaining overflow sits, and the stage did not check routing.
+     - medium
+     - Groups in the network strips (D-4). The stage fails on any
+       violation left by detailed routing. The crossing itself carries no
+       group, since it lies over a memory.
+     - the ECO stage, release 1.4.1
+   * - D-6
+     - The ties have no fanout, capacitance or transition limit in the
+       kit's Liberty, so the sign-off never sees the tie nets, and a tie
+       used as a fix's constant stretches a net that still holds other
+       spares.
+     - low
+     - Not changed: each low tie drives at most 11 inputs of its own run by
+       construction, and a fix's constant takes the group's free high tie
+       or a low tie of an unused group. Listed as a weakness.
+     - none
+   * - D-7
+     - The plain spare flip-flops break the rule that every flip-flop is a
+       scan flip-flop, and the layout checks counted them as faults. A
+       used spare is neither controllable nor observable in test and has
+       no reset. The change's sign-off left out the project's own checks.
+     - medium
+     - The plan states the exception and its cost. The layout checks count
+       spare flip-flops apart, by name and cell, and still fail on any
+       other plain flip-flop. The four-state, scan shift and flat timing
+       checks run on the change.
+     - layout checks, release 1.4; the project's checks, release 1.4.1
+   * - D-8
+     - Cells do not keep all their wiring on M1: 38 cells of each library,
+       the spare flip-flop among them, draw M2 and V1 inside, and the
+       supply grid and the bump layer lie in layers that may change.
+     - medium
+     - Corrected in the plan: cell-internal M2 and V1 stay as drawn since no
+       instance changes (instance check), and the change routes only its
+       own nets. The sign-off's frozen check compares the base layers.
+     - instance check and the sign-off's frozen check, release 1.4.1
+   * - D-9
+     - The frozen list left out gate cut, active, SDT and the boundary;
+       pin datatypes hold only text, and some kit layers are drawn by no
+       cell, so "empty in both" would fail every correct change.
+     - medium
+     - The frozen set is every layer and datatype in either GDS outside
+       V1 to V9 and M2 to M9, texts included; only layers that every cell
+       library draws must be non-empty.
+     - ``make eco-check-faults``
+   * - D-10
+     - Gates are mapped one at a time from the centre of their pins, so
+       two gates of one fix can land in groups far apart.
+     - low
+     - Not changed: the distance rule bounds each gate, and the stage's
+       timing check catches a path that the spread spoils. Listed as a
+       weakness.
+     - none
+   * - D-11
+     - The stage did not check timing, routing or the clock domain, shared
+       its name with the tile's timing ECO stage, and the plan left out the
+       change's own sign-off configuration and what happens when the top
+       fails.
+     - medium
+     - Timing and routing checks added (D-2, D-5), the clock domain by kind
+       (D-4). The stage is the metal-only ECO stage (``7_metal_eco``). The
+       plan states the change's sign-off, with the base as frozen
+       reference, and that a top failure sends the change back to the
+       block.
+     - release 1.4.1
+   * - D-12
+     - A group placed after the first placement needs 93 free sites in a
+       row; the search had no bound and could leave its fence.
+     - low
+     - The search is bounded at 20 um and kept inside the group's fence,
+       and the stage fails if no run is found.
+     - the placed top, release 1.4

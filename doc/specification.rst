@@ -947,3 +947,174 @@ shared as 1% inside the tile and 2% in the top's grid.
 The core clock enters on the north edge between tiles 1 and 2 and is
 distributed from the band's centre, as the section on the core clock tree
 derives.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells, so that a fix found after the base layers are
+frozen can be made by changing metal alone. A late fix in this design is
+most likely a changed condition on a control signal (a valid, a strobe, a
+reset term or a configuration decode), sometimes with one more state bit, a
+select between two existing signals or a constant. Such a fix needs up to
+four two-input gates, at most one flip-flop, a multiplexer, an inverter,
+a delay cell where a new path is short and a buffer where its wire is long.
+The spares come in groups, and one group holds one such fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Use
+   * - ``flop`` (``hflop`` on ``ahb_hclk``)
+     - DFFHQNx1, RVT
+     - 1
+     - an added or changed state bit, clocked by its group's clock
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1, LVT
+     - 2 each
+     - changed conditions, with the inverters any two-input function
+   * - ``and2``, ``or2``
+     - AND2x2, OR2x2, LVT
+     - 1 each
+     - a term added to an existing condition in one cell
+   * - ``ao22``
+     - AO22x1, LVT
+     - 1
+     - a multiplexer, with one inverter for the select
+   * - ``inv``
+     - INVx2, LVT
+     - 2
+     - polarity, select
+   * - ``buf``
+     - BUFx4, LVT
+     - 1
+     - the wire that a fix lengthens
+   * - ``delay``
+     - HB1xp67, LVT
+     - 1
+     - hold on a short new path, such as into a used spare flip-flop
+   * - ``tiehi``
+     - TIEHIx1, RVT
+     - 1
+     - a constant 1 for a fix
+   * - ``tielo``
+     - TIELOx1, RVT
+     - 2
+     - hold the group's 21 inputs low (11 and 10)
+
+A group is one run of 15 cells, 5.02 um long, in one row (1.36 um2). The
+outputs are left open. The gates take LVT, the design's middle flavour,
+because a fix usually lands on a path that is already timed, while the SLVT
+share stays as it is. The flip-flop takes RVT like the design's own
+registers and is a sink of the clock tree from the start, so that a used
+spare flip-flop is already balanced with its neighbours and needs no clock
+wiring. Its kind names its clock, so that a change cannot map a core
+register onto a fabric spare. A fix that needs more than one group holds
+takes the next group, and the distance rule below then bounds it.
+
+Spare cells are fixed and marked so that no optimisation, repair, resizing
+or removal touches them or the low ties' nets. The flip-flops are the
+exception: the tree builder must reach their clock pins, and with their data
+input tied and their output open they lie on no timed path. The spare
+flip-flops are scan flip-flops' plain twins and stand outside the scan
+chains, since a chain is stitched by location from the scan flip-flops
+alone. An ECO therefore changes neither the chains' order nor their
+length. A used spare flip-flop is not scan-tested, it has no reset of its
+own (a bit that must reset takes an AND2 with the reset), and an ECO that
+uses one says so.
+
+Placement
+~~~~~~~~~
+
+The spares are placed by the placement stage of each level and are fixed
+before the clock tree and routing. The tile places them before the placer
+runs; the top places them after the first placement by wire length, before
+the placement for timing. A group's place is found by query: the nearest
+free run of sites to its grid point, searched a site at a time along the
+row and then in the rows within 20 um, clear of fixed cells, macros,
+blockages and other fences, and inside its own fence where it has one. The
+stage fails if no run is found.
+
+In the tile, sixteen groups stand on a 4 x 4 grid over the core, so that
+no point of the core lies further than about 16 um (in x plus y) from a
+group, and the second group within about 26 um. At the top the groups
+stand where the logic that a late fix most likely touches stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Groups
+     - Flip-flop clock
+   * - sequencer, the centre between the state columns (2 x 2)
+     - 4
+     - ``clk``
+   * - AHB-Lite slave, inside the west fence, over the middle 80% of its
+       registers
+     - 2
+     - ``ahb_hclk``
+   * - stream input's control, inside the west fence, likewise
+     - 2
+     - ``clk``
+   * - each network strip, inside its fence
+     - 1 each, 2
+     - ``clk``
+   * - each feeder channel's write fence, inside the fence
+     - 1 each, 4
+     - ``clk``
+   * - result path, over the middle 80% of its registers
+     - 2
+     - ``clk``
+   * - band east of the cluster, which the wiring table shows nearly free
+     - 2
+     - ``clk``
+
+No group stands on the centre's clock lane or over the west state column,
+whose crossing is the band's busiest (section band wiring). The tile holds
+240 spare cells (21.7 um2, 0.6% of its core) and the top 270 (24.4 um2).
+They count in each level's cells, utilization and power.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change may redraw V1 to V9, M2 to M9 and the bump layer. Every
+layer below V1 is frozen: the wells, fins, gates, gate cuts, active,
+implants and threshold layers, the local interconnect, V0, M1 and the
+cells' boundary. The cells' pins lie on M1 and the router's lowest signal
+layer is M2, so every new connection to a spare is made from M2 through V1.
+Some of the kit's cells, the spare flip-flop among them, also draw M2 and
+V1 inside; those shapes stay as drawn because no instance changes. The
+change routes only its own nets, so the supply grid and the bump layer stay
+as they are even though they lie in layers that may change.
+
+An ECO is written as a list of connections: for each new gate, its kind,
+the net on each input (named, or as the net now on a given pin) and the
+pins that its output takes over. The ECO stage of a level reads the routed
+database of the base and that list. It maps each new gate in turn onto the
+nearest free spare of its kind, measured from the centre of the pins that
+the gate connects, and fails if none lies within 30 um in the tile or 80 um
+at the top. It then takes the spare's listed inputs off their tie, connects
+them, moves the listed pins to the spare's output, and routes again only
+the nets whose pins changed. It adds, removes, moves, resizes and swaps no
+instance. The stage writes the new database, DEF, netlist, parasitics, GDS
+and timing views, and fails on each of these:
+
+* an instance list (name, cell, place and orientation) that differs from the
+  base's,
+* an XOR of the frozen layers of the base's and the new GDS that is not
+  empty, or a frozen layer that every cell library draws and that is empty,
+* a netlist that the equivalence tool does not prove equal to the changed
+  RTL,
+* a kind with no free spare within the allowed distance,
+* a violation left by detailed routing, or negative setup or hold slack at
+  either corner on the extracted wires.
+
+A change is signed off like the base: the whole sign-off of its level, on
+the new layout against the resynthesized RTL, with the base's routed
+database named as the frozen reference, the project's four-state, scan
+shift and flat timing checks, and the upper level's sign-off on the new
+views and GDS with its own layout unchanged. Should the upper level fail,
+the change goes back to the block, since the upper level's layout stays
+frozen.

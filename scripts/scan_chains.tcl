@@ -2,6 +2,12 @@ proc is_scan_flop {inst} {
   return [expr {[[$inst getMaster] findMTerm SI] ne "NULL"}]
 }
 
+# the spare flip-flops stand outside the chains by plan, and only as the
+# plain cell that the placement stage puts there
+proc is_spare_flop {inst} {
+  return [expr {[regexp {^spare_.+_h?flop_[0-9]+$} [$inst getName]] && [[$inst getMaster] getName] eq "DFFHQNx1_ASAP7_75t_R"}]
+}
+
 proc is_latch {master} {
   return [regexp {^D[HL]Lx} [$master getName]]
 }

@@ -123,8 +123,11 @@ run_checks pdr_tile {
   set scan_flops 0
   set off_chains 0
   set plain_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_spare_flop $inst]} {
+      incr spare_flops
+    } elseif {[is_scan_flop $inst]} {
       incr scan_flops
       if {![dict exists $on_chains [$inst getName]]} {
         incr off_chains
@@ -136,7 +139,7 @@ run_checks pdr_tile {
   set twice [llength [lmap {name count} $on_chains {expr {$count > 1 ? $name : [continue]}}]]
   verdict $level scan_chains [expr {[dict size $record] == 2 && $matched && $off_chains == 0 && $twice == 0
       && $plain_flops == 0 && [llength $bad_ends] == 0}] \
-    [format "%d chains recorded, traced %s; %s; %d scan flops, %d off the chains, %d on two, %d flops or latches without scan, chain ends on a synchronizer's first stage: %s" \
+    [format "%d chains recorded, traced %s; %s; %d scan flops, %d off the chains, %d on two, %d flops or latches without scan, %d spare flops outside the chains, chain ends on a synchronizer's first stage: %s" \
       [dict size $record] [expr {$matched ? "as recorded" : "unlike the record"}] [join $lengths {; }] \
-      $scan_flops $off_chains $twice $plain_flops [expr {[llength $bad_ends] ? [join $bad_ends ,] : "none"}]]
+      $scan_flops $off_chains $twice $plain_flops $spare_flops [expr {[llength $bad_ends] ? [join $bad_ends ,] : "none"}]]
 }

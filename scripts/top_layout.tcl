@@ -299,9 +299,12 @@ run_checks pdr_top {
   set scan_flops 0
   set off_chains 0
   set plain_flops {}
+  set spare_flops 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[is_scan_flop $inst]} {
+    if {[is_spare_flop $inst]} {
+      incr spare_flops
+    } elseif {[is_scan_flop $inst]} {
       incr scan_flops
       if {![dict exists $on_chains [$inst getName]]} {
         incr off_chains
@@ -315,7 +318,7 @@ run_checks pdr_top {
   set twice [llength [lmap {name count} $on_chains {expr {$count > 1 ? $name : [continue]}}]]
   verdict $level scan_chains [expr {[dict size $record] == 9 && [llength $faults] == 0 && $off_chains == 0
       && $twice == 0 && [llength $plain_flops] == 0}] \
-    [format "%d chains recorded; flops a chain with the tile's %s: %s; %d scan flops, %d off the chains, %d on two, %d flops without scan or clear%s" \
+    [format "%d chains recorded; flops a chain with the tile's %s: %s; %d scan flops, %d off the chains, %d on two, %d flops without scan or clear, %d spare flops outside the chains%s" \
       [dict size $record] [join $tile_lengths " and "] [join $lengths {, }] $scan_flops $off_chains $twice \
-      [llength $plain_flops] [expr {[llength $faults] ? "; [join $faults {; }]" : ""}]]
+      [llength $plain_flops] $spare_flops [expr {[llength $faults] ? "; [join $faults {; }]" : ""}]]
 }

@@ -17,8 +17,10 @@ repair_clock_nets
 detailed_placement
 
 # 10 ps of hold margin, which flat timing at the top takes back
+# the failing paths alone: sized all together, a few misses had swapped
+# some 1,200 cells to a faster threshold voltage
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}[failing_path_repair_options]
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,6 @@
 pdr_tile_build := $(BUILD)/pdr_tile
 pdr_tile_flow := flow/pdr_tile
-pdr_tile_scripts := $(pdr_tile_flow)/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(ROUTER_HOOKS)
+pdr_tile_scripts := $(pdr_tile_flow)/setup.tcl $(filter-out $(METAL_ECO_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl))) $(ROUTER_HOOKS)
 pdr_tile_stage_names := 1_floorplan 2_power 3_place 4_cts 5_route 6_eco
 
 # settings that every stage reads from its environment
@@ -99,15 +99,64 @@ $(pdr_tile_build)/3_place.png: $(pdr_tile_build)/3_place.def $(pdr_tile_flow)/im
 	QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEFS)' IMAGE_DEF=$< IMAGE_FILE=$@ \
 	  openroad -no_init -no_splash -exit $(pdr_tile_flow)/image.tcl > $(pdr_tile_build)/logs/image.log 2>&1
 
-# the routed tile for sign-off, with the kit's cell layouts merged in
-$(pdr_tile_build)/final/pdr_tile.def: $(pdr_tile_build)/6_eco.odb
+# metal-only ECO: a change (flow/pdr_tile/changes) applied to a base's routed
+# tile by its spare cells and new wires alone, then its instances, the GDS's
+# layers below V1 and the netlist against the RTL compared with the base
+PDR_TILE_ECO_BASE ?= $(pdr_tile_build)/6_eco.odb
+PDR_TILE_ECO_BASE_GDS ?= $(pdr_tile_build)/final/pdr_tile.gds
+PDR_TILE_ECO_CHANGE ?=
+PDR_TILE_ECO_REACH_UM := 30
+pdr_tile_eco := $(pdr_tile_build)/metal_eco
+
+$(eval $(call stamp_rule,$(pdr_tile_build)/7_metal_eco.hash, \
+  $(pdr_tile_flow)/metal_eco.tcl $(pdr_tile_scripts) $(METAL_ECO_SCRIPTS) $(PDR_TILE_SDC) $(SDC_COMMON) $(PDR_TILE_ECO_CHANGE), \
+  $(pdr_tile_settings) '$(PDR_TILE_ECO_BASE)' '$(PDR_TILE_ECO_REACH_UM)'))
+
+$(pdr_tile_build)/7_metal_eco.odb: export ECO_BASE_DB := $(PDR_TILE_ECO_BASE)
+$(pdr_tile_build)/7_metal_eco.odb: export ECO_CHANGE := $(PDR_TILE_ECO_CHANGE)
+$(pdr_tile_build)/7_metal_eco.odb: export ECO_REACH_UM := $(PDR_TILE_ECO_REACH_UM)
+$(pdr_tile_build)/7_metal_eco.odb: $(pdr_tile_build)/7_metal_eco.hash $(PDR_TILE_ECO_BASE)
+	@test -n '$(PDR_TILE_ECO_CHANGE)' || { echo "PDR_TILE_ECO_CHANGE names no change"; exit 1; }
+	$(call pdr_tile_stage,metal_eco,7_metal_eco)
+
+$(pdr_tile_build)/7_metal_eco.def $(pdr_tile_build)/7_metal_eco.v: $(pdr_tile_build)/7_metal_eco.odb
+
+$(pdr_tile_eco)/pdr_tile.gds: $(pdr_tile_build)/7_metal_eco.odb flow/lib/def_to_gds.py
 	@mkdir -p $(@D)
-	cp $(pdr_tile_build)/6_eco.def $@
+	$(call def_to_gds,$(pdr_tile_build)/7_metal_eco.def,$@,$(pdr_tile_build)/logs/metal_eco_gds.log)
+
+$(pdr_tile_eco)/instances.txt: $(pdr_tile_build)/7_metal_eco.odb scripts/eco_instances.py
+	$(call compare_instances,$(pdr_tile_eco)/instances_base.txt,$(pdr_tile_eco)/instances_eco.txt) > $@.log 2>&1 \
+	  || { cat $@.log; exit 1; }
+	@mv $@.log $@
+
+$(pdr_tile_eco)/frozen_layers.txt: $(pdr_tile_eco)/pdr_tile.gds $(PDR_TILE_ECO_BASE_GDS) scripts/gds_frozen_xor.py
+	$(call compare_frozen_layers,$(PDR_TILE_ECO_BASE_GDS),$<,pdr_tile) > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
+	@mv $@.log $@
+
+$(pdr_tile_eco)/equiv/proved: $(pdr_tile_build)/7_metal_eco.odb $(BUILD)/pdr_tile/equiv.hash
+	$(call prove_equal,pdr_tile,$(PDR_TILE_RTL),$(pdr_tile_build)/7_metal_eco.v,$(@D),clk)
+	@touch $@
+
+.PHONY: pdr_tile-metal-eco
+pdr_tile-metal-eco: $(pdr_tile_eco)/instances.txt $(pdr_tile_eco)/frozen_layers.txt $(pdr_tile_eco)/equiv/proved
+	@grep -h -E '^(gate|load) ' $(pdr_tile_eco)/change.log
+	@grep -h -E '^(PASS|FAIL)' $(pdr_tile_eco)/instances.txt $(pdr_tile_eco)/frozen_layers.txt
+
+# the routed tile for sign-off, with the kit's cell layouts merged in; after
+# a metal-only ECO, the ECO's layout
+PDR_TILE_FINAL_STAGE ?= 6_eco
+$(pdr_tile_build)/final/pdr_tile.def: $(pdr_tile_build)/$(PDR_TILE_FINAL_STAGE).odb
+	@mkdir -p $(@D)
+	cp $(pdr_tile_build)/$(PDR_TILE_FINAL_STAGE).def $@
+
+# $(call def_to_gds,DEF,GDS,LOG)
+def_to_gds = klayout -zz -r flow/lib/def_to_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs='$(TECH_LEF) $(SC_LEFS)' -rd cells='$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)' \
+	  > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
 
 $(pdr_tile_build)/final/pdr_tile.gds: $(pdr_tile_build)/final/pdr_tile.def flow/lib/def_to_gds.py
-	klayout -zz -r flow/lib/def_to_gds.py -rd def_file=$< -rd gds_file=$@ -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
-	  -rd lefs='$(TECH_LEF) $(SC_LEFS)' -rd cells='$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)' \
-	  > $(pdr_tile_build)/logs/gds.log 2>&1 || { tail -n 20 $(pdr_tile_build)/logs/gds.log; exit 1; }
+	$(call def_to_gds,$<,$@,$(pdr_tile_build)/logs/gds.log)
 
 PDR_TILE_PLACED_NETLIST := $(pdr_tile_build)/3_place.v
 PDR_TILE_EARLY_INPUT := $(pdr_tile_build)/3_place.def

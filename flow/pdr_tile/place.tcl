@@ -2,6 +2,15 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 2_power
 
+# spare groups for metal-only changes, on a 4 x 4 grid over the core, fixed
+# before the placer starts so that it places around them
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+spare_grid tile_ [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}] \
+  4 4 clk [spare_obstacles]
+global_connect
+report_spares $::env(REPORTS_DIR)/spares.txt
+
 # a first placement by wire length only, to order the scan chains
 set density 0.72
 global_placement -density $density

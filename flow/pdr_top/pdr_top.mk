@@ -1,6 +1,6 @@
 pdr_top_build := $(BUILD)/pdr_top
 pdr_top_flow := flow/pdr_top
-pdr_top_scripts := $(pdr_top_flow)/setup.tcl $(pdr_top_flow)/rc.tcl $(sort $(wildcard flow/lib/*.tcl)) $(ROUTER_HOOKS)
+pdr_top_scripts := $(pdr_top_flow)/setup.tcl $(pdr_top_flow)/rc.tcl $(filter-out $(METAL_ECO_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl))) $(ROUTER_HOOKS)
 pdr_top_stage_names := 1_floorplan 2_power 3_place 4_cts 5_route 6_eco
 PDR_TILE_GDS ?= $(BUILD)/pdr_tile/final/pdr_tile.gds
 

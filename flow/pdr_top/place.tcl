@@ -21,6 +21,102 @@ set scan_cells [concat [build_buffer_tree scan_en BUFx4f_ASAP7_75t_R 40] \
       [$inst getName] : [continue]}
   }]]
 
+# spare groups for metal-only changes where the logic that a late fix most
+# likely touches stands: the sequencer in the centre between the state
+# columns, the AHB-Lite slave and the stream input where the first
+# placement put them, the network strips, the feeder channels' write side,
+# the result path and the band east of the cluster. None stands on the
+# centre's clock lane or over the west state column, whose crossing is the
+# band's busiest
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um_box {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}
+}
+
+# the middle 80% of a module's registers in x and y
+proc registers_box {pattern} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lassign [inst_center $inst] x y
+      lappend xs [expr {double($x) / $dbu}]
+      lappend ys [expr {double($y) / $dbu}]
+    }
+  }
+  if {[llength $xs] < 10} {
+    error "too few registers match $pattern"
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set low [expr {[llength $xs] / 10}]
+  set high [expr {[llength $xs] - 1 - $low}]
+  return [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+}
+
+set die [um_box [$block getDieArea]]
+set band_bottom 0.0
+set band_top [lindex $die 3]
+foreach tile $tiles {
+  lassign [um_box [$tile getBBox]] x1 y1 x2 y2
+  if {$y1 == [lindex $die 1]} {
+    set band_bottom [expr {max($band_bottom, $y2)}]
+  } else {
+    set band_top [expr {min($band_top, $y1)}]
+  }
+}
+set centre_x [expr {([lindex $die 0] + [lindex $die 2]) / 2}]
+set cluster_east 0.0
+set west_state_x1 $centre_x
+set west_state_x2 0.0
+set east_state_x1 [lindex $die 2]
+set state_y1 [lindex $die 3]
+set state_y2 0.0
+foreach inst [$block getInsts] {
+  lassign [um_box [$inst getBBox]] x1 y1 x2 y2
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { set cluster_east [expr {max($cluster_east, $x2)}] }
+    fakeram7_128x64 {
+      if {$x2 < $centre_x} {
+        set west_state_x1 [expr {min($west_state_x1, $x1)}]
+        set west_state_x2 [expr {max($west_state_x2, $x2)}]
+      } else {
+        set east_state_x1 [expr {min($east_state_x1, $x1)}]
+      }
+      set state_y1 [expr {min($state_y1, $y1)}]
+      set state_y2 [expr {max($state_y2, $y2)}]
+    }
+  }
+}
+set lane [list [expr {$centre_x - 3.0}] $band_bottom [expr {$centre_x + 3.0}] $band_top]
+set crossing [list $west_state_x1 $band_bottom $west_state_x2 $band_top]
+set keep_clear [lmap box [list $lane $crossing] {
+  odb::Rect [expr {round([lindex $box 0] * $dbu)}] [expr {round([lindex $box 1] * $dbu)}] \
+    [expr {round([lindex $box 2] * $dbu)}] [expr {round([lindex $box 3] * $dbu)}]
+}]
+
+set obstacles [concat [spare_obstacles] $keep_clear]
+spare_grid sequencer_ [list $west_state_x2 $state_y1 $east_state_x1 $state_y2] 2 2 clk $obstacles
+spare_grid result_ [registers_box u_result_egress.*] 1 2 clk $obstacles
+spare_grid east_ [list [expr {$cluster_east + 10.0}] $band_bottom [expr {[lindex $die 2] - 10.0}] $band_top] \
+  2 1 clk $obstacles
+set obstacles [concat [spare_obstacles west] $keep_clear]
+spare_grid ahb_ [registers_box u_ahb_regs.*] 1 2 ahb_hclk $obstacles west
+spare_grid stream_ [registers_box u_hist_ingress.*] 1 2 clk $obstacles west
+foreach row {north south} {
+  spare_grid network_${row}_ {} 1 1 clk [concat [spare_obstacles network_$row] $keep_clear] network_$row
+}
+foreach pair {0 1 2 3} {
+  set region [$block findRegion channel${pair}_write]
+  set box [um_box [lindex [$region getBoundaries] 0]]
+  spare_grid channel${pair}_ $box 1 1 clk [concat [spare_obstacles channel${pair}_write] $keep_clear] channel${pair}_write
+}
+global_connect
+report_spares $::env(REPORTS_DIR)/spares.txt
+
 # a buffer on every port, so that the SoC meets one known pin load and each
 # port path starts or ends in a single cell. Inputs take the slowest buffer,
 # since their hold at FF needs delay and their setup has some 400 ps to spare

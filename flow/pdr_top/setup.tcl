@@ -1,5 +1,5 @@
 set flow_lib [file join [file dirname [info script]] .. lib]
-foreach file {stage pins scan buffer_tree} {
+foreach file {stage pins scan buffer_tree spares} {
   source [file join $flow_lib $file.tcl]
 }
 
