@@ -30,16 +30,22 @@ run_checks pdr_tile {
   }
   close $netlist
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set floorplan_utilization [expr {100.0 * $cell_area / $core_area}]
   set placed_area 0.0
+  set spare_area 0.0
+  set spare_count 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
       set placed_area [expr {$placed_area + [dict get $areas [[$inst getMaster] getName]]}]
     }
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + [dict get $areas [[$inst getMaster] getName]]}]
+      incr spare_count
+    }
   }
+  set floorplan_utilization [expr {100.0 * ($cell_area + $spare_area) / $core_area}]
   verdict $level utilization [expr {$cell_count > 0 && abs($floorplan_utilization - 58.0) <= 1.0}] \
-    [format "%.1f%% (%d synthesized cells, %.1f um2, over the core of %.1f um2, 57%% to 59%%; placed cells %.1f%%)" \
-      $floorplan_utilization $cell_count $cell_area $core_area [expr {100.0 * $placed_area / $core_area}]]
+    [format "%.1f%% (%d synthesized cells, %.1f um2, and %d spare cells, %.1f um2, over the core of %.1f um2, 57%% to 59%%; placed cells %.1f%%)" \
+      $floorplan_utilization $cell_count $cell_area $spare_count $spare_area $core_area [expr {100.0 * $placed_area / $core_area}]]
 
   # every port on the recorded long edge, in one half of it, on M5
   set edge ""
