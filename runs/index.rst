@@ -538,3 +538,25 @@ route; where two figures stand, they are before and after its repair.
      - 0
      - 2,355 tile, 5,169 top
      - release_1_3.rst
+   * - 48
+     - 8c3f1e2
+     - both
+     - whole sign-off with spare cells, --record: tile PASS, top PASS; project checks pass
+     - +34.4 tile, +52.0 top
+     - 0
+     - +11.8 tile, +9.5 top
+     - 29, 28
+     - 0
+     - 2,372 tile, 5,014 top
+     - release_1_4.rst
+   * - 49
+     - 8c3f1e2
+     - top
+     - layout of run 48 with placer seeds 2 and 3, 4 threads, to detailed routing
+     - +49.8, +115.5 (flow)
+     - 0
+     - before the ECO stage
+     - 65, 63; 39, 51
+     - 0, 0
+     - -
+     - release_1_4.rst

@@ -1,28 +1,28 @@
 name,figure,value
 pdr_tile,bench_patch_cycles,17440
-pdr_tile,cell_area_um2,2354.83
+pdr_tile,cell_area_um2,2371.96
 pdr_tile,core_area_um2,3367.98
 pdr_tile,die_area_um2,3639.75
 pdr_tile,excepted_endpoints,0
 pdr_tile,exceptions,2
-pdr_tile,hold_slack_ns,0.010428
+pdr_tile,hold_slack_ns,0.011758
 pdr_tile,period_ns,0.9375
-pdr_tile,power_mw,5.42856
-pdr_tile,setup_slack_ns,0.04086
+pdr_tile,power_mw,5.43087
+pdr_tile,setup_slack_ns,0.034415
 pdr_tile,synth_cells,12683
 pdr_tile,timed_endpoints,11532
-pdr_tile,wire_length_um,69123.2
+pdr_tile,wire_length_um,69083.9
 pdr_top,bench_patch_cycles,17440
-pdr_top,cell_area_um2,5168.86
+pdr_top,cell_area_um2,5014.19
 pdr_top,core_area_um2,122150
 pdr_top,die_area_um2,122150
 pdr_top,excepted_endpoints,460
 pdr_top,exceptions,14
-pdr_top,hold_slack_ns,0.010037
+pdr_top,hold_slack_ns,0.009469
 pdr_top,max_delays_ns,10.9375
 pdr_top,period_ns,0.9375
-pdr_top,power_mw,99.552
-pdr_top,setup_slack_ns,0.053776
-pdr_top,synth_cells,20127
+pdr_top,power_mw,99.326
+pdr_top,setup_slack_ns,0.052002
+pdr_top,synth_cells,20103
 pdr_top,timed_endpoints,36304
-pdr_top,wire_length_um,1.04976e+06
+pdr_top,wire_length_um,1.00088e+06

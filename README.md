@@ -13,6 +13,15 @@ sequencer and an AHB-Lite slave on a 250 MHz fabric clock.
 
 ## Status
 
+Release 1.4 adds spare cells to both levels (240 in the tile, 270 in the
+top's own logic) and a metal-only ECO stage (`make pdr_tile-metal-eco`),
+with release 1.3's RTL, outline, ports and band. Both levels give SIGNOFF
+PASS on a build of commit 8c3f1e2 (run 48): tile setup +34.4 ps and hold
++11.8 ps, top setup +52.0 ps and hold +9.5 ps, 99.33 mW; its figures and
+what the spares spent are in the Release 1.4 record. The rest of this
+README gives release 1.3's figures (run 43) until the next release's
+update.
+
 Releases are named by their commit. Release 1.3 is commit 873e1ce: `make
 signoff` built both levels from nothing in a clean clone of that commit and
 passed the whole sign-off and every project check (run 46), and `signoff run
