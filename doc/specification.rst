@@ -395,6 +395,31 @@ The tile counts positions itself from ``fwd_pass_start``, which comes with
 the first pixel of each pass: the n-th pixel of a pass (n = 0 to 127) is at
 position n mod 32 of line index n div 32.
 
+The tile's ``rst_n`` is synchronous to ``clk`` and the tile registers it once
+(``reset_n``) for its own control. Its outputs behave as follows from the
+first rising edge of ``clk`` at which ``rst_n`` is low, whatever state the
+tile was in before, including none at power-up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - From the first edge of a reset
+   * - ``ret_valid``
+     - 0 after that edge and after every edge while ``rst_n`` is low, and 0
+       after the edge at which ``rst_n`` is first sampled high again; it
+       then rises only with a pixel's result
+   * - ``ret_data``
+     - undefined until the first result, and read only with ``ret_valid``
+   * - ``scan_out``
+     - the last register of each chain, defined only in shift
+
+``ret_valid`` therefore clears on the pin reset as well as on ``reset_n``.
+Release 1.4 and earlier cleared it on ``reset_n`` alone, so that for one
+cycle after the first edge of a reset it held the value computed before the
+reset, unknown at power-up. The tile's four-state reset check holds the
+tile to this table for ``ret_valid``.
+
 Clocks and resets
 -----------------
 

@@ -174,6 +174,7 @@ module pdr_tile
 
   pdr_tile_output u_output (
     .clk        (clk),
+    .rst_n      (rst_n),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
     .state_load (state_load),

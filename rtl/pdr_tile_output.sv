@@ -1,5 +1,6 @@
 module pdr_tile_output (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        reset_n,
   input  logic        scan_en,
   input  logic        state_load,
@@ -9,7 +10,7 @@ module pdr_tile_output (
 );
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !rst_n) begin
       ret_valid <= 1'b0;
     end else begin
       ret_valid <= state_load;
