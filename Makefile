@@ -63,12 +63,13 @@ PDR_TOP_SYNTH := $(BUILD)/pdr_top/synth
 PDR_TILE_NETLIST := $(PDR_TILE_SYNTH)/pdr_tile.v
 PDR_TOP_NETLIST := $(PDR_TOP_SYNTH)/pdr_top.v
 
-# the layout fragments set PDR_TILE_LIB_SS and PDR_TILE_LEF (the tile's slow
-# timing view and abstract, which the top's synthesis waits for and reads),
+# the layout fragments set PDR_TOP_TILE_LIB_SS and PDR_TOP_TILE_LEF (the
+# tile's slow timing view and abstract, which the top's synthesis and layout
+# wait for and read),
 # PDR_TILE_PLACED_NETLIST and PDR_*_EARLY_INPUT (the last netlist and the
 # database of the flow that CI runs), and add to the lists below, and the top
 # is synthesized against the tile's RTL ports alone by
-#   make pdr_top-synth PDR_TILE_LIB_SS= PDR_TILE_LEF=
+#   make pdr_top-synth PDR_TOP_TILE_LIB_SS= PDR_TOP_TILE_LEF=
 CI_TARGETS ?=
 SIGNOFF_TARGETS ?=
 HANDOFF_FILES ?=
@@ -97,7 +98,7 @@ $(PDR_TILE_NETLIST): $(PDR_TILE_SYNTH).hash
 	$(call synthesize,pdr_tile,$(PDR_TILE_SDC),$(PDR_TILE_RTL),$@,$(PDR_TILE_SYNTH))
 	@cat $(PDR_TILE_SYNTH)/summary.txt
 
-pdr_top_tile_views := $(strip $(PDR_TILE_LIB_SS) $(PDR_TILE_LEF))
+pdr_top_tile_views := $(strip $(PDR_TOP_TILE_LIB_SS) $(PDR_TOP_TILE_LEF))
 $(PDR_TOP_SYNTH).hash: $(pdr_top_tile_views)
 
 $(eval $(call stamp_rule,$(PDR_TOP_SYNTH).hash, \
@@ -155,7 +156,7 @@ signoff: $(SIGNOFF_TARGETS)
 	status=0; \
 	$(SIGNOFF) run signoff/pdr_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/pdr_top.toml || status=1; \
-	$(MAKE) -k check-layout check-scan check-xprop check-flat || status=1; \
+	$(MAKE) -k check-layout check-scan check-xprop check-flat $(PDR_TILE_SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 handoff: $(HANDOFF_FILES)

@@ -24,16 +24,21 @@ run_check = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; \
 .PHONY: check-layout check-layout-tile check-layout-top check-scan check-scan-tile check-scan-top \
   check-xprop check-xprop-tile check-xprop-tile-gates check-flat
 # CI places only the tile, so the top's checks run with the sign-off
-CI_TARGETS += check-layout-tile check-scan-tile check-xprop
+CI_TARGETS += check-layout-tile check-scan-tile check-xprop check-xprop-tile
 
 # floorplan, pins, layers, keep-out, orientations, threshold voltages and
 # chains of each placed level; the top's only once it has been placed
 check-layout: check-layout-tile check-layout-top
 
-check-layout-tile: $(pdr_tile_build)/3_place.odb
+# the tile's placement as the flow built it, or, where the tile is a base
+# with a metal-only change, the base's (PDR_TILE_CHECK_BUILD and
+# PDR_TILE_CHECK_NETLIST, which make signoff sets)
+PDR_TILE_CHECK_BUILD ?= $(pdr_tile_build)
+PDR_TILE_CHECK_NETLIST ?= $(PDR_TILE_NETLIST)
+check-layout-tile: $(PDR_TILE_CHECK_BUILD)/3_place.odb
 	@$(call run_check,$(CHECKS)/layout/pdr_tile.log, \
-	  LAYOUT=$< SYNTH_NETLIST=$(PDR_TILE_NETLIST) FLOORPLAN_FIGURES=$(pdr_tile_build)/reports/1_floorplan.figures \
-	  SCAN_CHAINS=$(pdr_tile_build)/scan_chains.txt MIN_ROUTING_LAYER=$(pdr_tile_env.MIN_ROUTING_LAYER) \
+	  LAYOUT=$< SYNTH_NETLIST=$(PDR_TILE_CHECK_NETLIST) FLOORPLAN_FIGURES=$(PDR_TILE_CHECK_BUILD)/reports/1_floorplan.figures \
+	  SCAN_CHAINS=$(PDR_TILE_CHECK_BUILD)/scan_chains.txt MIN_ROUTING_LAYER=$(pdr_tile_env.MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(pdr_tile_env.MAX_ROUTING_LAYER) SLVT_CELLS='$(SLVT_CELLS)' \
 	  SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' $(CHECK_ROUTER) scripts/tile_layout.tcl)
 
@@ -46,12 +51,13 @@ $(pdr_top_layout_check):
 	@if [ ! -f $(pdr_top_build)/3_place.odb ]; then echo "FAIL check-layout: the top has no placed database"; exit 1; else \
 	  $(call run_check,$(CHECKS)/layout/pdr_top.log, \
 	  LAYOUT=$(pdr_top_build)/3_place.odb SCAN_CHAINS=$(pdr_top_build)/scan_chains.txt \
-	  TILE_SCAN_CHAINS=$(pdr_tile_build)/scan_chains.txt TILE_LEF=$(PDR_TILE_LEF) SLVT_CELLS='$(SLVT_CELLS)' \
+	  TILE_SCAN_CHAINS=$(PDR_TILE_CHECK_BUILD)/scan_chains.txt TILE_LEF=$(PDR_TILE_LEF) SLVT_CELLS='$(SLVT_CELLS)' \
 	  SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' $(CHECK_ROUTER) scripts/top_layout.tcl); fi
 
 # a pattern shifted through every chain of the newest stitched netlist of
 # each level; the top's netlist is written from its newest database
-pdr_tile_scan_netlist = $(call newest,$(pdr_tile_build)/6_eco.v $(pdr_tile_build)/3_place.v)
+pdr_tile_scan_netlist = $(if $(filter-out $(pdr_tile_build),$(PDR_TILE_CHECK_BUILD)),$(pdr_tile_build)/$(PDR_TILE_FINAL_STAGE).v, \
+  $(call newest,$(pdr_tile_build)/$(PDR_TILE_FINAL_STAGE).v $(pdr_tile_build)/3_place.v))
 pdr_top_scan_layout = $(call newest,$(addprefix $(pdr_top_build)/,6_eco.odb 5_route.odb 4_cts.odb 3_place.odb))
 scan_shift = python3 scripts/scan_shift.py --router '$(CHECK_ROUTER)' --models $(KIT_MODELS) $(MEMORY_MODELS)
 
@@ -60,7 +66,7 @@ check-scan: check-scan-tile check-scan-top
 check-scan-tile: $(pdr_tile_build)/3_place.v
 	@$(call run_check,$(CHECKS)/scan/pdr_tile.log, \
 	  TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEFS)' $(scan_shift) --design pdr_tile --layout $(pdr_tile_scan_netlist) \
-	  --record $(pdr_tile_build)/scan_chains.txt --chains 2 --clocks clk --out $(CHECKS)/scan/pdr_tile \
+	  --record $(PDR_TILE_CHECK_BUILD)/scan_chains.txt --chains 2 --clocks clk --out $(CHECKS)/scan/pdr_tile \
 	  --sim '$(call netlist_sim,$(CHECKS)/scan/pdr_tile/files.f,scan_bench)')
 
 check-scan-top: $(pdr_tile_build)/3_place.v
@@ -68,7 +74,7 @@ check-scan-top: $(pdr_tile_build)/3_place.v
 	  $(call run_check,$(CHECKS)/scan/pdr_top.log, \
 	  TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEFS)' $(scan_shift) --design pdr_top --layout $(pdr_top_scan_layout) \
 	  --record $(pdr_top_build)/scan_chains.txt --chains 9 --clocks clk ahb_hclk \
-	  --block pdr_tile $(pdr_tile_scan_netlist) $(pdr_tile_build)/scan_chains.txt 2 --out $(CHECKS)/scan/pdr_top \
+	  --block pdr_tile $(pdr_tile_scan_netlist) $(PDR_TILE_CHECK_BUILD)/scan_chains.txt 2 --out $(CHECKS)/scan/pdr_top \
 	  --sim '$(call netlist_sim,$(CHECKS)/scan/pdr_top/files.f,scan_bench)'); fi
 
 # the RTL top under the bench's reset sequence, in four states
@@ -80,7 +86,7 @@ check-xprop:
 # the tile alone from an unknown start through its own reset, in four states,
 # on its RTL and on a netlist; XPROP_TILE_NETLIST takes another netlist, which
 # make does not build
-XPROP_TILE_NETLIST ?= $(pdr_tile_build)/6_eco.v
+XPROP_TILE_NETLIST ?= $(pdr_tile_build)/$(PDR_TILE_FINAL_STAGE).v
 tile_xprop = python3 scripts/xprop.py --level tile
 
 check-xprop-tile:

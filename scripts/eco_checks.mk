@@ -16,7 +16,7 @@ compare_frozen_layers = $(LAYOUT_PYTHON) scripts/gds_frozen_xor.py --base $(1) -
 # each guard refuses layouts made bad from a routed database and its GDS, and
 # accepts the unchanged and the M2-only ones; a refusal counts only with the
 # verdict line of its own fault
-ECO_BASE_ODB ?= $(BUILD)/pdr_tile/6_eco.odb
+ECO_BASE_ODB ?= $(BUILD)/pdr_tile/$(PDR_TILE_FINAL_STAGE).odb
 ECO_BASE_GDS ?= $(BUILD)/pdr_tile/final/pdr_tile.gds
 ECO_TOP ?= pdr_tile
 ECO_FAULTS := $(CHECKS)/eco_faults
@@ -71,4 +71,20 @@ eco-check-faults:
 	  $(call compare_frozen_layers,$(ECO_BASE_GDS),$(ECO_BASE_GDS),no_such_cell)); \
 	$(call eco_case,layers_truncated,refuse,^FAIL gds_frozen_xor .*truncated.gds cannot be read, \
 	  $(call compare_frozen_layers,$(ECO_BASE_GDS),$(ECO_FAULTS)/truncated.gds,$(ECO_TOP))); \
+	exit $$failed
+
+# the tile's metal-only ECO refuses a netlist without the change and a change
+# that needs more AND2 spares than stand within reach
+pdr_tile_eco_env = $(foreach name,$(pdr_tile_env_names),$(name)='$(pdr_tile_env.$(name))')
+
+.PHONY: pdr_tile-metal-eco-faults
+pdr_tile-metal-eco-faults: $(PDR_TILE_ECO_BASE) $(BUILD)/pdr_tile/equiv.hash
+	@rm -rf $(ECO_FAULTS)/stage $(ECO_FAULTS)/equiv && mkdir -p $(ECO_FAULTS)/stage/reports
+	@failed=0; \
+	$(call eco_case,equiv_without_change,refuse,^equivalence of .*: not equivalent$$, \
+	  { $(call prove_equal,pdr_tile,$(PDR_TILE_RTL),$(dir $(PDR_TILE_ECO_BASE))6_eco.v,$(ECO_FAULTS)/equiv,clk) || false; }); \
+	$(call eco_case,and2_beyond_reach,refuse,no free and2 spare within 30.0 um, \
+	  { $(pdr_tile_eco_env) RESULTS_DIR=$(ECO_FAULTS)/stage REPORTS_DIR=$(ECO_FAULTS)/stage/reports \
+	  ECO_BASE_DB=$(PDR_TILE_ECO_BASE) ECO_CHANGE=tests/eco/and2_beyond_reach.txt ECO_REACH_UM=$(PDR_TILE_ECO_REACH_UM) \
+	  $(ROUTER) $(pdr_tile_flow)/metal_eco.tcl || false; }); \
 	exit $$failed

@@ -261,6 +261,7 @@ proc metal_eco_stage {} {
   write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $::env(RESULTS_DIR)/7_metal_eco.v
 
   extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
+  write_spef $::env(RESULTS_DIR)/7_metal_eco.spef
   report_stage 7_metal_eco
 
   # the change must keep setup and hold at both corners on its extracted wires

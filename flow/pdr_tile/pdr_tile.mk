@@ -3,6 +3,41 @@ pdr_tile_flow := flow/pdr_tile
 pdr_tile_scripts := $(pdr_tile_flow)/setup.tcl $(filter-out $(METAL_ECO_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl))) $(ROUTER_HOOKS)
 pdr_tile_stage_names := 1_floorplan 2_power 3_place 4_cts 5_route 6_eco
 
+# the tile of release 1.4.1 is release 1.4's routed tile with one metal-only
+# change. The base is built from that release's own commit in a folder of
+# its own, and the tile's DEF, GDS, netlist, parasitics and views come from
+# the change; the top's layout keeps the base's views, and its sign-off reads
+# the change's
+PDR_TILE_BASE_COMMIT := 3f8f013f78bf6dd20c815ded868c2df133c92193
+pdr_tile_base := $(BUILD)/base
+pdr_tile_base_build := $(abspath $(pdr_tile_base)/build)/pdr_tile
+
+$(eval $(call stamp_rule,$(pdr_tile_base)/source.hash,,'$(PDR_TILE_BASE_COMMIT)' '$(ROUTER_VERSION)' '$(SYNTH_VERSION)'))
+
+$(pdr_tile_base)/built: $(pdr_tile_base)/source.hash
+	rm -rf $(pdr_tile_base)/source && mkdir -p $(pdr_tile_base)/source
+	git archive $(PDR_TILE_BASE_COMMIT) | tar -x -C $(pdr_tile_base)/source
+	$(MAKE) -C $(pdr_tile_base)/source BUILD=$(abspath $(pdr_tile_base)/build) THREADS=$(THREADS) \
+	  pdr_tile-final pdr_tile-views > $(pdr_tile_base)/make.log 2>&1 || { tail -n 30 $(pdr_tile_base)/make.log; exit 1; }
+	@touch $@
+
+$(addprefix $(pdr_tile_base_build)/,3_place.odb 6_eco.odb 6_eco.v final/pdr_tile.gds views/pdr_tile.lef \
+  views/pdr_tile_slow.lib views/pdr_tile_fast.lib views/pdr_tile_typical.lib scan_chains.txt synth/pdr_tile.v): \
+  $(pdr_tile_base)/built
+
+PDR_TILE_ECO_BASE := $(pdr_tile_base_build)/6_eco.odb
+PDR_TILE_ECO_BASE_GDS := $(pdr_tile_base_build)/final/pdr_tile.gds
+PDR_TILE_ECO_CHANGE := flow/pdr_tile/changes/ret_valid_reset.txt
+PDR_TILE_FINAL_STAGE := 7_metal_eco
+PDR_TILE_LEF_STAGE := 7_metal_eco
+PDR_TILE_TIMING_STAGE := 7_metal_eco
+PDR_TOP_TILE_LEF := $(pdr_tile_base_build)/views/pdr_tile.lef
+PDR_TOP_TILE_LIB_SS := $(pdr_tile_base_build)/views/pdr_tile_slow.lib
+PDR_TOP_TILE_LIB_FF := $(pdr_tile_base_build)/views/pdr_tile_fast.lib
+PDR_TILE_SCAN_CHAINS := $(pdr_tile_base_build)/scan_chains.txt
+PDR_TILE_SIGNOFF_CHECKS := PDR_TILE_CHECK_BUILD=$(pdr_tile_base_build) PDR_TILE_CHECK_NETLIST=$(pdr_tile_base_build)/synth/pdr_tile.v \
+  pdr_tile-metal-eco pdr_tile-metal-eco-faults eco-check-faults check-xprop-tile check-xprop-tile-gates
+
 # settings that every stage reads from its environment
 pdr_tile_env.DESIGN_NAME := pdr_tile
 pdr_tile_env.SYNTH_NETLIST_FILES := $(PDR_TILE_NETLIST)
@@ -77,6 +112,10 @@ PDR_TILE_LEF := $(pdr_tile_build)/views/pdr_tile.lef
 PDR_TILE_LIB_SS := $(pdr_tile_build)/views/pdr_tile_slow.lib
 PDR_TILE_LIB_FF := $(pdr_tile_build)/views/pdr_tile_fast.lib
 PDR_TILE_LIB_TT := $(pdr_tile_build)/views/pdr_tile_typical.lib
+PDR_TOP_TILE_LEF ?= $(PDR_TILE_LEF)
+PDR_TOP_TILE_LIB_SS ?= $(PDR_TILE_LIB_SS)
+PDR_TOP_TILE_LIB_FF ?= $(PDR_TILE_LIB_FF)
+PDR_TILE_SCAN_CHAINS ?= $(pdr_tile_build)/scan_chains.txt
 
 $(eval $(call stamp_rule,$(pdr_tile_build)/views.hash, \
   $(pdr_tile_flow)/abstract.tcl $(pdr_tile_flow)/timing_model.tcl $(pdr_tile_scripts) $(PDR_TILE_SDC) $(SDC_COMMON), \
@@ -93,6 +132,11 @@ $(pdr_tile_build)/views/pdr_tile_%.lib: $(pdr_tile_build)/views.hash $(pdr_tile_
 $(PDR_TILE_LEF): export VIEW_STAGE := $(PDR_TILE_LEF_STAGE)
 $(pdr_tile_build)/views/pdr_tile_%.lib: export VIEW_STAGE := $(PDR_TILE_TIMING_STAGE)
 $(pdr_tile_build)/views/pdr_tile_%.lib: export VIEW_CORNER = $*
+
+# a metal-only change leaves the tile's abstract as the base's
+$(pdr_tile_build)/metal_eco/lef.txt: $(PDR_TILE_LEF) $(pdr_tile_base_build)/views/pdr_tile.lef
+	cmp $(pdr_tile_base_build)/views/pdr_tile.lef $(PDR_TILE_LEF) > $@.log 2>&1 || { cat $@.log; exit 1; }
+	@echo "PASS the abstract equals the base's: $(PDR_TILE_LEF)" > $@ && rm -f $@.log && cat $@
 
 # a picture of the placed tile, drawn by OpenROAD from the DEF
 $(pdr_tile_build)/3_place.png: $(pdr_tile_build)/3_place.def $(pdr_tile_flow)/image.tcl
@@ -119,7 +163,8 @@ $(pdr_tile_build)/7_metal_eco.odb: $(pdr_tile_build)/7_metal_eco.hash $(PDR_TILE
 	@test -n '$(PDR_TILE_ECO_CHANGE)' || { echo "PDR_TILE_ECO_CHANGE names no change"; exit 1; }
 	$(call pdr_tile_stage,metal_eco,7_metal_eco)
 
-$(pdr_tile_build)/7_metal_eco.def $(pdr_tile_build)/7_metal_eco.v: $(pdr_tile_build)/7_metal_eco.odb
+$(pdr_tile_build)/7_metal_eco.def $(pdr_tile_build)/7_metal_eco.v $(pdr_tile_build)/7_metal_eco.spef: \
+  $(pdr_tile_build)/7_metal_eco.odb
 
 $(pdr_tile_eco)/pdr_tile.gds: $(pdr_tile_build)/7_metal_eco.odb flow/lib/def_to_gds.py
 	@mkdir -p $(@D)
@@ -139,9 +184,10 @@ $(pdr_tile_eco)/equiv/proved: $(pdr_tile_build)/7_metal_eco.odb $(BUILD)/pdr_til
 	@touch $@
 
 .PHONY: pdr_tile-metal-eco
-pdr_tile-metal-eco: $(pdr_tile_eco)/instances.txt $(pdr_tile_eco)/frozen_layers.txt $(pdr_tile_eco)/equiv/proved
+pdr_tile-metal-eco: $(pdr_tile_eco)/instances.txt $(pdr_tile_eco)/frozen_layers.txt $(pdr_tile_eco)/equiv/proved \
+  $(pdr_tile_eco)/lef.txt
 	@grep -h -E '^(gate|load) ' $(pdr_tile_eco)/change.log
-	@grep -h -E '^(PASS|FAIL)' $(pdr_tile_eco)/instances.txt $(pdr_tile_eco)/frozen_layers.txt
+	@grep -h -E '^(PASS|FAIL)' $(pdr_tile_eco)/instances.txt $(pdr_tile_eco)/frozen_layers.txt $(pdr_tile_eco)/lef.txt
 
 # the routed tile for sign-off, with the kit's cell layouts merged in; after
 # a metal-only ECO, the ECO's layout

@@ -5,17 +5,24 @@ $(foreach name,$(pdr_top_env_names), \
   $(eval $(pdr_top_handoff)/%: export $(name) := $$(pdr_top_env.$(name))))
 $(pdr_top_handoff)/%: export HANDOFF_DIR := $(pdr_top_handoff)
 
+# the views time the top with the tile's final views, which after a
+# metal-only change of the tile are not those that the top was laid out with
+pdr_top_handoff_tile_views := $(PDR_TILE_LEF) $(PDR_TILE_LIB_SS) $(PDR_TILE_LIB_FF)
+$(pdr_top_handoff)/%: export SC_LEF := $(SC_LEFS) $(MEMORY_LEFS) $(PDR_TILE_LEF)
+$(pdr_top_handoff)/%: export SLOW_LIB_FILES := $(LIB_SS) $(MEMORY_LIBS) $(PDR_TILE_LIB_SS)
+$(pdr_top_handoff)/%: export FAST_LIB_FILES := $(LIB_FF) $(MEMORY_LIBS) $(PDR_TILE_LIB_FF)
+
 # views are written again when a script, the constraints, a view of the tile,
 # the router or a setting changes, or when the top is routed again
 pdr_top_handoff_scripts := $(addprefix $(pdr_top_flow)/,abstract.tcl timing_model.tcl constraints.tcl pin_order.tcl)
 $(eval $(call stamp_rule,$(pdr_top_build)/handoff.hash, \
-  $(pdr_top_handoff_scripts) $(pdr_top_scripts) $(pdr_top_views) $(PDR_TOP_SDC) $(PDR_TOP_SHIFT_SDC) $(SDC_COMMON), \
+  $(pdr_top_handoff_scripts) $(pdr_top_scripts) $(pdr_top_handoff_tile_views) $(PDR_TOP_SDC) $(PDR_TOP_SHIFT_SDC) $(SDC_COMMON), \
   $(pdr_top_settings)))
 
-$(pdr_top_build)/handoff.hash: $(pdr_top_views)
+$(pdr_top_build)/handoff.hash: $(pdr_top_handoff_tile_views)
 
 $(pdr_top_build)/6_eco.spef: $(pdr_top_build)/6_eco.odb
-$(pdr_tile_build)/6_eco.spef: $(pdr_tile_build)/6_eco.odb
+$(pdr_tile_build)/$(PDR_TILE_FINAL_STAGE).spef: $(pdr_tile_build)/$(PDR_TILE_FINAL_STAGE).odb
 
 # abstract, pin order and timing of the routed top
 $(pdr_top_handoff)/pdr_top.lef: $(pdr_top_build)/handoff.hash $(pdr_top_build)/6_eco.odb
@@ -45,8 +52,8 @@ $(pdr_top_handoff)/pdr_common.sdc: $(SDC_COMMON)
 $(pdr_top_handoff)/pdr_top.gds: $(pdr_top_build)/final/pdr_top.gds
 $(pdr_top_handoff)/pdr_top.v: $(pdr_top_build)/6_eco.v
 $(pdr_top_handoff)/pdr_top.spef: $(pdr_top_build)/6_eco.spef
-$(pdr_top_handoff)/pdr_tile.v: $(pdr_tile_build)/6_eco.v
-$(pdr_top_handoff)/pdr_tile.spef: $(pdr_tile_build)/6_eco.spef
+$(pdr_top_handoff)/pdr_tile.v: $(pdr_tile_build)/$(PDR_TILE_FINAL_STAGE).v
+$(pdr_top_handoff)/pdr_tile.spef: $(pdr_tile_build)/$(PDR_TILE_FINAL_STAGE).spef
 
 pdr_top_handoff_copies := $(addprefix $(pdr_top_handoff)/, \
   pdr_common.sdc pdr_top.gds pdr_top.v pdr_top.spef pdr_tile.v pdr_tile.spef)

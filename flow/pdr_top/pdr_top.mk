@@ -12,9 +12,9 @@ pdr_top_env.RESULTS_DIR := $(pdr_top_build)
 pdr_top_env.REPORTS_DIR := $(pdr_top_build)/reports
 pdr_top_env.PLATFORM_DIR := $(PLATFORM)
 pdr_top_env.TECH_LEF := $(TECH_LEF)
-pdr_top_env.SC_LEF := $(SC_LEFS) $(MEMORY_LEFS) $(PDR_TILE_LEF)
-pdr_top_env.SLOW_LIB_FILES := $(LIB_SS) $(MEMORY_LIBS) $(PDR_TILE_LIB_SS)
-pdr_top_env.FAST_LIB_FILES := $(LIB_FF) $(MEMORY_LIBS) $(PDR_TILE_LIB_FF)
+pdr_top_env.SC_LEF := $(SC_LEFS) $(MEMORY_LEFS) $(PDR_TOP_TILE_LEF)
+pdr_top_env.SLOW_LIB_FILES := $(LIB_SS) $(MEMORY_LIBS) $(PDR_TOP_TILE_LIB_SS)
+pdr_top_env.FAST_LIB_FILES := $(LIB_FF) $(MEMORY_LIBS) $(PDR_TOP_TILE_LIB_FF)
 pdr_top_env.SET_RC_TCL := $(pdr_top_flow)/rc.tcl
 pdr_top_env.MAKE_TRACKS := $(PLATFORM)/openRoad/make_tracks.tcl
 pdr_top_env.RCX_RULES := $(PLATFORM)/rcx_patterns.rules
@@ -32,7 +32,7 @@ pdr_top_env.PLACE_DENSITY := 0.55
 # much a result owes to the draw
 PLACE_SEED ?= 1
 pdr_top_env.PLACE_SEED := $(PLACE_SEED)
-pdr_top_env.TILE_SCAN_CHAINS := $(BUILD)/pdr_tile/scan_chains.txt
+pdr_top_env.TILE_SCAN_CHAINS := $(PDR_TILE_SCAN_CHAINS)
 
 pdr_top_env_names := $(sort $(patsubst pdr_top_env.%,%,$(filter pdr_top_env.%,$(.VARIABLES))))
 pdr_top_targets := $(pdr_top_build)/%.odb $(pdr_top_build)/%.png $(pdr_top_build)/reports/%
@@ -41,7 +41,7 @@ $(foreach name,$(pdr_top_env_names), \
 
 # a stage is redone when its script, a library, a view of the tile, the
 # router or a setting changes, or when the stage before it is redone
-pdr_top_views := $(PDR_TILE_LEF) $(PDR_TILE_LIB_SS) $(PDR_TILE_LIB_FF)
+pdr_top_views := $(PDR_TOP_TILE_LEF) $(PDR_TOP_TILE_LIB_SS) $(PDR_TOP_TILE_LIB_FF)
 pdr_top_settings := '$(ROUTER_VERSION)' $(foreach name,$(pdr_top_env_names),'$(name)=$(pdr_top_env.$(name))')
 $(foreach stage,$(pdr_top_stage_names), \
   $(eval $(call stamp_rule,$(pdr_top_build)/$(stage).hash, \
