@@ -591,6 +591,54 @@ parasitics and activity from a simulation without cell delays.
      -
      - 43
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells for fixes made in metal alone (Renfrew-PDR
+specification, Spare cells and metal-only changes). Each group is a run of
+15 cells in one row: a flip-flop on its group's clock, two NAND2, two NOR2,
+an AND2, an OR2, an AO22, two inverters, a buffer, a delay cell, a high tie
+and two low ties that hold the group's inputs. Their places stand in the
+spares report of each build (``build/pdr_*/reports/spares.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups and places
+     - Cells
+     - Run
+   * - each tile
+     - 16, on a 4 x 4 grid over the core
+     - 240 (21.7 um2, 184 nW leakage at TT)
+     - 48
+   * - top
+     - 18: sequencer 4, AHB-Lite slave 2 (fabric clock), stream input 2,
+       network strips 2, feeder channels 4, result path 2, east band 2
+     - 270 (24.4 um2, 207 nW)
+     - 48
+
+A metal-only change may redraw V1 to V9, M2 to M9 and the bump layer; every
+layer below V1 is frozen. In the macro as delivered, a change of a tile
+redraws only the tile's own metal, inside its outline, and leaves its
+abstract, pins and the top's layout as they were. A change is ordered as a
+list of connections (``flow/pdr_tile/changes``) and applied by ``make
+pdr_tile-metal-eco`` to the routed base. The stage fails on any instance
+added, removed, moved, resized or turned, on a difference in the frozen
+layers of the GDS, on a netlist that the equivalence tool does not prove
+equal to the changed RTL, on a gate with no free spare of its kind within
+30 um in the tile (80 um at the top), on a routing violation and on negative
+slack. The level is then signed off again with the base as frozen
+reference, and the top with the changed tile's views. A used spare
+flip-flop is outside the scan chains and has no reset of its own.
+
+Release 1.4.1 is the first such change: the tile's ``ret_valid`` now clears
+on the pin reset too, so that it is 0 from the first clock edge of a reset
+(Renfrew-PDR specification, Tile). It took one AND2 spare 8.8 um from the
+register. Nothing changes at the top's ports, pins, outline or layout; the
+top's GDS changes inside the tiles only, and its timing views change by the
+one path in each tile.
+
 Keep-out
 --------
 
@@ -616,6 +664,11 @@ on every layer, bumps included.
 
 Open items and estimates
 ------------------------
+
+Release 1.4.1's figures below those of runs 43 and 44 are named with their
+run; the rest hold for release 1.4.1, whose top layout is release 1.4's
+(its DEF equals the one built from release 1.4's views) and whose ports are
+release 1.3's.
 
 Both levels give SIGNOFF PASS (run 43, commit ae0436c). The following rest
 on estimates, stay open or were checked only in part:

@@ -1,9 +1,10 @@
 # a change for a metal-only ECO, one line each:
-#   gate LABEL KIND PIN=pin:INSTANCE/PIN|net:NAME ...
+#   gate LABEL KIND PIN=pin:INSTANCE/PIN|net:NAME|gate:LABEL ...
 #   load LABEL INSTANCE/PIN
 # a gate takes a free spare of its kind; its listed inputs leave their tie
-# for the named nets (pin: names the net now on that pin, before any edit),
-# and each load pin moves to the gate's output net eco_LABEL
+# for the named nets (pin: names the net now on that pin, before any edit;
+# gate: the output of a gate listed earlier), and each load pin moves to the
+# gate's output net eco_LABEL
 proc read_change {path} {
   set gates {}
   set loads [dict create]
@@ -23,7 +24,7 @@ proc read_change {path} {
         }
         set inputs {}
         foreach word [lrange $words 3 end] {
-          if {![regexp {^([A-Za-z0-9]+)=(pin|net):(.+)$} $word -> pin type ref]} {
+          if {![regexp {^([A-Za-z0-9]+)=(pin|net|gate):(.+)$} $word -> pin type ref]} {
             error "$path:$number: unread input $word"
           }
           lappend inputs $pin $type $ref
@@ -169,25 +170,45 @@ proc apply_change {path reach log} {
   lassign [read_change $path] gates loads
   set block [ord::get_db_block]
 
-  # every reference is read before any edit
+  # every reference is read before any edit; a gate's output net is made
+  # before the gates that read it are mapped
   set plan {}
+  set labels {}
+  set read_by_gates {}
   foreach gate $gates {
     lassign $gate label kind inputs
     set nets {}
     foreach {pin type ref} $inputs {
-      lappend nets $pin [resolve_net $type $ref]
+      if {$type eq "gate"} {
+        if {$ref ni $labels} {
+          error "gate $label reads gate $ref, which is not listed before it"
+        }
+        lappend read_by_gates $ref
+        lappend nets $pin gate:$ref
+      } else {
+        lappend nets $pin [resolve_net $type $ref]
+      }
     }
     set load_iterms [lmap name [expr {[dict exists $loads $label] ? [dict get $loads $label] : {}}] {find_iterm $name}]
-    if {[llength $load_iterms] == 0} {
+    lappend plan [list $label $kind $nets $load_iterms]
+    lappend labels $label
+  }
+  foreach step $plan {
+    lassign $step label kind nets load_iterms
+    if {[llength $load_iterms] == 0 && $label ni $read_by_gates} {
       error "gate $label drives no load"
     }
-    lappend plan [list $label $kind $nets $load_iterms]
   }
 
   set taken {}
   set touched {}
   foreach step $plan {
     lassign $step label kind nets load_iterms
+    dict for {pin net} $nets {
+      if {[string match gate:* $net]} {
+        dict set nets $pin [$block findNet eco_[string range $net 5 end]]
+      }
+    }
     lassign [nearest_spare $kind [wanted_point [dict values $nets] $load_iterms] $reach $taken] spare distance
     lappend taken $spare
     puts $log [format "gate %s %s %s %.1f um" $label $kind [$spare getName] $distance]
@@ -262,6 +283,9 @@ proc metal_eco_stage {} {
 
   extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
   write_spef $::env(RESULTS_DIR)/7_metal_eco.spef
+  if {[info procs level_timing] ne ""} {
+    level_timing
+  }
   report_stage 7_metal_eco
 
   # the change must keep setup and hold at both corners on its extracted wires

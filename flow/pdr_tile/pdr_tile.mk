@@ -21,7 +21,7 @@ $(pdr_tile_base)/built: $(pdr_tile_base)/source.hash
 	  pdr_tile-final pdr_tile-views > $(pdr_tile_base)/make.log 2>&1 || { tail -n 30 $(pdr_tile_base)/make.log; exit 1; }
 	@touch $@
 
-$(addprefix $(pdr_tile_base_build)/,3_place.odb 6_eco.odb 6_eco.v final/pdr_tile.gds views/pdr_tile.lef \
+$(addprefix $(pdr_tile_base_build)/,3_place.odb 6_eco.odb 6_eco.def 6_eco.v final/pdr_tile.gds views/pdr_tile.lef \
   views/pdr_tile_slow.lib views/pdr_tile_fast.lib views/pdr_tile_typical.lib scan_chains.txt synth/pdr_tile.v): \
   $(pdr_tile_base)/built
 

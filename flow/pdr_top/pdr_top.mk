@@ -138,3 +138,56 @@ pdr_top-cts: $(pdr_top_build)/4_cts.odb
 pdr_top-route: $(pdr_top_build)/6_eco.odb
 # the sign-off reads the tile's typical view for power
 pdr_top-final: $(pdr_top_build)/final/pdr_top.def $(pdr_top_build)/final/pdr_top.gds $(PDR_TILE_LIB_TT)
+
+# metal-only ECO of the routed top, as the tile's (flow/pdr_tile/pdr_tile.mk),
+# into its own folder, so that the top's layout stays as built
+PDR_TOP_ECO_BASE ?= $(pdr_top_build)/6_eco.odb
+PDR_TOP_ECO_BASE_GDS ?= $(pdr_top_build)/final/pdr_top.gds
+PDR_TOP_ECO_CHANGE ?=
+PDR_TOP_ECO_REACH_UM := 80
+pdr_top_eco_build := $(BUILD)/pdr_top_metal_eco
+pdr_top_eco := $(pdr_top_eco_build)/metal_eco
+
+$(eval $(call stamp_rule,$(pdr_top_eco_build)/7_metal_eco.hash, \
+  $(pdr_top_flow)/metal_eco.tcl $(pdr_top_scripts) $(METAL_ECO_SCRIPTS) $(PDR_TOP_SDC) $(SDC_COMMON) $(PDR_TOP_ECO_CHANGE), \
+  $(pdr_top_settings) '$(PDR_TOP_ECO_BASE)' '$(PDR_TOP_ECO_REACH_UM)'))
+
+$(foreach name,$(pdr_top_env_names), \
+  $(eval $(pdr_top_eco_build)/7_metal_eco.odb: export $(name) := $$(pdr_top_env.$(name))))
+$(pdr_top_eco_build)/7_metal_eco.odb: export RESULTS_DIR := $(pdr_top_eco_build)
+$(pdr_top_eco_build)/7_metal_eco.odb: export REPORTS_DIR := $(pdr_top_eco_build)/reports
+$(pdr_top_eco_build)/7_metal_eco.odb: export ECO_BASE_DB := $(PDR_TOP_ECO_BASE)
+$(pdr_top_eco_build)/7_metal_eco.odb: export ECO_CHANGE := $(PDR_TOP_ECO_CHANGE)
+$(pdr_top_eco_build)/7_metal_eco.odb: export ECO_REACH_UM := $(PDR_TOP_ECO_REACH_UM)
+$(pdr_top_eco_build)/7_metal_eco.odb: $(pdr_top_eco_build)/7_metal_eco.hash $(PDR_TOP_ECO_BASE)
+	@test -n '$(PDR_TOP_ECO_CHANGE)' || { echo "PDR_TOP_ECO_CHANGE names no change"; exit 1; }
+	@mkdir -p $(pdr_top_eco_build)/logs $(pdr_top_eco_build)/reports
+	$(ROUTER) $(pdr_top_flow)/metal_eco.tcl > $(pdr_top_eco_build)/logs/7_metal_eco.log 2>&1 \
+	  || { tail -n 40 $(pdr_top_eco_build)/logs/7_metal_eco.log; exit 1; }
+
+$(pdr_top_eco)/pdr_top.gds: $(pdr_top_eco_build)/7_metal_eco.odb $(PDR_TILE_GDS) flow/lib/def_to_gds.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/lib/def_to_gds.py -rd def_file=$(pdr_top_eco_build)/7_metal_eco.def -rd gds_file=$@ \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(PDR_TILE_LEF)' \
+	  -rd cells='$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PDR_TILE_GDS)' \
+	  -rd abstract_cells='fakeram_256x128 fakeram7_128x64' > $(pdr_top_eco_build)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(pdr_top_eco_build)/logs/gds.log; exit 1; }
+
+$(pdr_top_eco)/instances.txt: $(pdr_top_eco_build)/7_metal_eco.odb scripts/eco_instances.py
+	$(call compare_instances,$(pdr_top_eco)/instances_base.txt,$(pdr_top_eco)/instances_eco.txt) > $@.log 2>&1 \
+	  || { cat $@.log; exit 1; }
+	@mv $@.log $@
+
+$(pdr_top_eco)/frozen_layers.txt: $(pdr_top_eco)/pdr_top.gds $(PDR_TOP_ECO_BASE_GDS) scripts/gds_frozen_xor.py
+	$(call compare_frozen_layers,$(PDR_TOP_ECO_BASE_GDS),$<,pdr_top) > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
+	@mv $@.log $@
+
+$(pdr_top_eco)/equiv/proved: $(pdr_top_eco_build)/7_metal_eco.odb
+	$(call prove_equal,pdr_top,$(PDR_TOP_RTL),$(pdr_top_eco_build)/7_metal_eco.v,$(@D),clk ahb_hclk, \
+	  pdr_tile fakeram_256x128 fakeram7_128x64,$(MEMORY_LIBS))
+	@touch $@
+
+.PHONY: pdr_top-metal-eco
+pdr_top-metal-eco: $(pdr_top_eco)/instances.txt $(pdr_top_eco)/frozen_layers.txt $(pdr_top_eco)/equiv/proved
+	@grep -h -E '^(gate|load) ' $(pdr_top_eco)/change.log
+	@grep -h -E '^(PASS|FAIL)' $(pdr_top_eco)/instances.txt $(pdr_top_eco)/frozen_layers.txt
