@@ -207,7 +207,7 @@ $(pdr_tile_build)/final/pdr_tile.gds: $(pdr_tile_build)/final/pdr_tile.def flow/
 PDR_TILE_PLACED_NETLIST := $(pdr_tile_build)/3_place.v
 PDR_TILE_EARLY_INPUT := $(pdr_tile_build)/3_place.def
 CI_TARGETS += pdr_tile-place
-SIGNOFF_TARGETS += pdr_tile-final
+SIGNOFF_TARGETS += pdr_tile-final pdr_tile-views $(PDR_TILE_NETLIST)
 
 .PHONY: pdr_tile-floorplan pdr_tile-place pdr_tile-cts pdr_tile-route pdr_tile-final pdr_tile-views pdr_tile-image
 pdr_tile-floorplan: $(pdr_tile_build)/2_power.odb
