@@ -30,12 +30,17 @@ set core_area [expr {$cell_area * 100.0 / $utilization}]
 set margin 1.08
 set margin_x [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+# a tile whose base layers are frozen keeps its release's rows (TILE_ROWS)
 set rows [expr {int(floor(sqrt($core_area * $aspect_ratio) / $row_height)) - 8}]
+set fixed_rows [expr {[info exists ::env(TILE_ROWS)] && $::env(TILE_ROWS) ne ""}]
+if {$fixed_rows} {
+  set rows $::env(TILE_ROWS)
+}
 while {1} {
   set die_height [expr {$rows * $row_height + 2 * $margin_y}]
   set die_width [expr {$die_height / $aspect_ratio}]
   set sites [expr {int(floor(($die_width - 2 * $margin_x) / $site_width + 1e-6))}]
-  if {$sites * $site_width * $rows * $row_height >= $core_area} {
+  if {$fixed_rows || $sites * $site_width * $rows * $row_height >= $core_area} {
     break
   }
   incr rows

@@ -35,6 +35,9 @@ PDR_TOP_TILE_LEF := $(pdr_tile_base_build)/views/pdr_tile.lef
 PDR_TOP_TILE_LIB_SS := $(pdr_tile_base_build)/views/pdr_tile_slow.lib
 PDR_TOP_TILE_LIB_FF := $(pdr_tile_base_build)/views/pdr_tile_fast.lib
 PDR_TILE_SCAN_CHAINS := $(pdr_tile_base_build)/scan_chains.txt
+# the tile's own flow, which CI runs on the changed RTL, keeps the base's
+# outline of 150 rows (85.32 x 42.66 um)
+pdr_tile_env.TILE_ROWS := 150
 PDR_TILE_SIGNOFF_CHECKS := PDR_TILE_CHECK_BUILD=$(pdr_tile_base_build) PDR_TILE_CHECK_NETLIST=$(pdr_tile_base_build)/synth/pdr_tile.v \
   pdr_tile-metal-eco pdr_tile-metal-eco-faults eco-check-faults check-xprop-tile check-xprop-tile-gates
 
