@@ -442,14 +442,14 @@ at the top.
      - 4 x 4 grid in the tile (nearest group within about 16 um, the second
        within 26 um). The ECO stage fails on negative setup or hold slack
        at either corner on the extracted wires.
-     - spares report and the ECO stage, release 1.4.1
+     - spares report, run 48; the ECO stage, run 51
    * - D-3
      - A used spare flip-flop fed from a register beside its group has
        13.7 ps of hold slack at FF with ideal clocks, which leaf skew can
        take, and the stage adds no cell to repair it.
      - medium
      - Each group holds a delay cell (HB1xp67).
-     - spares report, release 1.4
+     - spares report, run 48
    * - D-4
      - The kind ``flop`` carried no clock, so a core fix in the west strip
        could map onto a fabric flip-flop and make an unsynchronized
@@ -458,7 +458,7 @@ at the top.
      - The fabric spares are of kind ``hflop``. Groups on ``clk`` were added
        for the stream input's control in the west fence and in each
        network strip.
-     - spares report, release 1.4
+     - spares report, run 48
    * - D-5
      - The nearest spare to the crossing over the west state column was
        about 60 um away (77 ps of detour at SS), its new wires land where
@@ -467,7 +467,7 @@ at the top.
      - Groups in the network strips (D-4). The stage fails on any
        violation left by detailed routing. The crossing itself carries no
        group, since it lies over a memory.
-     - the ECO stage, release 1.4.1
+     - the ECO stage, run 51
    * - D-6
      - The ties have no fanout, capacitance or transition limit in the
        kit's Liberty, so the sign-off never sees the tie nets, and a tie
@@ -488,7 +488,7 @@ at the top.
        spare flip-flops apart, by name and cell, and still fail on any
        other plain flip-flop. The four-state, scan shift and flat timing
        checks run on the change.
-     - layout checks, release 1.4; the project's checks, release 1.4.1
+     - layout checks, run 48; the project's checks, run 51
    * - D-8
      - Cells do not keep all their wiring on M1: 38 cells of each library,
        the spare flip-flop among them, draw M2 and V1 inside, and the
@@ -497,7 +497,7 @@ at the top.
      - Corrected in the plan: cell-internal M2 and V1 stay as drawn since no
        instance changes (instance check), and the change routes only its
        own nets. The sign-off's frozen check compares the base layers.
-     - instance check and the sign-off's frozen check, release 1.4.1
+     - instance check and the sign-off's frozen check, run 51
    * - D-9
      - The frozen list left out gate cut, active, SDT and the boundary;
        pin datatypes hold only text, and some kit layers are drawn by no
@@ -506,7 +506,7 @@ at the top.
      - The frozen set is every layer and datatype in either GDS outside
        V1 to V9 and M2 to M9, texts included; only layers that every cell
        library draws must be non-empty.
-     - ``make eco-check-faults``
+     - ``make eco-check-faults``, run 51
    * - D-10
      - Gates are mapped one at a time from the centre of their pins, so
        two gates of one fix can land in groups far apart.
@@ -526,11 +526,11 @@ at the top.
        plan states the change's sign-off, with the base as frozen
        reference, and that a top failure sends the change back to the
        block.
-     - release 1.4.1
+     - run 51
    * - D-12
      - A group placed after the first placement needs 93 free sites in a
        row; the search had no bound and could leave its fence.
      - low
      - The search is bounded at 20 um and kept inside the group's fence,
        and the stage fails if no run is found.
-     - the placed top, release 1.4
+     - the placed top, run 48

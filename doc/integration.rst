@@ -8,11 +8,19 @@ ports, registers and behaviour are given in the interface document
 the macro and what it can expect from it.
 
 Every measured figure below names the run that made it, as numbered in the
-run table (Runs). Run 43 is the sign-off of both levels on a build of commit
-ae0436c, and run 44 wrote the hand-off views from that build and read them
-back. Release 1.3 is commit 873e1ce, whose RTL, constraints and layout
-scripts are those of that build. A later sign-off replaces the figures row by
-row.
+run table (Runs). Release 1.4.1 is commit 0073f28: run 51 built it from a
+clean clone and signed off both levels, and run 52 wrote the hand-off views
+from that build and read them back. Run 43 is the sign-off of release 1.3
+(commit 873e1ce) and run 44 its hand-off; run 48 is the sign-off of release
+1.4 (commit 3f8f013). A later sign-off replaces the figures row by row.
+
+Release 1.4 added spare cells to both levels, and release 1.4.1 changed the
+tile's ``ret_valid`` by a metal-only change of release 1.4's tile (spare
+cells and metal-only changes, below). The ports, pins, outline, supply pins,
+bumps and keep-out are release 1.3's, so nothing changes at the ports. The
+tile's ``ret_valid`` is now 0 from the first clock edge of a reset; the
+top's ports behave as before, and the top's four-state reset check passes
+as it did.
 
 Release 1.3 changed only the arrangement inside the middle band: where the
 memories, their feeder channels and the fenced registers stand (Renfrew-PDR
@@ -665,10 +673,10 @@ on every layer, bumps included.
 Open items and estimates
 ------------------------
 
-Release 1.4.1's figures below those of runs 43 and 44 are named with their
-run; the rest hold for release 1.4.1, whose top layout is release 1.4's
-(its DEF equals the one built from release 1.4's views) and whose ports are
-release 1.3's.
+The figures on this page name their run. Those of runs 43 and 44 were
+measured on release 1.3; release 1.4 moved the slack, insertion delay,
+power and drop figures that its record lists, and kept the ports, outline
+and keep-out. Release 1.4.1's top is release 1.4's layout.
 
 Both levels give SIGNOFF PASS (run 43, commit ae0436c). The following rest
 on estimates, stay open or were checked only in part:

@@ -1138,7 +1138,7 @@ and timing views, and fails on each of these:
 
 A change is signed off like the base: the whole sign-off of its level, on
 the new layout against the resynthesized RTL, with the base's routed
-database named as the frozen reference, the project's four-state, scan
+layout named as the frozen reference, the project's four-state, scan
 shift and flat timing checks, and the upper level's sign-off on the new
 views and GDS with its own layout unchanged. Should the upper level fail,
 the change goes back to the block, since the upper level's layout stays

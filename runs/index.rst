@@ -560,3 +560,25 @@ route; where two figures stand, they are before and after its repair.
      - 0, 0
      - -
      - release_1_4.rst
+   * - 50
+     - 3f8f013
+     - both
+     - signoff run --release on run 48's build: tile PASS, top PASS
+     - +34.4 tile, +52.0 top
+     - 0
+     - +11.8 tile, +9.5 top
+     - 29, 28
+     - 0
+     - 2,372 tile, 5,014 top
+     - release_1_4.rst
+   * - 51
+     - 0073f28
+     - both
+     - make signoff on a clean clone, 38 min: release 1.4's tile from its commit, the metal-only change, the top; tile PASS, top PASS, project checks pass
+     - +34.4 tile, +52.0 top
+     - 0
+     - +11.8 tile, +9.5 top
+     - 29, 28 (release 1.4's layout)
+     - 0
+     - 2,372 tile, 5,014 top
+     - release_1_4_1.rst
