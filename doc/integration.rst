@@ -643,9 +643,11 @@ flip-flop is outside the scan chains and has no reset of its own.
 Release 1.4.1 is the first such change: the tile's ``ret_valid`` now clears
 on the pin reset too, so that it is 0 from the first clock edge of a reset
 (Renfrew-PDR specification, Tile). It took one AND2 spare 8.8 um from the
-register. Nothing changes at the top's ports, pins, outline or layout; the
-top's GDS changes inside the tiles only, and its timing views change by the
-one path in each tile.
+register. Nothing changes at the top's ports, pins, outline or layout: the
+hand-off's abstract and pin-order file of release 1.4.1 (run 52) equal
+release 1.3's (run 44) byte for byte. The top's GDS changes inside the
+tiles only, the handed-off tile netlist and parasitics are the changed
+tile's, and the timing views change by the one path in each tile.
 
 Keep-out
 --------

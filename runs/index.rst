@@ -582,3 +582,25 @@ route; where two figures stand, they are before and after its repair.
      - 0
      - 2,372 tile, 5,014 top
      - release_1_4_1.rst
+   * - 52
+     - 0073f28
+     - top
+     - make handoff handoff-check on run 51's build: PASS; abstract and pin order equal to release 1.3's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_4_1.rst
+   * - 53
+     - 0073f28
+     - both
+     - signoff run --release on the clone of run 51: tile PASS, top PASS
+     - +34.4 tile, +52.0 top
+     - 0
+     - +11.8 tile, +9.5 top
+     - 29, 28
+     - 0
+     - 2,372 tile, 5,014 top
+     - release_1_4_1.rst

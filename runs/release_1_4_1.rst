@@ -136,7 +136,24 @@ Sign-off excerpts (run 51)::
     PASS pdr_top flat_timing shift FF hold worst slack 7.4 ps
 
 The lock check is not applicable in a clone outside the project's folder;
-run 48 and run 50 ran it.
+run 48 and run 50 ran it. The layout pictures of release 1.4 stand for this
+release too, since its cells and places are release 1.4's
+(``runs/images/pdr_tile_place.png``, ``runs/images/pdr_top_route.png``).
+
+Run 53 is ``signoff run --release`` of both levels on the clone of run 51:
+``SIGNOFF PASS pdr_tile`` and ``SIGNOFF PASS pdr_top`` (lock not applicable
+there, as above). CI (``.ci/run``, ``make ci``) passed on a clean clone of
+0073f28 with an empty HOME in 506 s.
+
+Hand-off
+--------
+
+Run 52 wrote the hand-off views from run 51's build and read them back
+(``make handoff handoff-check``, 11 PASS lines, none failing; the keep-out
+closed on 10 of 10 metals). The handed-off tile netlist and parasitics are
+the changed tile's. The top's abstract (``pdr_top.lef``) and pin-order file
+equal release 1.3's hand-off (run 44) byte for byte, so nothing changes at
+the top's ports.
 
 The top's stage
 ---------------
