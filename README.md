@@ -20,8 +20,9 @@ the whole sign-off of both levels and every project check (run 51), and
 53). Release 1.4 is commit 3f8f013 (sign-off run 48, `--release` run 50);
 release 1.3 is 873e1ce, 1.2 is 6419145, 1.1 is 7223930 and 1.0 is b49993b.
 The commits after a release change only documents, run records and this
-README. Each release has a record under `runs/` (Release 1.4.1, Release
-1.4, Release 1.3 and earlier).
+README. The hand-off views of release 1.4.1 read back without a fault (run
+52), and CI passed on a clean clone of 0073f28. Each release has a record
+under `runs/` (Release 1.4.1, Release 1.4, Release 1.3 and earlier).
 
 Release 1.4 adds spare cells to both levels and a metal-only ECO stage
 (Renfrew-PDR specification, Spare cells and metal-only changes). A group of
@@ -59,10 +60,11 @@ Missed in release 1.4 against release 1.3: the tile's setup slack fell from
 +40.9 to +34.4 ps (the tile keeps 30 ps), the flat timing's worst hold at
 FF from +10.0 to +5.3 ps in shift and +5.8 ps in func in run 48 (+7.4 and
 +6.7 ps on release 1.4.1's build, run 51; on the stream input ports), and
-placer seed 2 gives 65 tracks of overflow before repair against 43. The top's stage of the ECO cannot pass its equivalence step: the top's
-stitched netlist drives the tiles' `scan_in` pins, which the RTL ties off,
-and the equivalence tool compares a blackboxed tile at its pins; its trial
-change (two inverters in series) passed every other check.
+placer seed 2 gives 65 tracks of overflow before repair against 43. The
+top's stage of the ECO cannot pass its equivalence step: the top's stitched
+netlist drives the tiles' `scan_in` pins, which the RTL ties off, and the
+equivalence tool compares a blackboxed tile at its pins; its trial change
+(two inverters in series) passed every other check.
 
 Weaknesses that no check fails: a used spare flip-flop is outside the scan
 chains and has no reset of its own; the ties of the spares have no load
