@@ -50,11 +50,27 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 PDR_TILE_RTL := $(call design_files,designs/pdr_tile.json)
 PDR_TOP_RTL := $(call design_files,design.json)
 
-# constraints
-PDR_TILE_SDC := constraints/pdr_tile_func.sdc
+# speed grade: 1067 builds the levels pdr_tile and pdr_top, 1200 the levels
+# pdr_tile_1200 and pdr_top_1200; a grade other than the first is built with
+# BUILD set to a folder of its own (make signoff does both)
+GRADE ?= 1067
+ifeq ($(filter 1067 1200,$(GRADE)),)
+$(error GRADE is 1067 or 1200, not '$(GRADE)')
+endif
+grade_suffix := $(if $(filter 1200,$(GRADE)),_1200)
+PDR_TILE_LEVEL := pdr_tile$(grade_suffix)
+PDR_TOP_LEVEL := pdr_top$(grade_suffix)
+GRADE_1200_BUILD := $(BUILD)/grade_1200
+
+# constraints: each grade's functional mode sets its period and stream
+# budgets and reads the rules that both grades share; scan shift is the
+# same in both
+PDR_TILE_SDC := constraints/$(PDR_TILE_LEVEL)_func.sdc
 PDR_TILE_SHIFT_SDC := constraints/pdr_tile_shift.sdc
-PDR_TOP_SDC := constraints/pdr_top_func.sdc
+PDR_TOP_SDC := constraints/$(PDR_TOP_LEVEL)_func.sdc
 PDR_TOP_SHIFT_SDC := constraints/pdr_top_shift.sdc
+PDR_TILE_SDC_SOURCES := $(PDR_TILE_SDC) constraints/pdr_tile_func_rules.sdc
+PDR_TOP_SDC_SOURCES := $(PDR_TOP_SDC) constraints/pdr_top_func_rules.sdc
 SDC_COMMON := constraints/pdr_common.sdc
 
 # synthesized netlists
@@ -91,7 +107,7 @@ pdr_tile-synth: $(PDR_TILE_NETLIST)
 pdr_top-synth: $(PDR_TOP_NETLIST)
 
 $(eval $(call stamp_rule,$(PDR_TILE_SYNTH).hash, \
-	$(PDR_TILE_RTL) $(PDR_TILE_SDC) $(SDC_COMMON) $(SYNTH_SCRIPT) tools/tools.mk, \
+	$(PDR_TILE_RTL) $(PDR_TILE_SDC_SOURCES) $(SDC_COMMON) $(SYNTH_SCRIPT) tools/tools.mk, \
 	'$(SYNTH_VERSION)' '$(LIB_SS)' '$(TECH_LEF) $(SC_LEFS) $(SET_RC)' '$(SYNTH_DONT_USE)'))
 
 $(PDR_TILE_NETLIST): $(PDR_TILE_SYNTH).hash
@@ -102,7 +118,7 @@ pdr_top_tile_views := $(strip $(PDR_TOP_TILE_LIB_SS) $(PDR_TOP_TILE_LEF))
 $(PDR_TOP_SYNTH).hash: $(pdr_top_tile_views)
 
 $(eval $(call stamp_rule,$(PDR_TOP_SYNTH).hash, \
-	$(PDR_TOP_RTL) $(PDR_TOP_SDC) $(SDC_COMMON) $(SYNTH_SCRIPT) tools/tools.mk $(pdr_top_tile_views), \
+	$(PDR_TOP_RTL) $(PDR_TOP_SDC_SOURCES) $(SDC_COMMON) $(SYNTH_SCRIPT) tools/tools.mk $(pdr_top_tile_views), \
 	'$(SYNTH_VERSION)' '$(LIB_SS) $(MEMORY_LIBS)' '$(TECH_LEF) $(SC_LEFS) $(MEMORY_LEFS) $(SET_RC)' \
 	'$(SYNTH_DONT_USE)'))
 
@@ -133,11 +149,11 @@ $(BUILD)/pdr_tile/equiv/placed/proved: $(BUILD)/pdr_tile/equiv.hash $(PDR_TILE_N
 early: pdr_tile-early pdr_top-early
 
 pdr_tile-early: $(or $(PDR_TILE_EARLY_INPUT),$(PDR_TILE_NETLIST))
-	$(SIGNOFF) run signoff/pdr_tile.toml --early $<
+	$(SIGNOFF) run signoff/$(PDR_TILE_LEVEL).toml --early $<
 
 # the top's run reads the tile's timing views at every corner
 pdr_top-early: $(or $(PDR_TOP_EARLY_INPUT),$(PDR_TOP_NETLIST)) pdr_tile-views
-	$(SIGNOFF) run signoff/pdr_top.toml --early $<
+	$(SIGNOFF) run signoff/$(PDR_TOP_LEVEL).toml --early $<
 
 # continuous integration
 # the top's mutants are drawn over every module, the tile's included; the
@@ -150,12 +166,20 @@ checks:
 
 ci: checks $(CI_TARGETS) $(if $(PDR_TILE_PLACED_NETLIST),pdr_tile-equiv-placed,pdr_tile-equiv) early
 
-# every level from a clean checkout to its GDS, then the sign-off and the
-# project's own checks; each runs even when one before it has failed
-signoff: $(SIGNOFF_TARGETS)
+# every level of both grades from a clean checkout to its GDS, then the
+# sign-off and the project's own checks; each runs even when one before it
+# has failed
+.PHONY: signoff-grade
+signoff:
 	status=0; \
-	$(SIGNOFF) run signoff/pdr_tile.toml || status=1; \
-	$(SIGNOFF) run signoff/pdr_top.toml || status=1; \
+	$(MAKE) signoff-grade || status=1; \
+	$(MAKE) GRADE=1200 BUILD=$(GRADE_1200_BUILD) signoff-grade || status=1; \
+	exit $$status
+
+signoff-grade: $(SIGNOFF_TARGETS)
+	status=0; \
+	$(SIGNOFF) run signoff/$(PDR_TILE_LEVEL).toml || status=1; \
+	$(SIGNOFF) run signoff/$(PDR_TOP_LEVEL).toml || status=1; \
 	$(MAKE) -k check-layout check-scan check-xprop check-flat $(PDR_TILE_SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 

@@ -1,33 +1,4 @@
+# 1.067 GHz grade
 set core_period 937.5
 
-# core clock
-create_clock -name clk -period $core_period [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
-
-# functional mode holds the scan enable low
-set_case_analysis 0 [get_ports scan_en]
-
-source [file join [file dirname [info script]] pdr_common.sdc]
-
-# port budgets count from the mean clock arrival at the port registers
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-
-# the top spends 60% of the period on the wires to and from the tile
-set outside [expr {0.6 * $core_period}]
-set inputs [get_ports {rst_n fwd_* cfg_*}]
-set_input_delay {*}$core -max $outside $inputs
-set_input_delay {*}$core -min 0 $inputs
-set outputs [get_ports ret_*]
-set_output_delay {*}$core -max $outside $outputs
-set_output_delay {*}$core -min 0 $outputs
-
-# scan ports
-set scan [expr {0.25 * $core_period}]
-set inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -max $scan $inputs
-set_input_delay {*}$core -min 0 $inputs
-set outputs [get_ports scan_out*]
-set_output_delay {*}$core -max $scan $outputs
-set_output_delay {*}$core -min 0 $outputs
+source [file join [file dirname [info script]] pdr_tile_func_rules.sdc]

@@ -105,9 +105,12 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 flat_libs.SS := $(LIB_SS) $(MEMORY_LIBS)
 flat_libs.FF := $(LIB_FF) $(MEMORY_LIBS)
-flat_spefs = $(SIGNOFF_OUT)/pdr_top/parasitics/$(1).spef \
-  $(foreach tile,0 1 2 3 4 5 6 7,$(SIGNOFF_OUT)/pdr_tile/parasitics/$(1).spef=u_tile$(tile))
-SIGNOFF_OUT := $(BUILD)/signoff
+flat_sdc.func := $(PDR_TOP_SDC)
+flat_sdc.shift := $(PDR_TOP_SHIFT_SDC)
+flat_spefs = $(SIGNOFF_OUT)/$(PDR_TOP_LEVEL)/parasitics/$(1).spef \
+  $(foreach tile,0 1 2 3 4 5 6 7,$(SIGNOFF_OUT)/$(PDR_TILE_LEVEL)/parasitics/$(1).spef=u_tile$(tile))
+# the sign-off writes under the project's build folder, whichever grade
+SIGNOFF_OUT := build/signoff
 flat_targets := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),check-flat-$(mode)-$(corner)))
 .PHONY: $(flat_targets)
 check-flat: $(flat_targets)
@@ -116,9 +119,9 @@ $(flat_targets): check-flat-%:
 	@$(call run_check,$(CHECKS)/flat/$*.log, \
 	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 	  FLAT_LIBS='$(flat_libs.$(word 2,$(subst -, ,$*)))' \
-	  FLAT_NETLISTS='$(SIGNOFF_OUT)/pdr_tile/layout/final.v $(SIGNOFF_OUT)/pdr_top/layout/final.v' \
+	  FLAT_NETLISTS='$(SIGNOFF_OUT)/$(PDR_TILE_LEVEL)/layout/final.v $(SIGNOFF_OUT)/$(PDR_TOP_LEVEL)/layout/final.v' \
 	  FLAT_SPEFS='$(call flat_spefs,$(word 2,$(subst -, ,$*)))' \
-	  FLAT_SDC=constraints/pdr_top_$(word 1,$(subst -, ,$*)).sdc FLAT_REPORTS=$(CHECKS)/flat/$* \
+	  FLAT_SDC=$(flat_sdc.$(word 1,$(subst -, ,$*))) FLAT_REPORTS=$(CHECKS)/flat/$* \
 	  $(STA) scripts/flat_timing.tcl)
 
 # clock arrivals by clock gate branch on one stage of the top, one corner a
@@ -136,7 +139,7 @@ $(clock_branch_targets): $(pdr_top_build)/reports/clock-branches-%:
 	@$(if $(filter-out signoff,$(PARASITICS)),$(error PARASITICS takes signoff or nothing))
 	@$(call run_check,$(CHECKS)/clock_branches/$(call clock_branch_name,$*).log, \
 	  BRANCH_STAGE=$(STAGE) BRANCH_CORNER=$* \
-	  BRANCH_SPEF=$(if $(PARASITICS),$(SIGNOFF_OUT)/pdr_top/parasitics/$*.spef) \
+	  BRANCH_SPEF=$(if $(PARASITICS),$(SIGNOFF_OUT)/$(PDR_TOP_LEVEL)/parasitics/$*.spef) \
 	  BRANCH_REPORT=$(CHECKS)/clock_branches/$(call clock_branch_name,$*).txt \
 	  $(ROUTER) scripts/clock_branches.tcl)
 
@@ -149,7 +152,7 @@ pdr_top-hold-correlation: $(hold_correlation_targets)
 
 $(hold_correlation_targets): $(pdr_top_build)/reports/hold-correlation-%:
 	@$(call run_check,$(CHECKS)/hold_correlation/$*.log, \
-	  CORRELATION_CORNER=$* CORRELATION_SPEF=$(SIGNOFF_OUT)/pdr_top/parasitics/$*.spef \
+	  CORRELATION_CORNER=$* CORRELATION_SPEF=$(SIGNOFF_OUT)/$(PDR_TOP_LEVEL)/parasitics/$*.spef \
 	  $(ROUTER) scripts/hold_correlation.tcl)
 
 # cells that the layout added to the routed top, by step, place and path, and
@@ -157,7 +160,7 @@ $(hold_correlation_targets): $(pdr_top_build)/reports/hold-correlation-%:
 # elsewhere by CELLS_BUILD, CELLS_POWER and CELLS_REPORT to compare a change
 # of the flow
 CELLS_BUILD ?= $(pdr_top_build)
-CELLS_POWER ?= $(SIGNOFF_OUT)/pdr_top/power/instances.tsv
+CELLS_POWER ?= $(SIGNOFF_OUT)/$(PDR_TOP_LEVEL)/power/instances.tsv
 CELLS_REPORT ?= $(CHECKS)/cells/pdr_top_cells.txt
 .PHONY: pdr_top-cells
 pdr_top-cells:
@@ -177,7 +180,7 @@ power-groups:
 	@$(call run_check,$(basename $(POWER_REPORT)).log, \
 	  python3 scripts/power_groups.py --signoff $(POWER_SIGNOFF) --tile-layout $(POWER_BUILD)/pdr_tile/final/pdr_tile.def \
 	  --top-netlist $(POWER_BUILD)/pdr_top/synth/pdr_top.v --lefs $(SC_LEFS) --models $(MEMORY_MODELS) \
-	  --limits signoff/pdr_top.limits.toml --report $(POWER_REPORT))
+	  --limits signoff/$(PDR_TOP_LEVEL).limits.toml --levels $(PDR_TILE_LEVEL) $(PDR_TOP_LEVEL) --report $(POWER_REPORT))
 
 # stuck-at-0 and stuck-at-1 of each clock-gate enable of the tile, each on its
 # own copy of the RTL, against the top's bench in four states and the tile's

@@ -174,12 +174,13 @@ parser.add_argument("--top-netlist", type=Path, required=True)
 parser.add_argument("--lefs", type=Path, nargs="+", required=True)
 parser.add_argument("--models", type=Path, nargs="+", required=True)
 parser.add_argument("--limits", type=Path, required=True)
+parser.add_argument("--levels", nargs=2, default=["pdr_tile", "pdr_top"], metavar=("TILE", "TOP"))
 parser.add_argument("--report", type=Path, required=True)
 arguments = parser.parse_args()
 sys.setrecursionlimit(100000)
 
-tile_dir = arguments.signoff / "pdr_tile"
-top_dir = arguments.signoff / "pdr_top"
+tile_dir = arguments.signoff / arguments.levels[0]
+top_dir = arguments.signoff / arguments.levels[1]
 tile_power = read_power(tile_dir / "power/instances.tsv")
 tile_activity = read_activity(tile_dir / "activity/activity.tcl")
 tile_figures = read_figures(tile_dir / "report.json")

@@ -1,4 +1,4 @@
-include = "signoff/pdr_tile.limits.toml"
+include = ["signoff/pdr_tile.limits.toml", "signoff/pdr_tile.shared.toml"]
 design = "designs/pdr_tile.json"
 
 [files]
@@ -19,42 +19,3 @@ sdc = ["constraints/pdr_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pdr_tile_shift.sdc"]
-
-# the top spends its own cycle on the wire, so 60% of the period lies outside
-[[timing.port]]
-name = ["fwd_*", "cfg_*", "ret_*", "rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.5625]
-output_ns = [0.0, 0.5625]
-
-[[timing.port]]
-name = ["scan_*"]
-input_pct = [0.0, 25.0]
-output_pct = [0.0, 25.0]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_pct = [0.0, 25.0]
-output_pct = [0.0, 25.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in and stitched by location after placement"
-
-[[allow]]
-what = "unread_input"
-names = ["fwd_data[128]", "fwd_data[129]", "fwd_data[130]", "fwd_data[131]", "fwd_data[132]", "fwd_data[133]", "fwd_data[134]", "fwd_data[135]"]
-reason = "the low byte of the stored depth; a depth is always a whole bin, so only bits 15 to 8 carry it"
-
-[[extra_bench]]
-top = "pdr_tile_tb"
-files = ["tb/pdr_tile_tb.sv"]
-plusargs = ["+test=passes", "+test=reset", "+test=extreme", "+test=short_gap"]

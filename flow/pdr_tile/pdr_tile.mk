@@ -3,11 +3,13 @@ pdr_tile_flow := flow/pdr_tile
 pdr_tile_scripts := $(pdr_tile_flow)/setup.tcl $(filter-out $(METAL_ECO_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl))) $(ROUTER_HOOKS)
 pdr_tile_stage_names := 1_floorplan 2_power 3_place 4_cts 5_route 6_eco
 
-# the tile of release 1.4.1 is release 1.4's routed tile with one metal-only
-# change. The base is built from that release's own commit in a folder of
-# its own, and the tile's DEF, GDS, netlist, parasitics and views come from
-# the change; the top's layout keeps the base's views, and its sign-off reads
-# the change's
+# the tile of the 1.067 GHz grade, from release 1.4.1 on, is release 1.4's
+# routed tile with one metal-only change. The base is built from that
+# release's own commit in a folder of its own, and the tile's DEF, GDS,
+# netlist, parasitics and views come from the change; the top's layout keeps
+# the base's views, and its sign-off reads the change's. The 1.2 GHz grade's
+# tile is laid out by the flow from the RTL
+ifeq ($(GRADE),1067)
 PDR_TILE_BASE_COMMIT := 3f8f013f78bf6dd20c815ded868c2df133c92193
 pdr_tile_base := $(BUILD)/base
 pdr_tile_base_build := $(abspath $(pdr_tile_base)/build)/pdr_tile
@@ -35,11 +37,15 @@ PDR_TOP_TILE_LEF := $(pdr_tile_base_build)/views/pdr_tile.lef
 PDR_TOP_TILE_LIB_SS := $(pdr_tile_base_build)/views/pdr_tile_slow.lib
 PDR_TOP_TILE_LIB_FF := $(pdr_tile_base_build)/views/pdr_tile_fast.lib
 PDR_TILE_SCAN_CHAINS := $(pdr_tile_base_build)/scan_chains.txt
-# the tile's own flow, which CI runs on the changed RTL, keeps the base's
-# outline of 150 rows (85.32 x 42.66 um)
-pdr_tile_env.TILE_ROWS := 150
 PDR_TILE_SIGNOFF_CHECKS := PDR_TILE_CHECK_BUILD=$(pdr_tile_base_build) PDR_TILE_CHECK_NETLIST=$(pdr_tile_base_build)/synth/pdr_tile.v \
   pdr_tile-metal-eco pdr_tile-metal-eco-faults eco-check-faults check-xprop-tile check-xprop-tile-gates
+else
+PDR_TILE_SIGNOFF_CHECKS := check-xprop-tile check-xprop-tile-gates
+endif
+
+# the outline of 150 rows (85.32 x 42.66 um) that the top's tile rows are
+# drawn for, in both grades
+pdr_tile_env.TILE_ROWS := 150
 
 # settings that every stage reads from its environment
 pdr_tile_env.DESIGN_NAME := pdr_tile
@@ -77,7 +83,7 @@ pdr_tile_settings := '$(ROUTER_VERSION)' $(foreach name,$(pdr_tile_env_names),'$
 $(foreach stage,$(pdr_tile_stage_names), \
   $(eval $(call stamp_rule,$(pdr_tile_build)/$(stage).hash, \
     $(pdr_tile_flow)/$(word 2,$(subst _, ,$(stage))).tcl $(pdr_tile_scripts) \
-    $(if $(filter 1_floorplan,$(stage)),,$(PDR_TILE_SDC) $(SDC_COMMON)), \
+    $(if $(filter 1_floorplan,$(stage)),,$(PDR_TILE_SDC_SOURCES) $(SDC_COMMON)), \
     $(pdr_tile_settings))))
 
 define pdr_tile_stage
@@ -121,7 +127,7 @@ PDR_TOP_TILE_LIB_FF ?= $(PDR_TILE_LIB_FF)
 PDR_TILE_SCAN_CHAINS ?= $(pdr_tile_build)/scan_chains.txt
 
 $(eval $(call stamp_rule,$(pdr_tile_build)/views.hash, \
-  $(pdr_tile_flow)/abstract.tcl $(pdr_tile_flow)/timing_model.tcl $(pdr_tile_scripts) $(PDR_TILE_SDC) $(SDC_COMMON), \
+  $(pdr_tile_flow)/abstract.tcl $(pdr_tile_flow)/timing_model.tcl $(pdr_tile_scripts) $(PDR_TILE_SDC_SOURCES) $(SDC_COMMON), \
   $(pdr_tile_settings) '$(PDR_TILE_LEF_STAGE) $(PDR_TILE_TIMING_STAGE)'))
 
 $(PDR_TILE_LEF): $(pdr_tile_build)/views.hash $(pdr_tile_build)/$(PDR_TILE_LEF_STAGE).odb
@@ -156,7 +162,7 @@ PDR_TILE_ECO_REACH_UM := 30
 pdr_tile_eco := $(pdr_tile_build)/metal_eco
 
 $(eval $(call stamp_rule,$(pdr_tile_build)/7_metal_eco.hash, \
-  $(pdr_tile_flow)/metal_eco.tcl $(pdr_tile_scripts) $(METAL_ECO_SCRIPTS) $(PDR_TILE_SDC) $(SDC_COMMON) $(PDR_TILE_ECO_CHANGE), \
+  $(pdr_tile_flow)/metal_eco.tcl $(pdr_tile_scripts) $(METAL_ECO_SCRIPTS) $(PDR_TILE_SDC_SOURCES) $(SDC_COMMON) $(PDR_TILE_ECO_CHANGE), \
   $(pdr_tile_settings) '$(PDR_TILE_ECO_BASE)' '$(PDR_TILE_ECO_REACH_UM)'))
 
 $(pdr_tile_build)/7_metal_eco.odb: export ECO_BASE_DB := $(PDR_TILE_ECO_BASE)

@@ -10,12 +10,26 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 set ::clock_tree_built 1
 read_constraints $constraints
 
-set stream [open $constraints]
-set text [read $stream]
-close $stream
+# a grade's file and the rules that it sources become one file; the common
+# file stays apart, as the hand-off holds it
+proc constraint_lines {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set lines {}
+  foreach line [split [string trimright $text "\n"] "\n"] {
+    if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]
+        && $name ne "pdr_common.sdc"} {
+      lappend lines {*}[constraint_lines [file join [file dirname $file] $name]]
+    } else {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
 
 set lines {}
-foreach line [split [string trimright $text "\n"] "\n"] {
+foreach line [constraint_lines $constraints] {
   if {[regexp {^source /opt/signoff/sdc\.tcl$} $line]} {
     continue
   }
@@ -33,7 +47,7 @@ if {[string match *at_mean_arrival* [join $lines]]} {
   error "$constraints uses at_mean_arrival in a form that is not resolved"
 }
 
-set stream [open $::env(HANDOFF_DIR)/[file tail $constraints] w]
+set stream [open $::env(VIEW_FILE) w]
 puts $stream [join $lines "\n"]
 close $stream
 exit

@@ -16,7 +16,7 @@ $(pdr_top_handoff)/%: export FAST_LIB_FILES := $(LIB_FF) $(MEMORY_LIBS) $(PDR_TI
 # the router or a setting changes, or when the top is routed again
 pdr_top_handoff_scripts := $(addprefix $(pdr_top_flow)/,abstract.tcl timing_model.tcl constraints.tcl pin_order.tcl)
 $(eval $(call stamp_rule,$(pdr_top_build)/handoff.hash, \
-  $(pdr_top_handoff_scripts) $(pdr_top_scripts) $(pdr_top_handoff_tile_views) $(PDR_TOP_SDC) $(PDR_TOP_SHIFT_SDC) $(SDC_COMMON), \
+  $(pdr_top_handoff_scripts) $(pdr_top_scripts) $(pdr_top_handoff_tile_views) $(PDR_TOP_SDC_SOURCES) $(PDR_TOP_SHIFT_SDC) $(SDC_COMMON), \
   $(pdr_top_settings)))
 
 $(pdr_top_build)/handoff.hash: $(pdr_top_handoff_tile_views)
@@ -39,13 +39,16 @@ $(pdr_top_handoff)/pdr_top_%.lib: $(pdr_top_build)/handoff.hash $(pdr_top_build)
 
 $(pdr_top_handoff)/pdr_top_%.lib: export VIEW_CORNER = $*
 
-# each mode's constraints with the reference registers of its port budgets
-# found on the routed top, and the common file that they source
-$(pdr_top_handoff)/pdr_top_%.sdc: constraints/pdr_top_%.sdc $(pdr_top_build)/handoff.hash $(pdr_top_build)/6_eco.odb
+# each mode's constraints of the grade with the reference registers of its
+# port budgets found on the routed top, and the common file that they source
+pdr_top_handoff_sdc.func := $(PDR_TOP_SDC)
+pdr_top_handoff_sdc.shift := $(PDR_TOP_SHIFT_SDC)
+$(pdr_top_handoff)/pdr_top_%.sdc: $(PDR_TOP_SDC_SOURCES) $(PDR_TOP_SHIFT_SDC) $(pdr_top_build)/handoff.hash $(pdr_top_build)/6_eco.odb
 	@mkdir -p $(@D)
 	$(call pdr_top_stage,constraints,constraints_$*)
 
-$(pdr_top_handoff)/pdr_top_%.sdc: export VIEW_CONSTRAINTS = constraints/pdr_top_$*.sdc
+$(pdr_top_handoff)/pdr_top_%.sdc: export VIEW_CONSTRAINTS = $(pdr_top_handoff_sdc.$*)
+$(pdr_top_handoff)/pdr_top_%.sdc: export VIEW_FILE = $@
 
 # layout, netlists and parasitics as the flow wrote them
 $(pdr_top_handoff)/pdr_common.sdc: $(SDC_COMMON)

@@ -48,7 +48,7 @@ $(foreach stage,$(pdr_top_stage_names), \
     $(pdr_top_flow)/$(word 2,$(subst _, ,$(stage))).tcl $(pdr_top_scripts) $(pdr_top_views) \
     $(if $(filter 3_place,$(stage)),$(pdr_top_flow)/chains.tcl) \
     $(if $(filter 4_cts 6_eco,$(stage)),$(pdr_top_flow)/clock.tcl) \
-    $(if $(filter 1_floorplan,$(stage)),,$(PDR_TOP_SDC) $(SDC_COMMON)), \
+    $(if $(filter 1_floorplan,$(stage)),,$(PDR_TOP_SDC_SOURCES) $(SDC_COMMON)), \
     $(pdr_top_settings))))
 
 $(addprefix $(pdr_top_build)/,$(addsuffix .hash,$(pdr_top_stage_names))): $(pdr_top_views)
@@ -149,7 +149,7 @@ pdr_top_eco_build := $(BUILD)/pdr_top_metal_eco
 pdr_top_eco := $(pdr_top_eco_build)/metal_eco
 
 $(eval $(call stamp_rule,$(pdr_top_eco_build)/7_metal_eco.hash, \
-  $(pdr_top_flow)/metal_eco.tcl $(pdr_top_scripts) $(METAL_ECO_SCRIPTS) $(PDR_TOP_SDC) $(SDC_COMMON) $(PDR_TOP_ECO_CHANGE), \
+  $(pdr_top_flow)/metal_eco.tcl $(pdr_top_scripts) $(METAL_ECO_SCRIPTS) $(PDR_TOP_SDC_SOURCES) $(SDC_COMMON) $(PDR_TOP_ECO_CHANGE), \
   $(pdr_top_settings) '$(PDR_TOP_ECO_BASE)' '$(PDR_TOP_ECO_REACH_UM)'))
 
 $(foreach name,$(pdr_top_env_names), \
