@@ -143,6 +143,51 @@ $(clock_branch_targets): $(pdr_top_build)/reports/clock-branches-%:
 	  BRANCH_REPORT=$(CHECKS)/clock_branches/$(call clock_branch_name,$*).txt \
 	  $(ROUTER) scripts/clock_branches.tcl)
 
+# worst setup and hold slack by path class on one stage of a level, one
+# corner a session, with the classes of scripts/LEVEL.path_classes or of
+# CLASS_FILE; CLASS_GRADE times the stage against either grade's constraints
+CLASS_GRADE ?= $(GRADE)
+CLASS_CORNER ?= SS
+CLASS_FILE ?=
+class_sdc = constraints/$(1)$(if $(filter 1200,$(CLASS_GRADE)),_1200)_func.sdc
+class_name = $(1)_$(STAGE)_$(CLASS_GRADE)_$(CLASS_CORNER)
+class_check = $(if $(filter-out 1067 1200,$(CLASS_GRADE)),$(error CLASS_GRADE is 1067 or 1200, not '$(CLASS_GRADE)')) \
+  $(if $(filter-out SS FF,$(CLASS_CORNER)),$(error CLASS_CORNER is SS or FF, not '$(CLASS_CORNER)')) \
+  $(call run_check,$(CHECKS)/path_classes/$(call class_name,$(1)).log, \
+  CLASS_LEVEL=$(1) CLASS_STAGE=$(STAGE) CLASS_CORNER=$(CLASS_CORNER) CLASS_LAYOUT=$(2)/$(STAGE).odb \
+  CLASS_FILE=$(or $(CLASS_FILE),scripts/$(1).path_classes) SDC_FILE=$(call class_sdc,$(1)) \
+  CLASS_REPORT=$(CHECKS)/path_classes/$(call class_name,$(1)).txt $(ROUTER) scripts/path_classes.tcl)
+
+# the 1.067 GHz tile's stages before its metal-only change are the base's
+class_tile_build = $(if $(and $(pdr_tile_base_build),$(filter-out 7_metal_eco,$(STAGE))),$(pdr_tile_base_build),$(pdr_tile_build))
+pdr_top_class_check := $(pdr_top_build)/reports/path-classes
+.PHONY: pdr_tile-path-classes pdr_top-path-classes $(pdr_top_class_check)
+$(foreach name,$(pdr_tile_env_names),$(eval pdr_tile-path-classes: export $(name) := $$(pdr_tile_env.$(name))))
+pdr_tile-path-classes:
+	@$(call class_check,pdr_tile,$(class_tile_build))
+
+pdr_top-path-classes: $(pdr_top_class_check)
+$(pdr_top_class_check):
+	@$(call class_check,pdr_top,$(pdr_top_build))
+
+# the tile's check refuses a pattern that matches nothing, a path in two
+# classes, a malformed class line and a missing database
+class_faults := $(CHECKS)/path_classes/faults
+class_fault = $(MAKE) --no-print-directory pdr_tile-path-classes CHECKS=$(class_faults) STAGE=$(STAGE) $(2) \
+  > $(class_faults)/$(1).log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && grep -q -E '^FAIL .*$(3)' $(class_faults)/$(1).log; then \
+    echo "PASS path-classes-faults $(1) refused: $$(grep -m 1 -o -E '$(3).*' $(class_faults)/$(1).log)"; \
+  else echo "FAIL path-classes-faults $(1) not refused (exit $$status), see $(class_faults)/$(1).log"; failed=1; fi
+.PHONY: path-classes-faults
+path-classes-faults:
+	@rm -rf $(class_faults) && mkdir -p $(class_faults)
+	@failed=0; \
+	$(call class_fault,unmatched,CLASS_FILE=tests/cases/path_classes/unmatched.path_classes,class patterns match no path: ); \
+	$(call class_fault,overlap,CLASS_FILE=tests/cases/path_classes/overlap.path_classes,falls in classes ); \
+	$(call class_fault,malformed,CLASS_FILE=tests/cases/path_classes/malformed.path_classes,is not a name); \
+	$(call class_fault,no_layout,STAGE=0_missing,input is missing: ); \
+	exit $$failed
+
 # hold slack at every register input on the routed top, the router's
 # extraction against the sign-off's parasitics, one corner a session: the
 # difference that the flow's hold margin has to cover
