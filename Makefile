@@ -165,6 +165,15 @@ checks:
 	$(SIGNOFF) run signoff/pdr_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_pdr_tile
 
 ci: checks $(CI_TARGETS) $(if $(PDR_TILE_PLACED_NETLIST),pdr_tile-equiv-placed,pdr_tile-equiv) early
+	$(MAKE) GRADE=1200 BUILD=$(GRADE_1200_BUILD) ci-grade
+
+# the other grade shares the RTL and its bench, so it repeats only what
+# its period changes: synthesis, the tile's placement and its proof, the
+# placed tile's layout check and the early runs
+.PHONY: ci-grade
+ci-grade: check-layout-tile $(if $(PDR_TILE_PLACED_NETLIST),pdr_tile-equiv-placed,pdr_tile-equiv) early
+	$(SIGNOFF) run signoff/$(PDR_TILE_LEVEL).toml --only lock,design --out $(BUILD)/signoff/ci_$(PDR_TILE_LEVEL)
+	$(SIGNOFF) run signoff/$(PDR_TOP_LEVEL).toml --only lock,design --out $(BUILD)/signoff/ci_$(PDR_TOP_LEVEL)
 
 # every level of both grades from a clean checkout to its GDS, then the
 # sign-off and the project's own checks; each runs even when one before it

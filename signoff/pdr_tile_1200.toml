@@ -13,3 +13,7 @@ sdc = ["constraints/pdr_tile_1200_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pdr_tile_shift.sdc"]
+
+# the workload runs at the grade's clock, so that its activity is that of 1.2 GHz
+[power]
+workload = "test=workload +period_ns=0.8333"

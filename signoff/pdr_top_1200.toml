@@ -21,3 +21,7 @@ lef = "build/grade_1200/pdr_tile/views/pdr_tile.lef"
 gds = "build/grade_1200/pdr_tile/final/pdr_tile.gds"
 lib = { slow = "build/grade_1200/pdr_tile/views/pdr_tile_slow.lib", fast = "build/grade_1200/pdr_tile/views/pdr_tile_fast.lib", typical = "build/grade_1200/pdr_tile/views/pdr_tile_typical.lib" }
 report = "build/signoff/pdr_tile_1200/report.json"
+
+# the workload runs at the grade's clock, so that its activity is that of 1.2 GHz
+[power]
+workload = "test=workload +period_ns=0.8333"
