@@ -216,3 +216,16 @@ $(PDR_TILE_RELEASE)/proved: $(PDR_TILE_RELEASE).hash
 	git archive $(reference_commit) rtl designs | tar -x -C $(@D)/reference
 	$(call prove_release,pdr_tile,$(PDR_TILE_RTL),$(@D)/reference,designs/pdr_tile.json,$(release_name),$(@D)/equiv,clk,rst_n 0)
 	@touch $@
+
+# setup margin at SS of every register input and clock-gate enable of the
+# routed tile with an AND2 from its nearest free spare, against the cost that
+# the review of the spare cells timed; SPARE_REACH_LAYOUT reads another
+# database. The check reads the database as it stands and never lays out
+# the tile
+SPARE_REACH_LAYOUT ?= $(pdr_tile_build)/6_eco.odb
+.PHONY: pdr_tile-spare-reach
+$(foreach name,$(pdr_tile_env_names),$(eval pdr_tile-spare-reach: export $(name) := $$(pdr_tile_env.$(name))))
+pdr_tile-spare-reach:
+	@$(call run_check,$(CHECKS)/spare_reach/$(PDR_TILE_LEVEL).log, \
+	  REACH_LEVEL=$(PDR_TILE_LEVEL) REACH_LAYOUT=$(SPARE_REACH_LAYOUT) \
+	  REACH_REPORT=$(CHECKS)/spare_reach/$(PDR_TILE_LEVEL).txt $(CHECK_ROUTER) scripts/spare_reach.tcl)
