@@ -29,6 +29,7 @@ $(addprefix $(pdr_tile_base_build)/,3_place.odb 6_eco.odb 6_eco.def 6_eco.v fina
 
 PDR_TILE_ECO_BASE := $(pdr_tile_base_build)/6_eco.odb
 PDR_TILE_ECO_BASE_GDS := $(pdr_tile_base_build)/final/pdr_tile.gds
+PDR_TILE_ECO_BASE_LEF := $(pdr_tile_base_build)/views/pdr_tile.lef
 PDR_TILE_ECO_CHANGE := flow/pdr_tile/changes/ret_valid_reset.txt
 PDR_TILE_FINAL_STAGE := 7_metal_eco
 PDR_TILE_LEF_STAGE := 7_metal_eco
@@ -142,9 +143,11 @@ $(PDR_TILE_LEF): export VIEW_STAGE := $(PDR_TILE_LEF_STAGE)
 $(pdr_tile_build)/views/pdr_tile_%.lib: export VIEW_STAGE := $(PDR_TILE_TIMING_STAGE)
 $(pdr_tile_build)/views/pdr_tile_%.lib: export VIEW_CORNER = $*
 
-# a metal-only change leaves the tile's abstract as the base's
-$(pdr_tile_build)/metal_eco/lef.txt: $(PDR_TILE_LEF) $(pdr_tile_base_build)/views/pdr_tile.lef
-	cmp $(pdr_tile_base_build)/views/pdr_tile.lef $(PDR_TILE_LEF) > $@.log 2>&1 || { cat $@.log; exit 1; }
+# a metal-only change leaves the tile's abstract as the base's; a grade
+# without a base of its own compares with the abstract of its placement
+PDR_TILE_ECO_BASE_LEF ?= $(pdr_tile_build)/views/pdr_tile.lef
+$(pdr_tile_build)/metal_eco/lef.txt: $(PDR_TILE_LEF) $(PDR_TILE_ECO_BASE_LEF)
+	cmp $(PDR_TILE_ECO_BASE_LEF) $(PDR_TILE_LEF) > $@.log 2>&1 || { cat $@.log; exit 1; }
 	@echo "PASS the abstract equals the base's: $(PDR_TILE_LEF)" > $@ && rm -f $@.log && cat $@
 
 # a picture of the placed tile, drawn by OpenROAD from the DEF
