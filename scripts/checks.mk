@@ -38,6 +38,7 @@ PDR_TILE_CHECK_NETLIST ?= $(PDR_TILE_NETLIST)
 check-layout-tile: $(PDR_TILE_CHECK_BUILD)/3_place.odb
 	@$(call run_check,$(CHECKS)/layout/pdr_tile.log, \
 	  LAYOUT=$< SYNTH_NETLIST=$(PDR_TILE_CHECK_NETLIST) FLOORPLAN_FIGURES=$(PDR_TILE_CHECK_BUILD)/reports/1_floorplan.figures \
+	  UTILIZATION_RANGE='$(PDR_TILE_UTILIZATION_RANGE)' \
 	  SCAN_CHAINS=$(PDR_TILE_CHECK_BUILD)/scan_chains.txt MIN_ROUTING_LAYER=$(pdr_tile_env.MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(pdr_tile_env.MAX_ROUTING_LAYER) SLVT_CELLS='$(SLVT_CELLS)' \
 	  SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' $(CHECK_ROUTER) scripts/tile_layout.tcl)

@@ -43,9 +43,10 @@ run_checks pdr_tile {
     }
   }
   set floorplan_utilization [expr {100.0 * ($cell_area + $spare_area) / $core_area}]
-  verdict $level utilization [expr {$cell_count > 0 && abs($floorplan_utilization - 58.0) <= 1.0}] \
-    [format "%.1f%% (%d synthesized cells, %.1f um2, and %d spare cells, %.1f um2, over the core of %.1f um2, 57%% to 59%%; placed cells %.1f%%)" \
-      $floorplan_utilization $cell_count $cell_area $spare_count $spare_area $core_area [expr {100.0 * $placed_area / $core_area}]]
+  lassign $::env(UTILIZATION_RANGE) least most
+  verdict $level utilization [expr {$cell_count > 0 && $floorplan_utilization >= $least && $floorplan_utilization <= $most}] \
+    [format "%.1f%% (%d synthesized cells, %.1f um2, and %d spare cells, %.1f um2, over the core of %.1f um2, %g%% to %g%%; placed cells %.1f%%)" \
+      $floorplan_utilization $cell_count $cell_area $spare_count $spare_area $core_area $least $most [expr {100.0 * $placed_area / $core_area}]]
 
   # every port on the recorded long edge, in one half of it, on M5
   set edge ""

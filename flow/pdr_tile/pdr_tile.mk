@@ -45,8 +45,12 @@ PDR_TILE_SIGNOFF_CHECKS := check-xprop-tile check-xprop-tile-gates
 endif
 
 # the outline of 150 rows (85.32 x 42.66 um) that the top's tile rows are
-# drawn for, in both grades
+# drawn for, in both grades. It was drawn for 58% of the 1.067 GHz grade's
+# synthesized and spare cells; the 1.2 GHz grade's netlist, synthesized for
+# the shorter period, fills more of it, and past 62% the grade would need an
+# outline and a top floorplan of its own
 pdr_tile_env.TILE_ROWS := 150
+PDR_TILE_UTILIZATION_RANGE := $(if $(filter 1200,$(GRADE)),57 62,57 59)
 
 # settings that every stage reads from its environment
 pdr_tile_env.DESIGN_NAME := pdr_tile
