@@ -1,7 +1,8 @@
 # usage: tclsh tools/equiv.tcl -top T -rtl FILES -netlist FILE -dir DIR -clocks NAMES -libs FILES
-#   -job TEMPLATE [-blackboxes MODULES] [-macro_libs FILES] [-stages DIR] [-threads N] [-budget SECONDS]
+#   -job TEMPLATE [-blackboxes MODULES] [-macro_libs FILES] [-stages DIR] [-tie_pins INSTANCE/PIN...]
+#   [-threads N] [-budget SECONDS]
 
-array set arg {-blackboxes {} -macro_libs {} -stages {} -threads 8 -budget 3600}
+array set arg {-blackboxes {} -macro_libs {} -stages {} -tie_pins {} -threads 8 -budget 3600}
 array set arg $argv
 set top $arg(-top)
 
@@ -53,6 +54,70 @@ set text [string replace $text $header_start $header_end $header]
 if {![regsub {\moutput\s+(\[[^]]*\]\s*)?scan_out\s*;} $text {wire \1scan_out;} text]} {
   fail "no output scan_out in $arg(-netlist)"
 }
+
+# the stitched chains also run through the black boxes' scan inputs, which
+# the RTL ties to 0, and eqcheck compares a box at its pins. With scan_en held
+# at 0 no box reads them, so each pin that -tie_pins names (an instance
+# pattern and an input of its box) is tied to 0 in the copy as in the RTL.
+# Every other pin of every box stays connected and compared
+set boxes {}
+if {[file exists $dir/in/reference.v.boxes]} {
+  set file [open $dir/in/reference.v.boxes]
+  set boxes [read $file]
+  close $file
+}
+
+proc box_input_width {boxes module pin} {
+  foreach body [split [string map [list endmodule \x01] $boxes] \x01] {
+    if {![regexp [format {\mmodule\s+%s\M} $module] $body]} {
+      continue
+    }
+    if {[regexp [format {\minput\s+\[(\d+):(\d+)\]\s*%s\s*;} $pin] $body -> high low]} {
+      return [expr {abs($high - $low) + 1}]
+    }
+    return [regexp [format {\minput\s+%s\s*;} $pin] $body]
+  }
+  return 0
+}
+
+foreach tie $arg(-tie_pins) {
+  set slash [string last / $tie]
+  set pattern [string range $tie 0 [expr {$slash - 1}]]
+  set pin [string range $tie [expr {$slash + 1}] end]
+  if {$slash < 1 || ![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $pin] || [llength $arg(-blackboxes)] == 0} {
+    fail "-tie_pins $tie names no input of a black box"
+  }
+  set starts {}
+  foreach {whole module_range name_range} [regexp -all -inline -indices \
+      [format {\n\s*(%s)\s+([^\s(]+)\s*\(} [join $arg(-blackboxes) |]] $text] {
+    set starts [linsert $starts 0 [list $whole $module_range $name_range]]
+  }
+  set tied 0
+  foreach start $starts {
+    lassign $start whole module_range name_range
+    set name [string range $text {*}$name_range]
+    if {![string match $pattern $name]} {
+      continue
+    }
+    set module [string range $text {*}$module_range]
+    set width [box_input_width $boxes $module $pin]
+    if {$width == 0} {
+      fail "$module has no input $pin, which -tie_pins $tie names"
+    }
+    set end [string first ";" $text [lindex $whole 1]]
+    set instance [string range $text [lindex $whole 0] $end]
+    if {[regsub [format {\.%s\s*\([^()]*\)} $pin] $instance ".$pin\(${width}'b0\)" instance] != 1} {
+      fail "$name has no connection of $pin in $arg(-netlist)"
+    }
+    set text [string replace $text [lindex $whole 0] $end $instance]
+    incr tied
+  }
+  if {$tied == 0} {
+    fail "no instance matches $tie in $arg(-netlist)"
+  }
+  puts "$tie tied to 0 in the copy on $tied instances"
+}
+
 set file [open $dir/in/netlist.v w]
 puts -nonewline $file $text
 close $file
@@ -77,6 +142,15 @@ set hints {}
 if {$arg(-stages) ne ""} {
   file copy $arg(-stages) $dir/in/stages
   set hints 'in/stages'
+}
+
+# a stage that instantiates a box is read only with the box's declaration
+if {$arg(-stages) ne "" && $boxes ne ""} {
+  foreach stage [glob -nocomplain -directory $dir/in/stages *.v] {
+    set file [open $stage a]
+    puts $file $boxes
+    close $file
+  }
 }
 
 # several clocks need the control rule off, which leaves glitches and crossings
