@@ -640,6 +640,19 @@ slack. The level is then signed off again with the base as frozen
 reference, and the top with the changed tile's views. A used spare
 flip-flop is outside the scan chains and has no reset of its own.
 
+The top has the same stage (``make pdr_top-metal-eco``). Its equivalence
+step ties the tiles' ``scan_in`` pins to 0 in its copy of the netlist, as
+the RTL does, and compares every other pin of the tiles and memories
+(Renfrew-PDR specification, Metal-only changes). The trial change
+``tests/eco/top_inverter_pair.txt``, two inverters in series ahead of the
+``res_tvalid`` output buffer, passes every check of the stage. ``make
+pdr_top-eco-check-faults`` and ``make pdr_top-metal-eco-faults`` show each
+check refusing a bad input at the top: a resized and a moved cell, an added
+M1 rectangle, a stream without the cells' layouts, a change that inverts
+``res_tvalid``, an inverter pair in the north-east corner with no spare
+within 80 um, the trial change routed on M2 and M3 alone, and two delay
+cells and two inverters on the ``hist_tready`` path.
+
 Release 1.4.1 is the first such change: the tile's ``ret_valid`` now clears
 on the pin reset too, so that it is 0 from the first clock edge of a reset
 (Renfrew-PDR specification, Tile). It took one AND2 spare 8.8 um from the

@@ -1136,6 +1136,18 @@ and timing views, and fails on each of these:
 * a violation left by detailed routing, or negative setup or hold slack at
   either corner on the extracted wires.
 
+The equivalence step leaves the scan outputs out of both designs, since
+only the stitched netlist drives them, and holds ``scan_en`` at 0 in both. At
+the top the equivalence tool compares each tile and each memory as a black
+box at its pins. The top's chains run through the tiles, so the stitched
+netlist drives each tile's ``scan_in`` from a chain, while the RTL ties it
+to 0. The comparison therefore ties the tiles' ``scan_in`` pins to 0 in its
+copy of the netlist as well. This hides no function, because the tile's own
+proof shows that a tile reads neither ``scan_in`` bit while ``scan_en`` is
+0. Every other pin of every tile and memory is compared, and the chains
+themselves are covered by the scan shift simulation. The top's ``scan_in``
+ports stay in both designs, where nothing reads them while ``scan_en`` is 0.
+
 A change is signed off like the base: the whole sign-off of its level, on
 the new layout against the resynthesized RTL, with the base's routed
 layout named as the frozen reference, the project's four-state, scan

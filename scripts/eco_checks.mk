@@ -73,18 +73,51 @@ eco-check-faults:
 	  $(call compare_frozen_layers,$(ECO_BASE_GDS),$(ECO_FAULTS)/truncated.gds,$(ECO_TOP))); \
 	exit $$failed
 
+# $(call eco_stage,LEVEL,DIR,CHANGE[,SETTINGS]) runs the metal-only ECO stage
+# of pdr_tile or pdr_top on its base with CHANGE into DIR, with SETTINGS
+# (NAME=VALUE) over the level's own, and exits 1 on any failure
+pdr_tile_eco_inputs = ECO_BASE_DB=$(PDR_TILE_ECO_BASE) ECO_REACH_UM=$(PDR_TILE_ECO_REACH_UM)
+pdr_top_eco_inputs = ECO_BASE_DB=$(PDR_TOP_ECO_BASE) ECO_REACH_UM=$(PDR_TOP_ECO_REACH_UM)
+eco_stage = { mkdir -p $(2)/reports && $(foreach name,$($(1)_env_names),$(name)='$($(1)_env.$(name))') \
+  RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports $($(1)_eco_inputs) ECO_CHANGE=$(3) $(4) \
+  $(ROUTER) flow/$(1)/metal_eco.tcl || false; }
+
 # the tile's metal-only ECO refuses a netlist without the change and a change
 # that needs more AND2 spares than stand within reach
-pdr_tile_eco_env = $(foreach name,$(pdr_tile_env_names),$(name)='$(pdr_tile_env.$(name))')
-
 .PHONY: pdr_tile-metal-eco-faults
 pdr_tile-metal-eco-faults: $(PDR_TILE_ECO_BASE) $(BUILD)/pdr_tile/equiv.hash
-	@rm -rf $(ECO_FAULTS)/stage $(ECO_FAULTS)/equiv && mkdir -p $(ECO_FAULTS)/stage/reports
+	@rm -rf $(ECO_FAULTS)/stage $(ECO_FAULTS)/equiv && mkdir -p $(ECO_FAULTS)
 	@failed=0; \
 	$(call eco_case,equiv_without_change,refuse,^equivalence of .*: not equivalent$$, \
 	  { $(call prove_equal,pdr_tile,$(PDR_TILE_RTL),$(dir $(PDR_TILE_ECO_BASE))6_eco.v,$(ECO_FAULTS)/equiv,clk) || false; }); \
 	$(call eco_case,and2_beyond_reach,refuse,no free and2 spare within 30.0 um, \
-	  { $(pdr_tile_eco_env) RESULTS_DIR=$(ECO_FAULTS)/stage REPORTS_DIR=$(ECO_FAULTS)/stage/reports \
-	  ECO_BASE_DB=$(PDR_TILE_ECO_BASE) ECO_CHANGE=tests/eco/and2_beyond_reach.txt ECO_REACH_UM=$(PDR_TILE_ECO_REACH_UM) \
-	  $(ROUTER) $(pdr_tile_flow)/metal_eco.tcl || false; }); \
+	  $(call eco_stage,pdr_tile,$(ECO_FAULTS)/stage,tests/eco/and2_beyond_reach.txt)); \
+	exit $$failed
+
+# the top's guards refuse the same bad layouts made from its routed base, in
+# a folder of their own
+.PHONY: pdr_top-eco-check-faults
+pdr_top-eco-check-faults: $(PDR_TOP_ECO_BASE) $(PDR_TOP_ECO_BASE_GDS)
+	@$(MAKE) --no-print-directory eco-check-faults ECO_BASE_ODB=$(PDR_TOP_ECO_BASE) ECO_BASE_GDS=$(PDR_TOP_ECO_BASE_GDS) \
+	  ECO_TOP=pdr_top ECO_FAULTS=$(CHECKS)/pdr_top_eco_faults
+
+# the top's stage refuses a change of function, a change with no spare
+# within reach, a change that misses timing, and the trial change routed on
+# M2 and M3 alone, which leaves the base's wires above M3 in violation; each
+# fails at its own check
+.PHONY: pdr_top-metal-eco-faults
+pdr_top-metal-eco-faults: ECO_FAULTS = $(CHECKS)/pdr_top_metal_eco_faults
+pdr_top-metal-eco-faults: $(PDR_TOP_ECO_BASE) $(PDR_TOP_NETLIST)
+	@rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)
+	@failed=0; \
+	$(call eco_case,equiv_inverted_valid,refuse,^equivalence of .*: not equivalent$$, \
+	  { $(call eco_stage,pdr_top,$(ECO_FAULTS)/inverted_valid,tests/eco/top_inverter_single.txt) && \
+	  { $(call prove_top_equal,$(ECO_FAULTS)/inverted_valid/7_metal_eco.v,$(ECO_FAULTS)/equiv) || false; }; }); \
+	$(call eco_case,inverters_beyond_reach,refuse,no free inv spare within 80.0 um, \
+	  $(call eco_stage,pdr_top,$(ECO_FAULTS)/beyond_reach,tests/eco/top_inverter_beyond_reach.txt)); \
+	$(call eco_case,routing_layers_cut,refuse,detailed routing left violations, \
+	  $(call eco_stage,pdr_top,$(ECO_FAULTS)/routing_layers_cut,tests/eco/top_inverter_pair.txt, \
+	  MIN_CLK_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M3)); \
+	$(call eco_case,delay_on_tready,refuse,the change misses timing: setup -, \
+	  $(call eco_stage,pdr_top,$(ECO_FAULTS)/delay_on_tready,tests/eco/top_delay_on_tready.txt)); \
 	exit $$failed

@@ -182,9 +182,16 @@ $(pdr_top_eco)/frozen_layers.txt: $(pdr_top_eco)/pdr_top.gds $(PDR_TOP_ECO_BASE_
 	$(call compare_frozen_layers,$(PDR_TOP_ECO_BASE_GDS),$<,pdr_top) > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
 	@mv $@.log $@
 
+# the top's chains run through the tiles' scan inputs, which the RTL ties
+# to 0, so the comparison ties them in its copy of the netlist. With scan_en
+# held at 0 a tile reads neither input (the tile's own proof), and the scan
+# shift check covers the chains
+PDR_TOP_EQUIV_TIE_PINS := u_tile*/scan_in
+prove_top_equal = $(call prove_equal,pdr_top,$(PDR_TOP_RTL),$(1),$(2),clk ahb_hclk, \
+  pdr_tile fakeram_256x128 fakeram7_128x64,$(MEMORY_LIBS),$(PDR_TOP_SYNTH)/stages) -tie_pins '$(PDR_TOP_EQUIV_TIE_PINS)'
+
 $(pdr_top_eco)/equiv/proved: $(pdr_top_eco_build)/7_metal_eco.odb
-	$(call prove_equal,pdr_top,$(PDR_TOP_RTL),$(pdr_top_eco_build)/7_metal_eco.v,$(@D),clk ahb_hclk, \
-	  pdr_tile fakeram_256x128 fakeram7_128x64,$(MEMORY_LIBS))
+	$(call prove_top_equal,$(pdr_top_eco_build)/7_metal_eco.v,$(@D))
 	@touch $@
 
 .PHONY: pdr_top-metal-eco

@@ -147,7 +147,12 @@ routed database and its GDS (`ECO_BASE_ODB`, `ECO_BASE_GDS`): a resized or
 moved cell, an added M1 rectangle or missing cell layouts, while an added
 M2 rectangle passes; `make pdr_tile-metal-eco-faults` shows the equivalence
 step refusing the base's netlist, which misses the change, and the stage
-refusing a change with more AND2 gates than spares within reach. `make check-xprop-tile` and `make check-xprop-tile-gates` run the
+refusing a change with more AND2 gates than spares within reach. `make
+pdr_top-eco-check-faults` runs the same layout faults on the routed top, and
+`make pdr_top-metal-eco-faults` shows the top's stage refusing a change that
+inverts `res_tvalid` (equivalence), inverters with no spare within 80 um,
+the trial change routed on M2 and M3 alone (routing) and delay cells on the
+`hist_tready` path (timing). `make check-xprop-tile` and `make check-xprop-tile-gates` run the
 tile alone from an unknown start through a reset, in RTL and on the routed
 netlist.
 
