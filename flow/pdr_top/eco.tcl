@@ -19,11 +19,13 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 global_route -start_incremental
 
 # the port registers on extracted wires, as the sign-off times them, into
-# 35 ps of the mean, 12 ps inside the sign-off's window. The scan ports'
-# registers count as port registers there too. One
-# round, because the nets that it changes have no wires until they are
-# routed again
-balance_port_registers {hist_t* res_tready scan_in*} {hist_tready res_t* scan_out*} clk 35 BUFx4f_ASAP7_75t_R 1 \
+# three quarters of the sign-off's window of 5% of the period (35 ps at
+# 1.067 GHz, 31 ps at 1.2 GHz) at SS and FF. The scan ports' registers count
+# as port registers there too, and the first flop of a chain was 48.5 ps late
+# at FF in the 1.2 GHz grade while within 35 ps at SS. One round, because the
+# nets that it changes have no wires until they are routed again
+set port_tolerance [expr {0.75 * 0.05 * [get_property [get_clocks clk] period]}]
+balance_port_registers {hist_t* res_tready scan_in*} {hist_tready res_t* scan_out*} clk $port_tolerance BUFx4f_ASAP7_75t_R 1 \
   [list extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options]
 set_hold_budget_references
 

@@ -135,6 +135,8 @@ proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasi
     {*}$parasitics
     set all [register_arrivals $clock slow]
     set mean [mean_of $all]
+    set all_fast [register_arrivals $clock fast]
+    set mean_fast [mean_of $all_fast]
     set early_gates [dict create]
     set early_leaves [dict create]
     set late_registers {}
@@ -146,7 +148,9 @@ proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasi
         continue
       }
       set arrival [dict get $all $key]
-      if {$arrival > $mean + $tolerance} {
+      # a register can be within the window at SS and late at FF, where
+      # the padding buffers of its branch take a larger share
+      if {$arrival > $mean + $tolerance || [dict get $all_fast $key] > $mean_fast + $tolerance} {
         lappend late_registers $register
         continue
       }
