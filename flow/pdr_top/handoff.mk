@@ -78,3 +78,32 @@ handoff-check:
 	  python3 $(pdr_top_flow)/handoff_check.py --views $(HANDOFF_VIEWS) --router '$(ROUTER)' \
 	  --tech-lef $(TECH_LEF) --layer-map $(PLATFORM)/KLayout/asap7.lyt \
 	  --memories $(basename $(notdir $(MEMORY_LIBS))) --threads $(THREADS) --out $(pdr_top_handoff_check))
+
+# both grades hand off one abstract and one pin order, compared byte for
+# byte; GRADE_VIEWS takes another folder in place of the 1.2 GHz grade's
+GRADE_VIEWS ?= $(GRADE_1200_BUILD)/handoff
+grade_views := pdr_top.lef pdr_top_pins.csv
+
+.PHONY: handoff-grades
+handoff-grades: $(addprefix $(pdr_top_handoff)/,$(grade_views))
+	$(if $(filter $(GRADE_1200_BUILD)/handoff,$(GRADE_VIEWS)),$(MAKE) GRADE=1200 BUILD=$(GRADE_1200_BUILD) \
+	  $(addprefix $(GRADE_1200_BUILD)/handoff/,$(grade_views)))
+	@status=0; for file in $(grade_views); do \
+	  if cmp $(pdr_top_handoff)/$$file $(GRADE_VIEWS)/$$file; then \
+	    echo "PASS handoff-grades $$file equal in $(pdr_top_handoff) and $(GRADE_VIEWS)"; \
+	  else echo "FAIL handoff-grades $$file differs between $(pdr_top_handoff) and $(GRADE_VIEWS)"; status=1; fi; \
+	done; exit $$status
+
+# a copy of the 1.2 GHz grade's views with one pin moved by one grid step
+# must fail the comparison
+grade_fault := $(BUILD)/checks/handoff_grades_fault
+.PHONY: handoff-grades-fault
+handoff-grades-fault: handoff-grades
+	rm -rf $(grade_fault) && mkdir -p $(grade_fault)
+	cp $(addprefix $(GRADE_VIEWS)/,$(grade_views)) $(grade_fault)
+	python3 -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
+	  changed = re.sub(r"(RECT \S+ )(\d+\.\d+)", lambda m: m.group(1) + f"{float(m.group(2)) + 0.001:.3f}", text, count=1); \
+	  sys.exit(changed == text) if changed == text else open(path, "w").write(changed)' $(grade_fault)/pdr_top.lef
+	@if $(MAKE) --no-print-directory handoff-grades GRADE_VIEWS=$(grade_fault) > $(grade_fault)/check.log 2>&1; then \
+	  echo "FAIL handoff-grades-fault a moved pin passed the comparison"; exit 1; \
+	else grep '^FAIL' $(grade_fault)/check.log | sed 's/^FAIL/PASS handoff-grades-fault refused:/'; fi
