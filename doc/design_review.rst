@@ -534,3 +534,85 @@ at the top.
      - The search is bounded at 20 um and kept inside the group's fence,
        and the stage fails if no run is found.
      - the placed top, run 48
+
+
+Speed grade 1.2 GHz
+-------------------
+
+The plan of the 1.2 GHz grade (specification, speed grade 1.2 GHz) was
+reviewed on the requirements, the plan and the table of path classes alone,
+after the trials of run 55 and run 56 and before the grade's own layout
+(run 57). The reviewer worked the five-cycle bank read at 833.3 ps with the
+derates, hold at FF on the paths whose clocks the faster tile tree moves,
+the scan chains and clock gates, the stream ports at their new budgets and
+window, the crossings at the new ratio of clocks, power and static drop at
+1.2 GHz, and a metal-only fix against the grade's margins. The bank read
+held (the memory stage takes 239.8 ps of 803.3 ps with its 10% derate), as
+did the crossings, scan shift and the static drop (an estimate of 1.64% at
+the top and 0.33% in the tile from the 1.067 GHz figures scaled with the
+clock).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S-1
+     - With the faster tile tree the stream input, not the tiles, becomes
+       the latest top branch, so the balance's aim falls by about 20 ps
+       and not 31, and paths launched on the stream input branch (the
+       stream input's wires to the feeders, ``hist_tready``) could lose up
+       to 20 to 35 ps against the trial that had closed them.
+     - medium
+     - No change of the tree. The grade's own top was laid out on the new
+       tile views: its aim is the stream input's 367.4 ps, and the classes
+       named gained, the feeders' loads from +22.6 to +55.4 ps after
+       routing and to +67.3 ps after the ECO stage.
+     - path classes on run 57
+   * - S-2
+     - The flat hold at FF on the stream inputs counts from the mean over
+       every register, three quarters of them in the tiles, while the
+       top's repair counts from its own; a faster tile widens that offset
+       from 3.7 ps to about 8.6 ps, so a top repaired to 9.5 ps could
+       fail flat hold.
+     - medium
+     - Measured by flat timing of the grade in both modes at FF
+       (project checks of run 57).
+     - flat timing, run 57
+   * - S-3
+     - The grade's synthesized and spare cells fill 59.4% of the fixed
+       outline, outside the layout check's 57 to 59%, which CI runs.
+     - medium
+     - The outline is the 1.067 GHz grade's, which the drop-in keeps. The
+       layout check takes its range from the grade: 57 to 59% for the
+       outline's own grade, up to 62% for the 1.2 GHz grade, past which
+       it needs an outline of its own. The added 47.9 um2 is the
+       correlator's (+27.5 um2) and the selection's (+20.8 um2) adders,
+       synthesized for 833.3 ps.
+     - layout check, run 57
+   * - S-4
+     - A metal-only fix costs 44 to 66 ps at the grade, and the control
+       classes where late fixes are expected (reset terms, strobes) keep
+       only about 30 ps at the top after closure, so a fix that is
+       metal-only in one grade can need a new layout in the other.
+     - medium
+     - Not closed beyond the sign-off's margins. The tile's reach is
+       measured for every register input against its own slack (96.4%
+       can take an AND2 from their nearest group), and the rest are
+       listed as a weakness of the grade; the top's classes are listed
+       with their margins.
+     - spare reach, run 57
+   * - S-5
+     - Figures of the plan were wrong or missing: the datapath misses
+       after placement span 49 to 126 ps, not 80 to 126; the placed tile
+       misses by 0.7 ps, not none; after the tree the top also misses on
+       ``res_tready``'s fanout and the reset's; the tile's tree cells
+       differ between grades; the insertion bound had no figure at the
+       grade.
+     - low
+     - Corrected in the plan, with the grade's figures from run 57.
+     - run 57

@@ -1155,3 +1155,109 @@ shift and flat timing checks, and the upper level's sign-off on the new
 views and GDS with its own layout unchanged. Should the upper level fail,
 the change goes back to the block, since the upper level's layout stays
 frozen.
+
+Speed grade 1.2 GHz
+-------------------
+
+The block is built in two speed grades from the same RTL: the 1.067 GHz
+grade (levels ``pdr_tile`` and ``pdr_top``) and the 1.2 GHz grade (levels
+``pdr_tile_1200`` and ``pdr_top_1200``), one eighth of the LPDDR5X-8533 and
+LPDDR5X-9600 data rates. The 1.2 GHz grade is a drop-in for the other. The
+tile and top outlines, every port, the pin order, the keep-out, the band's
+arrangement, the partitions, the spare cells, the threshold voltages that
+each level may use, the corner, derates and uncertainties, the fabric clock and the scan shift rate
+are the same, and so are the latencies: the five-cycle bank read, eight
+cycles a pixel in the tile and 17,440 cycles a patch (14.5 us at 1.2 GHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.067 GHz
+     - 1.2 GHz
+     - Rule
+   * - core period
+     - 937.5 ps
+     - 833.3 ps
+     - one eighth of the memory data rate
+   * - histogram stream, outside the block
+     - 420.0 ps
+     - 373.3 ps
+     - 44.8% of the period
+   * - result stream, outside the block
+     - 375.0 ps
+     - 333.3 ps
+     - 40% of the period
+   * - AHB-Lite, outside the block
+     - 2.0 ns
+     - 2.0 ns
+     - half the fabric period
+   * - tile ports, outside the tile
+     - 562.5 ps
+     - 500.0 ps
+     - 60% of the period
+   * - core scan ports in ``func``
+     - 234.4 ps
+     - 208.3 ps
+     - 25% of the period
+   * - port registers' window
+     - 46.9 ps
+     - 41.7 ps
+     - 5% of the period
+   * - bound on a crossing
+     - 937.5 ps
+     - 833.3 ps
+     - one core period
+   * - fabric periods a core period
+     - 4.27
+     - 4.80
+     -
+   * - memory estimate, 256x128 / 128x64
+     - 3.0 / 1.5 mW
+     - 3.375 / 1.6875 mW
+     - scaled with the clock
+
+Each grade has its own functional constraints, which set the period and the
+stream budgets and read the rules that both grades share. Scan shift is
+timed at 10 ns in both. Both crossings' synchronizers keep two stages: at
+the higher ratio a request still takes two core cycles to be seen in the
+core and two fabric cycles on the way back, and the staged configuration
+is still held for the whole handshake.
+
+Closure of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Timed at 833.3 ps, release 1.4's placed tile misses setup by 49 to 126 ps in
+its datapath units (selection, correlator, weights, smoother, output), and
+each of these paths is 700 to 800 ps of cells with under 10 ps of wire.
+The grade therefore synthesizes each level at its own period. The tile's
+netlist grows from 12,683 to 13,209 cells and from 1,931.1 to 1,979.0 um2,
+all of it in the correlator's (+27.5 um2) and the selection's (+20.8 um2)
+adders, and its placed datapath misses the period by 0.7 ps before the
+tree. With the spares it fills 59.4% of the outline, against 58.0% in the
+1.067 GHz grade. Past 62% the grade would need an outline and a top
+floorplan of its own. Release 1.4's top, timed at 833.3 ps, misses by 116
+ps after placement on the stream input's wires to the feeders, and after
+the tree by 60 ps on ``res_tready``'s fanout to the result egress, by 20 ps
+on the rotation amount's fanout to the network and by 9 ps on the reset's
+fanout. These are wire and fanout paths, which the top's synthesis at
+833.3 ps and its repairs at placement, routing and the ECO stage close.
+
+The clock tree decides the rest. In the tile the tree builder took RVT
+buffers, so the tile's mean insertion at SS was 183 ps, and the weight
+registers, behind their own clock gate, were clocked 7.6 ps after the
+correlator lanes that they feed. With the derates on both branches the
+lanes' capture came about 40 ps before the weights' launch, which setup
+repair then paid for in cell sizes. The tile's tree now takes LVT buffers
+in both grades' flows (the 1.067 GHz grade's tile is release 1.4's and
+keeps its RVT tree). The tile's mean insertion falls to 152 ps and the
+weights and the lanes stand within 0.2 ps of each other. At the top every
+branch is balanced toward the latest one. That was a tile pair, whose own
+tree counts in, at 388.9 ps. With the faster tile tree the latest branch is
+the stream input at the west edge, at 367.4 ps, and every branch's aim falls
+by 21.5 ps.
+
+A metal-only fix costs 51 to 66 ps at SS when its spare stands 20 to 30 um
+from the path (design review, spare cells and metal-only changes). In the
+1.2 GHz grade 96.4% of the tile's register inputs keep setup with an AND2
+from their nearest group, and the rest need a new layout for such a fix.
