@@ -189,7 +189,7 @@ signoff-grade: $(SIGNOFF_TARGETS)
 	status=0; \
 	$(SIGNOFF) run signoff/$(PDR_TILE_LEVEL).toml || status=1; \
 	$(SIGNOFF) run signoff/$(PDR_TOP_LEVEL).toml || status=1; \
-	$(MAKE) -k check-layout check-scan check-xprop check-flat $(PDR_TILE_SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) -k check-layout check-scan check-xprop check-flat $(PDR_TILE_SIGNOFF_CHECKS) $(PDR_TOP_SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 handoff: $(HANDOFF_FILES)
