@@ -203,6 +203,6 @@ draw_picture = mkdir -p runs/images && QT_QPA_PLATFORM=offscreen TECH_LEF='$(TEC
 
 .PHONY: pictures
 pictures:
-	$(call draw_picture,$(BUILD)/pdr_tile/3_place.def,$(SC_LEFS),runs/images/pdr_tile_place.png)
-	$(call draw_picture,$(BUILD)/pdr_top/3_place.def,$(SC_LEFS) $(MEMORY_LEFS) $(PDR_TILE_LEF),runs/images/pdr_top_place.png)
-	$(call draw_picture,$(BUILD)/pdr_top/6_eco.def,$(SC_LEFS) $(MEMORY_LEFS) $(PDR_TILE_LEF),runs/images/pdr_top_route.png)
+	$(call draw_picture,$(BUILD)/pdr_tile/3_place.def,$(SC_LEFS),runs/images/$(PDR_TILE_LEVEL)_place.png)
+	$(call draw_picture,$(BUILD)/pdr_top/3_place.def,$(SC_LEFS) $(MEMORY_LEFS) $(PDR_TILE_LEF),runs/images/$(PDR_TOP_LEVEL)_place.png)
+	$(call draw_picture,$(BUILD)/pdr_top/6_eco.def,$(SC_LEFS) $(MEMORY_LEFS) $(PDR_TILE_LEF),runs/images/$(PDR_TOP_LEVEL)_route.png)

@@ -175,6 +175,16 @@ proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasi
         $clock_pin disconnect
         $clock_pin connect $upper
         incr advanced
+
+        # a register far from the upper net's driver gets a buffer of its
+        # own beside it: wired straight to a tree's root 24 um away, a
+        # chain's first flop took 71 ps of clock slew at TT against 60
+        lassign [inst_center [clock_driver_of $upper]] driver_x driver_y
+        lassign [inst_center $register] x y
+        if {[um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 15.0} {
+          insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins "[$register getName]/CLK"] \
+            -location [list [um $x] [um $y]] -buffer_name port_clock_advance -net_name port_clock_advance
+        }
       }
     }
     puts "port registers: $advanced late ones moved one clock buffer up"
