@@ -12,6 +12,19 @@ pdr_tile,setup_slack_ns,0.034415
 pdr_tile,synth_cells,12683
 pdr_tile,timed_endpoints,11532
 pdr_tile,wire_length_um,69083.9
+pdr_tile_1200,bench_patch_cycles,17440
+pdr_tile_1200,cell_area_um2,2397.4
+pdr_tile_1200,core_area_um2,3367.98
+pdr_tile_1200,die_area_um2,3639.75
+pdr_tile_1200,excepted_endpoints,0
+pdr_tile_1200,exceptions,2
+pdr_tile_1200,hold_slack_ns,0.010299
+pdr_tile_1200,period_ns,0.8333
+pdr_tile_1200,power_mw,6.17654
+pdr_tile_1200,setup_slack_ns,0.033694
+pdr_tile_1200,synth_cells,13209
+pdr_tile_1200,timed_endpoints,11532
+pdr_tile_1200,wire_length_um,71364.4
 pdr_top,bench_patch_cycles,17440
 pdr_top,cell_area_um2,5014.19
 pdr_top,core_area_um2,122150
@@ -26,3 +39,17 @@ pdr_top,setup_slack_ns,0.052002
 pdr_top,synth_cells,20103
 pdr_top,timed_endpoints,36304
 pdr_top,wire_length_um,1.00088e+06
+pdr_top_1200,bench_patch_cycles,17440
+pdr_top_1200,cell_area_um2,5265.32
+pdr_top_1200,core_area_um2,122150
+pdr_top_1200,die_area_um2,122150
+pdr_top_1200,excepted_endpoints,460
+pdr_top_1200,exceptions,14
+pdr_top_1200,hold_slack_ns,0.006166
+pdr_top_1200,max_delays_ns,10.8333
+pdr_top_1200,period_ns,0.8333
+pdr_top_1200,power_mw,112.373
+pdr_top_1200,setup_slack_ns,0.042524
+pdr_top_1200,synth_cells,20075
+pdr_top_1200,timed_endpoints,36304
+pdr_top_1200,wire_length_um,1.05529e+06
