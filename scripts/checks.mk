@@ -183,9 +183,9 @@ class_fault = $(MAKE) --no-print-directory pdr_tile-path-classes CHECKS=$(class_
 path-classes-faults:
 	@rm -rf $(class_faults) && mkdir -p $(class_faults)
 	@failed=0; \
-	$(call class_fault,unmatched,CLASS_FILE=tests/cases/path_classes/unmatched.path_classes,class patterns match no path: ); \
-	$(call class_fault,overlap,CLASS_FILE=tests/cases/path_classes/overlap.path_classes,falls in classes ); \
-	$(call class_fault,malformed,CLASS_FILE=tests/cases/path_classes/malformed.path_classes,is not a name); \
+	$(call class_fault,unmatched,CLASS_FILE=tests/path_classes/unmatched.path_classes,class patterns match no path: ); \
+	$(call class_fault,overlap,CLASS_FILE=tests/path_classes/overlap.path_classes,falls in classes ); \
+	$(call class_fault,malformed,CLASS_FILE=tests/path_classes/malformed.path_classes,is not a name); \
 	$(call class_fault,no_layout,STAGE=0_missing,input is missing: ); \
 	exit $$failed
 
