@@ -580,9 +580,10 @@ clock).
        from 3.7 ps to about 8.6 ps, so a top repaired to 9.5 ps could
        fail flat hold.
      - medium
-     - Measured by flat timing of the grade in both modes at FF
-       (project checks of run 57).
-     - flat timing, run 57
+     - Measured by flat timing of the grade in both modes at FF: +6.2 ps
+       in ``func`` and ``shift`` against the top's own +6.2 ps, so the
+       offset did not appear (runs 57 and 60).
+     - flat timing, runs 57 and 60
    * - S-3
      - The grade's synthesized and spare cells fill 59.4% of the fixed
        outline, outside the layout check's 57 to 59%, which CI runs.

@@ -1255,7 +1255,9 @@ weights and the lanes stand within 0.2 ps of each other. At the top every
 branch is balanced toward the latest one. That was a tile pair, whose own
 tree counts in, at 388.9 ps. With the faster tile tree the latest branch is
 the stream input at the west edge, at 367.4 ps, and every branch's aim falls
-by 21.5 ps.
+by 21.5 ps. Over every register of both levels the mean insertion at SS is
+340.1 ps in the 1.2 GHz grade and 368.2 ps in the 1.067 GHz grade, against
+the bound of 380 ps (flat timing, run 62).
 
 A metal-only fix costs 51 to 66 ps at SS when its spare stands 20 to 30 um
 from the path (design review, spare cells and metal-only changes). In the
