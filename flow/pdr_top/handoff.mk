@@ -102,7 +102,7 @@ handoff-grades-fault: handoff-grades
 	rm -rf $(grade_fault) && mkdir -p $(grade_fault)
 	cp $(addprefix $(GRADE_VIEWS)/,$(grade_views)) $(grade_fault)
 	python3 -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
-	  changed = re.sub(r"(RECT \S+ )(\d+\.\d+)", lambda m: m.group(1) + f"{float(m.group(2)) + 0.001:.3f}", text, count=1); \
+	  changed = re.sub(r"(RECT\s+\S+\s+)(\d+\.\d+)", lambda m: m.group(1) + f"{float(m.group(2)) + 0.001:.3f}", text, count=1); \
 	  sys.exit(changed == text) if changed == text else open(path, "w").write(changed)' $(grade_fault)/pdr_top.lef
 	@if $(MAKE) --no-print-directory handoff-grades GRADE_VIEWS=$(grade_fault) > $(grade_fault)/check.log 2>&1; then \
 	  echo "FAIL handoff-grades-fault a moved pin passed the comparison"; exit 1; \
