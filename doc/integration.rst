@@ -8,7 +8,10 @@ ports, registers and behaviour are given in the interface document
 the macro and what it can expect from it.
 
 Every measured figure below names the run that made it, as numbered in the
-run table (Runs). Release 1.4.1 is commit 0073f28: run 51 built it from a
+run table (Runs). Release 2.0 is commit 2708f88: run 62 built both speed
+grades from a clean clone and signed off all four levels, and run 63 wrote
+both grades' hand-off views from that build and read them back (speed
+grades, below). Release 1.4.1 is commit 0073f28: run 51 built it from a
 clean clone and signed off both levels, and run 52 wrote the hand-off views
 from that build and read them back. Run 43 is the sign-off of release 1.3
 (commit 873e1ce) and run 44 its hand-off; run 48 is the sign-off of release
@@ -31,6 +34,66 @@ What an integrator sees change is in the figures: the core clock's
 insertion delay, which is shorter, and the fabric clock's, which is longer
 (insertion delay), and the keep-out, which is now blocked on the bump layer
 too.
+
+Speed grades
+------------
+
+The macro comes in two speed grades, built from the same RTL: 1.067 GHz
+(levels ``pdr_tile`` and ``pdr_top``) and 1.2 GHz (``pdr_tile_1200`` and
+``pdr_top_1200``). They are drop-ins for each other. The outline, every
+pin's place, layer and name, the pin order, the supply pins, the bumps and
+the keep-out are the same, and ``make handoff-grades`` compares the two
+abstracts and pin-order files byte for byte (run 63). The chip
+picks a grade by its views, which ``make handoff`` writes into
+``build/handoff`` for the 1.067 GHz grade and ``build/grade_1200/handoff``
+for the 1.2 GHz grade, under the same file names. What differs is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.067 GHz
+     - 1.2 GHz
+   * - core clock period in ``func``
+     - 937.5 ps
+     - 833.3 ps
+   * - histogram stream budget outside the macro
+     - 420 ps
+     - 373.3 ps
+   * - result stream budget outside the macro
+     - 375 ps
+     - 333.3 ps
+   * - AHB-Lite budgets, fabric clock, scan shift
+     - 2.0 ns, 4.0 ns, 10 ns
+     - the same
+   * - core scan ports in ``func``
+     - 234.4 ps
+     - 208.3 ps
+   * - port registers' window (5% of the period)
+     - 46.9 ps, 11.9 ps measured (run 54)
+     - 41.7 ps, 36.2 ps measured (run 62)
+   * - mean insertion delay of ``clk`` at SS, flat timing
+     - 368.2 ps (run 54)
+     - 340.1 ps (run 62)
+   * - mean insertion delay of ``clk`` at FF, flat timing
+     - 214.1 ps (run 54)
+     - 201.9 ps (run 62)
+   * - power on the workload, memories at their estimates
+     - 99.33 mW (run 54)
+     - 112.37 mW (run 62)
+   * - static IR drop, top and tile
+     - 1.46% and 0.29% (run 54)
+     - 1.33% and 0.31% (run 62)
+   * - timing views
+     - ``pdr_top_slow.lib``, ``pdr_top_fast.lib`` of the grade
+     - the same names, written at the grade's constraints
+
+The tile inside each grade is laid out for its own period: the 1.067 GHz
+grade's tile is release 1.4's with release 1.4.1's metal-only change, and
+the 1.2 GHz grade's tile is synthesized at 833.3 ps with a faster clock tree.
+The grades' netlists, parasitics and GDS therefore differ, and a metal-only
+change made to one grade's tile applies to that grade alone. The figures
+below the grade table are the 1.067 GHz grade's unless they say otherwise.
 
 Views
 -----

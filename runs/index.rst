@@ -604,3 +604,124 @@ route; where two figures stand, they are before and after its repair.
      - 0
      - 2,372 tile, 5,014 top
      - release_1_4_1.rst
+   * - 54
+     - ec7b46e
+     - both
+     - 1.067 GHz grade, make signoff-grade: tile PASS, top PASS, project checks pass; figures equal run 51's
+     - +34.4 tile, +52.0 top
+     - 0
+     - +11.8 tile, +9.5 top
+     - 29, 28
+     - 0
+     - 2,372 tile, 5,014 top
+     - release_2_0.rst
+   * - 55
+     - cb02e14
+     - both
+     - 1.2 GHz trial, 4 threads, RVT tile tree: tile sign-off FAIL (power period, record), top after its ECO stage in the flow
+     - +33.9 tile, +30.7 top (flow)
+     - 0
+     - +8.1 tile, +12.6 top (flow)
+     - -
+     - 0
+     - 2,416 tile
+     - release_2_0.rst
+   * - 56
+     - b2c8888
+     - both
+     - 1.2 GHz trials of the tile's LVT clock tree, 4 threads: tile to its ECO stage, top to routing
+     - +30.0 tile (flow), +55.4 top after routing (flow)
+     - 0
+     - -
+     - 88, 78
+     - 0
+     - -
+     - release_2_0.rst
+   * - 57
+     - 2131f2a
+     - both
+     - 1.2 GHz grade, make signoff-grade: tile PASS with --record, top FAIL (port window at TT and FF, 48.5 of 41.7 ps); project checks pass
+     - +33.7 tile, +42.8 top
+     - 0
+     - +10.3 tile, +6.2 top
+     - 88, 78
+     - 0
+     - 2,397 tile, 5,266 top
+     - release_2_0.rst
+   * - 58
+     - b2c8888
+     - top
+     - 1.2 GHz top on placer seeds 2 and 3, to detailed routing
+     - -
+     - -
+     - -
+     - 85, 85; 69, 90
+     - 0
+     - -
+     - release_2_0.rst
+   * - 59
+     - 02c3c1c
+     - top
+     - 1.2 GHz top, port registers balanced at SS and FF: sign-off FAIL (clock slew 71.1 of 60 ps at TT on the moved flop)
+     - +42.5
+     - 0
+     - +6.2
+     - 88, 78
+     - 0
+     - 5,265
+     - release_2_0.rst
+   * - 60
+     - da350a2
+     - top
+     - 1.2 GHz top with the moved flop's own clock buffer: sign-off PASS with --record, flat timing passes
+     - +42.5
+     - 0
+     - +6.2
+     - 88, 78
+     - 0
+     - 5,265
+     - release_2_0.rst
+   * - 61
+     - 2565f00
+     - top
+     - top's metal-only stage on the trial change (PASS, equivalence proved) and its refusals, 4 threads
+     - +66.8 (stage)
+     - 0
+     - +13.0 (stage)
+     - -
+     - 0
+     - -
+     - release_2_0.rst
+   * - 62
+     - 2708f88
+     - all four
+     - make signoff on a clean clone, 75 min: both grades from nothing, all four levels PASS, project checks pass (the top's metal-only stage and its refusals among them)
+     - +34.4, +52.0; +33.7, +42.5
+     - 0
+     - +11.8, +9.5; +10.3, +6.2
+     - 29, 28; 88, 78
+     - 0
+     - 2,372, 5,014; 2,397, 5,265
+     - release_2_0.rst
+   * - 63
+     - 2708f88
+     - top
+     - make handoff handoff-check of both grades and make handoff-grades on run 62's build: both grades read back without a fault (11 of 11 each); the top's abstract and pin order equal between grades; the comparison's fault case first stopped on an unmatched edit and refuses a moved pin with commit 275ac41
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_0.rst
+   * - 64
+     - 2708f88
+     - all four
+     - signoff run --release on the clone of run 62: all four levels PASS
+     - +34.4, +52.0; +33.7, +42.5
+     - 0
+     - +11.8, +9.5; +10.3, +6.2
+     - 29, 28; 88, 78
+     - 0
+     - -
+     - release_2_0.rst

@@ -4,8 +4,8 @@ Renfrew-PDR is the photon-depth reconstructor of a long-range SPAD lidar SoC.
 It takes 32 x 32-pixel patches of 32-bin photon-count histograms on a 256-bit
 AXI4-Stream, refines depth and reflectivity over a configured number of
 passes that alternate between rows and columns, and returns each pixel's
-state on a 64-bit AXI4-Stream. It is hardened on ASAP7 for a 1.067 GHz core
-clock (937.5 ps) as one tile, `pdr_tile`, placed eight times, and a top
+state on a 64-bit AXI4-Stream. It is hardened on ASAP7 in two speed grades,
+for a 1.067 GHz (937.5 ps) and a 1.2 GHz (833.3 ps) core clock, as one tile, `pdr_tile`, placed eight times, and a top
 level, `pdr_top`, that holds sixteen SRAMs, the rotation network, the
 sequencer and an AHB-Lite slave on a 250 MHz fabric clock.
 
@@ -13,98 +13,84 @@ sequencer and an AHB-Lite slave on a 250 MHz fabric clock.
 
 ## Status
 
-Releases are named by their commit. Release 1.4.1 is commit 0073f28: `make
-signoff` built it from nothing in a clean clone of that commit and passed
-the whole sign-off of both levels and every project check (run 51), and
-`signoff run --release` then gave SIGNOFF PASS on both levels there (run
-53). Release 1.4 is commit 3f8f013 (sign-off run 48, `--release` run 50);
-release 1.3 is 873e1ce, 1.2 is 6419145, 1.1 is 7223930 and 1.0 is b49993b.
-The commits after a release change only documents, run records and this
-README. The hand-off views of release 1.4.1 read back without a fault (run
-52), and CI passed on a clean clone of 0073f28. Each release has a record
-under `runs/` (Release 1.4.1, Release 1.4, Release 1.3 and earlier).
+Releases are named by their commit. Release 2.0 is commit 2708f88. It
+carries two speed grades from one RTL and one flow: 1.067 GHz (levels
+`pdr_tile` and `pdr_top`) and 1.2 GHz (levels `pdr_tile_1200` and
+`pdr_top_1200`, built with `GRADE=1200` into `build/grade_1200`), which chip integration can drop in for each other: the
+outlines, ports, pin order, keep-out, band arrangement and spare cells are
+the same, and the top's abstract and pin-order file of the two grades are
+equal byte for byte (run 63). `make signoff` built both grades from
+nothing in a clean clone of 2708f88 and passed the whole sign-off of all
+four levels and every project check (run 62), and `signoff run
+--release` gave SIGNOFF PASS on all four there (run 64). The RTL
+did not change, so the 1.067 GHz grade is release 1.4.1's build (release
+1.4's tile, built from its commit into `build/base`, with the metal-only
+change). Release 1.4.1 is 0073f28, 1.4 is 3f8f013, 1.3 is 873e1ce, 1.2 is
+6419145, 1.1 is 7223930 and 1.0 is b49993b. CI passed on a clean clone of
+2708f88 with an empty HOME in 700 s, both grades' early checks included
+(450 to 524 s for the 1.067 GHz grade alone before). The commits after
+2708f88 change only documents, run records, this README and the hand-off
+comparison's fault case, which is not part of `make signoff`. Each release
+has a record under `runs/` (Release 2.0, Release 1.4.1 and earlier).
 
-Release 1.4 adds spare cells to both levels and a metal-only ECO stage
-(Renfrew-PDR specification, Spare cells and metal-only changes). A group of
-15 spares (a flip-flop on its domain's clock, NAND2, NOR2, AND2, OR2, AO22,
-inverters, a buffer, a delay cell and ties) stands at each point of a 4 x 4
-grid in the tile and at the top's sequencer, AHB-Lite slave, stream input,
-network strips, feeder channels, result path and east band: 240 cells in
-each tile and 270 in the top, fixed at placement, 0.9% and 0.5% of each
-level's cell area, 0.4% of the tile's power. The ECO stage (`make
-pdr_tile-metal-eco`, `make pdr_top-metal-eco`) maps a written list of
-connections onto the nearest free spares, routes only the changed nets, and
-fails on a changed instance, a change in the layers below V1, a netlist
-that the equivalence tool does not prove equal to the changed RTL, a spare
-beyond reach, a routing violation or negative slack. The plan was reviewed
-before it was built (design review, spare cells and metal-only changes).
-
-Release 1.4.1 is the first such change: the tile's `ret_valid` now clears
-on its pin reset too, so that it is 0 from the first clock edge of a reset
-(the four-state check of the tile alone, `make check-xprop-tile`, failed on
-release 1.4 and passes now, in RTL and on the changed netlist). The change
-took one AND2 spare and five rerouted nets on release 1.4's routed tile; no
-cell, placement, clock tree or other wire of the tile changed, its
-abstract is unchanged, and the top's layout is release 1.4's. `make
-signoff` builds release 1.4's tile from its own commit into `build/base`
-(with `git archive`, so the clone needs its history) and applies the
-change (Release 1.4.1 record).
+The 1.2 GHz grade is synthesized at its own period, which closes the tile's
+datapath (49 to 126 ps short at 833.3 ps on release 1.4's netlist) for 2.5%
+more synthesized area, and the tile's clock tree now takes LVT buffers,
+which lowers the tile's insertion from 183 to 152 ps, levels the weights'
+clock with the correlator lanes', and lowers the aim to which the top
+balances its branches. The top's ECO stage now keeps port registers inside
+the window at FF as well as SS. The plan was reviewed before the grade was
+built (design review, speed grade 1.2 GHz). The top's metal-only stage now
+passes its equivalence step: the tiles' `scan_in` pins, which the RTL ties
+off, are tied to 0 in the comparison's copy, and every other pin is
+compared (Release 2.0 record).
 
 Open (see `signoff/pending`): the top's global route still reports edges
-over the capacity that is left after the router's 25% reduction: 29
-tracks before its repair and 28 after it in run 48 (65/63 and 39/51 with
-placer seeds 2 and 3), all with free tracks and with no violation after
-detailed routing.
+over the capacity that is left after the router's 25% reduction, in both
+grades: 29/28, 65/63 and 39/51 tracks before and after repair with placer
+seeds 1 to 3 at 1.067 GHz, 88/78, 85/85 and 69/90 at 1.2 GHz, all with free
+tracks and with no violation after detailed routing.
 
-Missed in release 1.4 against release 1.3: the tile's setup slack fell from
-+40.9 to +34.4 ps (the tile keeps 30 ps), the flat timing's worst hold at
-FF from +10.0 to +5.3 ps in shift and +5.8 ps in func in run 48 (+7.4 and
-+6.7 ps on release 1.4.1's build, run 51; on the stream input ports), and
-placer seed 2 gives 65 tracks of overflow before repair against 43. The
-top's stage of the ECO cannot pass its equivalence step: the top's stitched
-netlist drives the tiles' `scan_in` pins, which the RTL ties off, and the
-equivalence tool compares a blackboxed tile at its pins; its trial change
-(two inverters in series) passed every other check.
-
-Weaknesses that no check fails: a used spare flip-flop is outside the scan
-chains and has no reset of its own; the ties of the spares have no load
-limit in the kit's Liberty, so only their construction (11 inputs at most)
-bounds them; a change's gates are mapped one at a time, so two gates of one
-fix can land in different groups; the tile's gated correlator lanes take
-their clock about 40 ps before the weights that feed them, which the tile's
-ECO covers by repairing setup to 30 ps; the clock tree balances every
-branch toward its latest load, so a group of registers that drifts into
-another branch with the placement can move the whole tree later; the long
-branches still come late at FF; the DRC deck judges a random fifth of the
-top's windows in each draw. The design has 121,103 synthesized cells in all
-(12,625 a tile, 20,103 in the top).
+Weaknesses that no check fails: at 1.2 GHz, 102 of the tile's 2,820
+register inputs cannot take an AND2 spare from their nearest group and keep
+setup, so a late fix there needs a new layout (11 at 1.067 GHz); a fix made
+by metal in one grade's tile applies to that grade alone; the 1.2 GHz tile
+fills 59.4% of the shared outline (58.0% at 1.067 GHz; past 62% the grade
+would need its own outline); the top's tree pads every branch toward the
+latest, now the stream input's at the west edge; a used spare flip-flop is
+outside the scan chains and has no reset of its own; the ties of the spares
+have no load limit in the kit's Liberty; a change's gates are mapped one at
+a time; the DRC deck judges a random fifth of the top's windows in each
+draw. The design has 121,567 synthesized cells in all at 1.067 GHz and
+125,747 at 1.2 GHz.
 
 ## Targets and results
 
-Figures name their release and run (`runs/index.rst`); sign-off figures are
-the command's own. Release 1.4.1's top is release 1.4's layout.
+Figures name their run (`runs/index.rst`); sign-off figures are the
+command's own. The 1.067 GHz column is release 1.4.1's layout, rebuilt in
+run 62 with the figures of run 51.
 
-| Target | Limit | Measured | Release, run, commit |
-|---|---|---|---|
-| Core clock, tile | 937.5 ps at SS | setup +34.4 ps, hold +11.8 ps (sign-off) | 1.4.1, 51, 0073f28 |
-| Core clock, top | 937.5 ps at SS | setup +52.0 ps, hold +9.5 ps (sign-off) | 1.4.1, 51, 0073f28 |
-| Flat timing, both levels | met in both modes | setup +34.4 ps at SS, hold +6.7 ps (func) and +7.4 ps (shift) at FF | 1.4.1, flat timing on 51 |
-| Clock tree, core clock | port registers within 5% of the period; mean insertion at SS at most 380 ps | insertion delay 339 to 412 ps (mean 368.2) at SS and 189 to 256 ps (mean 214.1) at FF over all 29,793 registers; port skew 11.9 ps (limit 46.9) | 1.4.1, flat timing on 51; 51 |
-| Clock tree, core clock, before | | mean 366.6 ps, port skew 28.0 ps (1.3, run 43); 375.2 ps, 35.2 ps (1.2, run 38); 594 ps, 34.2 ps (1.0, run 21) | 1.3, 43; 1.2, 38; 1.0, 21 |
-| Patch interval, 16 passes | at most 17,500 cycles | 17,440 | 1.4.1, bench `workload`, 51 |
-| Tile outline | 2:1, 58%, at most 3,700 um2 | 85.32 x 42.66 um (3,640 um2, core 83.16 x 40.50), 58.0% of synthesized and spare cells | 1.4, layout check, 48 |
-| Top outline | about 5:2, at most 123,000 um2 | 551.72 x 221.40 um (2.49:1, 122,150 um2), core = die, 136 um band | 1.4, 48 |
-| Keep-out | 4% of the top, all layers | 3.98% (84.24 x 57.78 um), blocked on M1 to M9 and the bump layer | 1.4, layout check, 48 |
-| Tile channels | at most 10 um | 7.99 to 8.04 um | 1.4, layout check, 48 |
-| SLVT share | at most 32% a level | tile 2.6% placed, 3.1% routed; top 3.8% placed, 0.1% routed | 1.4, flow and cell report, 48 |
-| Static IR drop | 1% tile, 2% top | tile 0.29%, top 1.46%, an estimate, since the memories count with their stated power (sign-off, bump feed points) | 1.4.1, 51 |
-| Power | | 99.33 mW: tiles 8 x 5.43 mW, top's own cells 6.86 mW, the rest the memories (an estimate); 99.55 mW in 1.3 | 1.4, 48 |
-| Spare cells | | tile 240 (21.7 um2, 184 nW leakage), top 270 (24.4 um2, 207 nW) | 1.4, `runs/spares`, 48 |
-| Band routing | no global-route overflow | 29 tracks before repair and 28 after it over the reduced capacity (65/63 and 39/51 with placer seeds 2 and 3), 0 router violations | open; 1.4, 48 and 49 |
-| Coverage | 90% of lines and branches | tile 99.1%, 98.3%; top 98.2%, 97.6% | 1.4, 48 |
-| Mutants | the specification's bars | tile 100% (control 100%); top 90% (control 95%) | 1.4, 48 |
-| Tile cells | estimate 27,000 | 12,625 synthesized, 240 spares | 1.4.1, 51 |
-| Top's own cells | estimate 18,000 | 20,103 synthesized, 270 spares, 12,620 added by the layout | 1.4, 48 |
+| Target | Limit | 1.067 GHz | 1.2 GHz | Run |
+|---|---|---|---|---|
+| Core clock, tile | the grade's period at SS | setup +34.4 ps, hold +11.8 ps | setup +33.7 ps, hold +10.3 ps | 62 |
+| Core clock, top | the grade's period at SS | setup +52.0 ps, hold +9.5 ps | setup +42.5 ps, hold +6.2 ps | 62 |
+| Flat timing, both levels | met in both modes | setup +34.4 ps at SS, hold +6.7 ps (func) and +7.4 ps (shift) at FF | setup +33.7 ps at SS, hold +6.2 ps in both modes at FF | 62 |
+| Clock tree, core clock | port registers within 5% of the period; mean insertion at SS at most 380 ps | mean 368.2 ps at SS, 214.1 ps at FF; port skew 11.9 ps (limit 46.9) | mean 340.1 ps at SS, 201.9 ps at FF; port skew 36.2 ps (limit 41.7) | 62 |
+| Patch interval, 16 passes | at most 17,500 cycles | 17,440 | 17,440 (14.5 us) | bench `workload`, 62 |
+| Tile outline | 2:1, 58% at the RTL freeze, at most 3,700 um2 | 85.32 x 42.66 um (3,640 um2), 58.0% of synthesized and spare cells | the same outline, 59.4% | layout check, 62 |
+| Top outline | about 5:2, at most 123,000 um2 | 551.72 x 221.40 um (122,150 um2), 136 um band | the same | 62 |
+| Keep-out | 4% of the top, all layers | 3.98% (84.24 x 57.78 um), M1 to M9 and the bump layer | the same | layout check, 62 |
+| Tile channels | at most 10 um | 7.99 to 8.04 um | the same | layout check, 62 |
+| SLVT share | at most 32% a level | tile 2.6% placed, 3.1% routed; top 3.8%, 0.1% | tile 4.0%, 4.3%; top 7.1%, 4.1% | layout check and flow, 62 |
+| Static IR drop | 1% tile, 2% top | tile 0.29%, top 1.46% (estimate) | tile 0.31%, top 1.33% (estimate) | 62 |
+| Power | | 99.33 mW: tiles 8 x 5.43, top's own cells 6.86, memories 49.02 (estimate) | 112.37 mW: 8 x 6.18, 8.09, 54.87 | 62 |
+| Spare cells | | tile 240 (21.7 um2), top 270 (24.4 um2) | the same | `runs/spares` |
+| Spare reach, tile | | 99.6% of register inputs keep setup with an AND2 | 96.4% | `make pdr_tile-spare-reach` |
+| Band routing | no global-route overflow | 29/28 (65/63, 39/51 on seeds 2 and 3) | 88/78 (85/85, 69/90) | open; 48, 49; 60, 58 |
+| Coverage | 90% of lines and branches | tile 99.1%, 98.3%; top 98.2%, 97.6% | the same RTL, the same | 62 |
+| Mutants | the specification's bars | tile 100% (control 100%); top 90% (control 95%) | the same | 62 |
+| Tile cells | estimate 27,000 | 12,683 synthesized (release 1.4's netlist), 240 spares | 13,209 synthesized, 240 spares | 62 |
+| Top's own cells | estimate 18,000 | 20,103 synthesized, 32,618 placed | 20,075 synthesized, 37,610 placed | 62 |
 
 ## Building and testing
 
@@ -118,12 +104,20 @@ the tile's layout through global placement (failing on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), an equivalence proof of the placed tile's netlist
 against the RTL, `signoff run --early` on both levels, and the project's
-layout and scan target checks on the tile. `make signoff` rebuilds every
-level from a clean checkout to GDS and runs the whole sign-off and the
-project's own scripts, the top's layout and scan checks and flat timing
-among them. `make handoff` writes the views for chip integration into
-`build/handoff` (integration notes), and `make handoff-check` reads them
-back in a session of their own and fails where they disagree.
+layout and scan target checks on the tile; it then repeats for the 1.2 GHz
+grade what its period changes (synthesis, the tile's placement, its proof
+and layout check, and both early runs). `make signoff` rebuilds every level
+of both grades from a clean checkout to GDS and runs the whole sign-off and
+the project's own scripts, the top's layout and scan checks and flat timing
+among them. Any target builds the 1.2 GHz grade with `GRADE=1200
+BUILD=build/grade_1200`. `make handoff` writes the views for chip
+integration into `build/handoff` (integration notes), and `make
+handoff-check` reads them back in a session of their own and fails where
+they disagree; `make handoff-grades` compares the two grades' abstracts and
+pin-order files byte for byte. `make pdr_tile-path-classes` and `make
+pdr_top-path-classes` (`STAGE=`, `CLASS_GRADE=`) give the worst slack of
+each path class, and `make pdr_tile-spare-reach` the share of the tile's
+register inputs that can take an AND2 spare and keep setup.
 `make power-groups` writes the power table by unit, kind and register group
 from the sign-off's power, `make pdr_tile-enable-mutants` runs the stuck-at
 mutants of the tile's clock-gate enables, and `make pdr_tile-equiv-release`
