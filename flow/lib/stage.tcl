@@ -144,8 +144,8 @@ proc read_stage_constraints {clock_tree_built} {
   }
 }
 
-proc load_stage {stage {clock_tree_built 0}} {
-  read_libraries
+proc load_stage {stage {clock_tree_built 0} {corners {slow fast}}} {
+  read_libraries $corners
   read_db $::env(RESULTS_DIR)/$stage.odb
   read_stage_constraints $clock_tree_built
   set_layout_rules

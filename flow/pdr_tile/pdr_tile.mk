@@ -37,6 +37,7 @@ PDR_TILE_TIMING_STAGE := 7_metal_eco
 PDR_TOP_TILE_LEF := $(pdr_tile_base_build)/views/pdr_tile.lef
 PDR_TOP_TILE_LIB_SS := $(pdr_tile_base_build)/views/pdr_tile_slow.lib
 PDR_TOP_TILE_LIB_FF := $(pdr_tile_base_build)/views/pdr_tile_fast.lib
+PDR_TOP_TILE_LIB_TT := $(pdr_tile_base_build)/views/pdr_tile_typical.lib
 PDR_TILE_SCAN_CHAINS := $(pdr_tile_base_build)/scan_chains.txt
 PDR_TILE_SIGNOFF_CHECKS := PDR_TILE_CHECK_BUILD=$(pdr_tile_base_build) PDR_TILE_CHECK_NETLIST=$(pdr_tile_base_build)/synth/pdr_tile.v \
   pdr_tile-metal-eco pdr_tile-metal-eco-faults eco-check-faults check-xprop-tile check-xprop-tile-gates
@@ -129,6 +130,7 @@ PDR_TILE_LIB_TT := $(pdr_tile_build)/views/pdr_tile_typical.lib
 PDR_TOP_TILE_LEF ?= $(PDR_TILE_LEF)
 PDR_TOP_TILE_LIB_SS ?= $(PDR_TILE_LIB_SS)
 PDR_TOP_TILE_LIB_FF ?= $(PDR_TILE_LIB_FF)
+PDR_TOP_TILE_LIB_TT ?= $(PDR_TILE_LIB_TT)
 PDR_TILE_SCAN_CHAINS ?= $(pdr_tile_build)/scan_chains.txt
 
 $(eval $(call stamp_rule,$(pdr_tile_build)/views.hash, \

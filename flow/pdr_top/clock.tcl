@@ -387,17 +387,33 @@ proc split_ungated_registers {branches master} {
   return $nets
 }
 
+# a clock gate whose only load is a memory's clock pin
+proc clocks_memory_alone {inst} {
+  if {![is_clock_gate $inst]} {
+    return 0
+  }
+  set masters [lsort -unique [lmap iterm [clock_loads [[$inst findITerm GCLK] getNet]] {[[$iterm getInst] getMaster] getName}]]
+  return [expr {[llength $masters] == 1 && [string match fakeram* [lindex $masters 0]]}]
+}
+
 # Delay right below the earlier loads of each tap (clock gates and the
 # buffer of the ungated registers), so that every load's registers come
 # with the latest load's at both corners. Below a gate the delay toggles
 # only while the gate is enabled. Counts are taken as for the branches.
+# A gate that clocks a memory alone takes no delay and sets no aim: the
+# memories' inputs must hold 50 ps after the edge, so a memory clocked
+# ahead of the registers that feed it needs fewer hold buffers, and padded
+# with them it took one to three at every input
 proc balance_tap_loads {branches tolerance buffer steps} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set corners {slow fast}
   foreach branch $branches {
     lassign $branch name first tap_net
-    set loads [lmap iterm [clock_loads $tap_net] {$iterm getInst}]
+    set loads [lmap iterm [clock_loads $tap_net] {
+      set inst [$iterm getInst]
+      expr {[clocks_memory_alone $inst] ? [continue] : $inst}
+    }]
     if {[string match tiles_* $name] || [llength $loads] < 2} {
       continue
     }
@@ -452,14 +468,15 @@ proc balance_tap_loads {branches tolerance buffer steps} {
 }
 
 # Delay buffers ahead of the first stage of the early branches, so that
-# every branch's mean comes near the latest branch's at both corners. Wires
-# take the same time at both, cells about 0.6 times as long at FF, so a
-# branch of long wires that is balanced at SS comes late at FF. Buffers are
+# every branch's mean comes near the aim, the latest of the given branches,
+# at both corners. Wires take the same time at both, cells about 0.6 times
+# as long at FF, so a branch of long wires that is balanced at SS comes late
+# at FF. Buffers are
 # counted at an assumed delay in the first round and at the delay that the
 # branch's own buffers gave after it, and the count is the one that leaves
 # the least error at the worse of the two corners. Later rounds correct only
 # the branches that took buffers in an earlier one.
-proc balance_clock_branches {branches tolerance buffer steps rounds} {
+proc balance_clock_branches {branches tolerance buffer steps rounds aim} {
   set corners {slow fast}
   set targets [dict create]
   set measured [dict create]
@@ -473,7 +490,7 @@ proc balance_clock_branches {branches tolerance buffer steps rounds} {
         dict set means $name $corner [mean_value $values]
       }
       if {![dict exists $targets $corner]} {
-        dict set targets $corner [tcl::mathfunc::max {*}[lmap name [dict keys $means] {dict get $means $name $corner}]]
+        dict set targets $corner [tcl::mathfunc::max {*}[lmap name $aim {dict get $means $name $corner}]]
       }
     }
     set count_all 0
@@ -595,8 +612,11 @@ proc remove_clock_buffer {inst} {
 # long branches come early. Each branch moves by whole delay buffers,
 # added ahead of its first stage or taken from those it has, toward the mean
 # over all registers at both corners, by the count that leaves the least
-# error at the worse corner.
-proc rebalance_clock_branches {branches buffer steps tile_registers} {
+# error at the worse corner. A branch of input port registers takes the
+# count that leaves it earliest at FF within the window at both corners,
+# since the inputs' hold budgets count from the mean: at 1.2 GHz the stream
+# input, moved to 12 ps after the mean at FF, took 1,352 hold buffers.
+proc rebalance_clock_branches {branches buffer steps tile_registers {input_branches {}} {window 0.0}} {
   set block [ord::get_db_block]
   set corners {slow fast}
   set means [dict create]
@@ -630,6 +650,19 @@ proc rebalance_clock_branches {branches buffer steps tile_registers} {
       if {$best_error eq "" || $error < $best_error - 2.0} {
         set best $trial
         set best_error $error
+      }
+    }
+    if {$name in $input_branches} {
+      set earliest ""
+      for {set trial [expr {-[llength $delays]}]} {$trial <= 4} {incr trial} {
+        set offsets [lmap corner $corners step $steps {
+          expr {[dict get $means $name $corner] + $trial * $step - [dict get $targets $corner]}
+        }]
+        if {[tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] <= $window
+            && ($earliest eq "" || [lindex $offsets 1] < $earliest)} {
+          set best $trial
+          set earliest [lindex $offsets 1]
+        }
       }
     }
     set stage [$first getInst]

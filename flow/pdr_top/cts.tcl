@@ -47,12 +47,8 @@ set_wire_rc -clock -layer M5
 set leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set gate_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[is_clock_gate $inst]} {
-    set net [[$inst findITerm GCLK] getNet]
-    set masters [lsort -unique [lmap iterm [clock_loads $net] {[[$iterm getInst] getMaster] getName}]]
-    if {[llength $masters] != 1 || ![string match fakeram* [lindex $masters 0]]} {
-      lappend gate_nets [$net getName]
-    }
+  if {[is_clock_gate $inst] && ![clocks_memory_alone $inst]} {
+    lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 clock_tree_synthesis -clk_nets [concat $gate_nets [[[[ord::get_db_block] findBTerm ahb_hclk] getNet] getName]] \
@@ -67,9 +63,14 @@ read_stage_constraints 1
 relax_scan_enable
 detailed_placement
 
-# a branch within 20 ps of the latest takes no delay: one buffer on the
-# tiles, which hold three quarters of the registers, moved the mean by 38 ps
-balance_clock_branches $branches 20 BUFx4_ASAP7_75t_R {35 20} 3
+# The aim is the south tile pairs, the deepest sinks: behind the tiles' own
+# tree, 139 um from the root, and three quarters of the registers between
+# them and the north pairs. A branch that the placement estimate reads
+# later, such as the stream input at 1.2 GHz (367 ps against 356 ps), takes
+# no delay, because its long chain runs on M6 and M7 once routed and came
+# 30 to 45 ps earlier there. A branch within 20 ps of the aim takes no
+# delay: one buffer on the tiles moved the mean by 38 ps
+balance_clock_branches $branches 20 BUFx4_ASAP7_75t_R {35 20} 3 {tiles_south_east tiles_south_west}
 detailed_placement
 
 # the repairs below leave the tree's cells as balanced

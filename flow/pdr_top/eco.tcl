@@ -10,7 +10,8 @@ remove_fillers
 # the clock's branches first, routed in a round of their own, so that the
 # port registers and the repairs below see their arrivals on wires
 global_route -start_incremental
-rebalance_clock_branches [core_clock_branches] BUFx4_ASAP7_75t_R {35 20} [tile_register_count]
+rebalance_clock_branches [core_clock_branches] BUFx4_ASAP7_75t_R {35 20} [tile_register_count] \
+  stream_input [expr {0.6 * 0.05 * [get_property [get_clocks clk] period]}]
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
@@ -19,14 +20,16 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 global_route -start_incremental
 
 # the port registers on extracted wires, as the sign-off times them, into
-# three quarters of the sign-off's window of 5% of the period (35 ps at
-# 1.067 GHz, 31 ps at 1.2 GHz) at SS and FF. The scan ports' registers count
+# 0.6 of the sign-off's window of 5% of the period at SS and FF, since the
+# repairs and routes after this moved single registers by up to 5 ps in the
+# 1.2 GHz trials and the flow holds them to three quarters of it at SS, TT
+# and FF (25.0 and 31.2 ps at 1.2 GHz). The scan ports' registers count
 # as port registers there too, and the first flop of a chain was 48.5 ps late
 # at FF in the 1.2 GHz grade while within 35 ps at SS. One round, because the
 # nets that it changes have no wires until they are routed again
-set port_tolerance [expr {0.75 * 0.05 * [get_property [get_clocks clk] period]}]
-balance_port_registers {hist_t* res_tready scan_in*} {hist_tready res_t* scan_out*} clk $port_tolerance BUFx4f_ASAP7_75t_R 1 \
-  [list extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options]
+set port_tolerance [expr {0.6 * 0.05 * [get_property [get_clocks clk] period]}]
+balance_port_registers $port_inputs $port_outputs clk $port_tolerance BUFx4f_ASAP7_75t_R 1 \
+  [list extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options] {slow fast}
 set_hold_budget_references
 
 # Spare setup slack goes to power: cells on paths with more than 75 ps of

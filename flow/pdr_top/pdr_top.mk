@@ -15,6 +15,7 @@ pdr_top_env.TECH_LEF := $(TECH_LEF)
 pdr_top_env.SC_LEF := $(SC_LEFS) $(MEMORY_LEFS) $(PDR_TOP_TILE_LEF)
 pdr_top_env.SLOW_LIB_FILES := $(LIB_SS) $(MEMORY_LIBS) $(PDR_TOP_TILE_LIB_SS)
 pdr_top_env.FAST_LIB_FILES := $(LIB_FF) $(MEMORY_LIBS) $(PDR_TOP_TILE_LIB_FF)
+pdr_top_env.TYPICAL_LIB_FILES := $(LIB_TT) $(MEMORY_LIBS) $(PDR_TOP_TILE_LIB_TT)
 pdr_top_env.SET_RC_TCL := $(pdr_top_flow)/rc.tcl
 pdr_top_env.MAKE_TRACKS := $(PLATFORM)/openRoad/make_tracks.tcl
 pdr_top_env.RCX_RULES := $(PLATFORM)/rcx_patterns.rules
@@ -41,7 +42,7 @@ $(foreach name,$(pdr_top_env_names), \
 
 # a stage is redone when its script, a library, a view of the tile, the
 # router or a setting changes, or when the stage before it is redone
-pdr_top_views := $(PDR_TOP_TILE_LEF) $(PDR_TOP_TILE_LIB_SS) $(PDR_TOP_TILE_LIB_FF)
+pdr_top_views := $(PDR_TOP_TILE_LEF) $(PDR_TOP_TILE_LIB_SS) $(PDR_TOP_TILE_LIB_FF) $(PDR_TOP_TILE_LIB_TT)
 pdr_top_settings := '$(ROUTER_VERSION)' $(foreach name,$(pdr_top_env_names),'$(name)=$(pdr_top_env.$(name))')
 $(foreach stage,$(pdr_top_stage_names), \
   $(eval $(call stamp_rule,$(pdr_top_build)/$(stage).hash, \
@@ -100,9 +101,13 @@ $(pdr_top_build)/reports/wiring_%.txt: $(pdr_top_build)/%.odb $(pdr_top_flow)/wi
 $(pdr_top_build)/reports/wiring_%.txt: export WIRING_STAGE = $*
 $(pdr_top_build)/reports/wiring_%.txt: export WIRING_FILE = $@
 
+# the port registers' window at the sign-off's three corners
+$(pdr_top_build)/reports/6_eco.port_window: $(pdr_top_build)/6_eco.odb $(pdr_top_flow)/port_window.tcl
+	$(call pdr_top_stage,port_window,port_window)
+
 # the routed top for sign-off, with the kit's cell layouts and the tile's
 # merged in
-$(pdr_top_build)/final/pdr_top.def: $(pdr_top_build)/6_eco.odb
+$(pdr_top_build)/final/pdr_top.def: $(pdr_top_build)/6_eco.odb $(pdr_top_build)/reports/6_eco.port_window
 	@mkdir -p $(@D)
 	cp $(pdr_top_build)/6_eco.def $@
 

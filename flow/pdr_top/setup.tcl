@@ -14,6 +14,11 @@ set asynchronous_inputs {rst_n}
 # clock by the sign-off's shift mode; the flow leaves it free for hold
 # repair only, so its setup paths, which would otherwise be timed as crossings
 # and at the core period, are not timed here
+# the ports whose registers the sign-off holds to the window around the
+# mean arrival
+set port_inputs {hist_t* res_tready scan_in*}
+set port_outputs {hist_tready res_t* scan_out*}
+
 proc relax_scan_enable {} {
   set_false_path -setup -from [get_ports scan_en]
 }
@@ -129,14 +134,17 @@ proc port_path_registers {inputs outputs} {
 # its clock from the input of its leaf buffer, one buffer earlier, where that
 # buffer lies below the same gate. Arrivals are taken again after each
 # round, on the parasitics that the given command makes.
-proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasitics} {
+proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasitics corners} {
   set registers [port_path_registers $inputs $outputs]
   for {set round 0} {$round < $rounds} {incr round} {
     {*}$parasitics
     set all [register_arrivals $clock slow]
     set mean [mean_of $all]
-    set all_fast [register_arrivals $clock fast]
-    set mean_fast [mean_of $all_fast]
+    set others [dict create]
+    foreach corner [lsearch -all -inline -not $corners slow] {
+      set arrivals [register_arrivals $clock $corner]
+      dict set others $corner [list $arrivals [mean_of $arrivals]]
+    }
     set early_gates [dict create]
     set early_leaves [dict create]
     set late_registers {}
@@ -148,9 +156,16 @@ proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasi
         continue
       }
       set arrival [dict get $all $key]
-      # a register can be within the window at SS and late at FF, where
-      # the padding buffers of its branch take a larger share
-      if {$arrival > $mean + $tolerance || [dict get $all_fast $key] > $mean_fast + $tolerance} {
+      # a register can be within the window at SS and late at TT or FF,
+      # where the padding buffers of its branch take a larger share
+      set late [expr {$arrival > $mean + $tolerance}]
+      dict for {corner measured} $others {
+        lassign $measured arrivals corner_mean
+        if {[dict get $arrivals $key] > $corner_mean + $tolerance} {
+          set late 1
+        }
+      }
+      if {$late} {
         lappend late_registers $register
         continue
       }
@@ -166,28 +181,18 @@ proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasi
     }
     puts [format "port registers: %d, mean arrival over all registers %.1f, %d early and %d late by over %.1f" \
       [llength $registers] $mean $count [llength $late_registers] $tolerance]
-    set advanced 0
+    set offsets [dict create]
     foreach register $late_registers {
-      set clock_pin [$register findITerm CLK]
-      set driver [clock_driver_of [$clock_pin getNet]]
-      if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-        set upper [[$driver findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $upper
-        incr advanced
-
-        # a register far from the upper net's driver gets a buffer of its
-        # own beside it: wired straight to a tree's root 24 um away, a
-        # chain's first flop took 71 ps of clock slew at TT against 60
-        lassign [inst_center [clock_driver_of $upper]] driver_x driver_y
-        lassign [inst_center $register] x y
-        if {[um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 15.0} {
-          insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins "[$register getName]/CLK"] \
-            -location [list [um $x] [um $y]] -buffer_name port_clock_advance -net_name port_clock_advance
-        }
+      set key [string map {\\ {}} "[$register getName]/CLK"]
+      dict set offsets $register slow [expr {[dict get $all $key] - $mean}]
+      dict for {corner measured} $others {
+        lassign $measured arrivals corner_mean
+        dict set offsets $register $corner [expr {[dict get $arrivals $key] - $corner_mean}]
       }
     }
-    puts "port registers: $advanced late ones moved one clock buffer up"
+    set advanced [advance_late_registers $late_registers $offsets $corners]
+    {*}$parasitics
+    puts "port registers: $advanced late ones moved up the tree"
     if {$count == 0} {
       return
     }
@@ -215,6 +220,186 @@ proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasi
       }
     }
     puts "port registers: [llength $delayed_gates] clock gates and $delayed_leaves leaf nets delayed"
+  }
+}
+
+# A late port register takes its clock from higher up its leaf tree. A
+# register far from the upper driver gets a buffer of its own beside it:
+# wired straight to a tree's root 24 um away, a chain's first flop took
+# 71 ps of clock slew at TT against 60. That buffer gives back part of what
+# a level gains, and the share differs between SS and FF: one level up with
+# its own buffer left a scan port register 36 ps late at FF, two levels up
+# 32 ps early at SS (1.2 GHz trials). So each way is tried on the placement
+# estimate, and the one that leaves the register nearest the mean at the
+# worse corner is kept, its offsets being the measured ones moved by what
+# the estimate changes. Returns the number of registers moved.
+proc advance_late_registers {registers offsets corners} {
+  set moved 0
+  foreach register $registers {
+    set clock_pin [$register findITerm CLK]
+    set original [$clock_pin getNet]
+    set pin "[$register getName]/CLK"
+    estimate_parasitics -placement
+    set before [dict create]
+    foreach corner $corners {
+      dict set before $corner [rising_arrival_at $pin $corner]
+    }
+    set best {}
+    set best_error [tcl::mathfunc::max {*}[lmap corner $corners {expr {abs([dict get $offsets $register $corner])}}]]
+    foreach way [advance_ways $register] {
+      lassign $way upper own
+      set buffers [connect_clock_pin $register $upper $own]
+      estimate_parasitics -placement
+      set error 0.0
+      foreach corner $corners {
+        set offset [expr {[dict get $offsets $register $corner] + [rising_arrival_at $pin $corner] - [dict get $before $corner]}]
+        set error [expr {max($error, abs($offset))}]
+      }
+      foreach buffer $buffers {
+        remove_clock_buffer $buffer
+      }
+      $clock_pin disconnect
+      $clock_pin connect $original
+      if {$error < $best_error} {
+        set best $way
+        set best_error $error
+      }
+    }
+    puts [format "port registers: %s %s, %.1f ps from the mean at the worse corner" \
+      [$register getName] [expr {$best eq "" ? "kept" : "to [[lindex $best 0] getName][expr {[lindex $best 1] ? { with its own buffer} : {}}]"}] $best_error]
+    if {$best ne ""} {
+      connect_clock_pin $register {*}$best
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# the nets up to four buffers up a register's leaf tree and the gate's
+# delay buffers, each with and without a buffer of the register's own
+# (straight wires only within 15 um)
+proc advance_ways {register} {
+  set ways {}
+  set net [[$register findITerm CLK] getNet]
+  lassign [inst_center $register] x y
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [clock_driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    lassign [inst_center [clock_driver_of $net]] driver_x driver_y
+    if {[um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= 15.0} {
+      lappend ways [list $net 0]
+    }
+    lappend ways [list $net 1]
+  }
+
+  # and the other leaf nets below the same clock gate within 60 um, which
+  # come earlier where their buffers stand nearer the gate
+  set current [[$register findITerm CLK] getNet]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set upper [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$upper getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set leaf [[$inst findITerm Y] getNet]
+      lappend nets $leaf
+      lassign [inst_center $inst] driver_x driver_y
+      set distance [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      if {$leaf ne $current && $distance <= 60.0 && [lsearch -index 0 $ways $leaf] < 0} {
+        lappend ways [list $leaf [expr {$distance > 15.0}]]
+      }
+    }
+  }
+
+  # an ungated register may take any ungated leaf net within 60 um, since
+  # all carry the same clock: one at the band's south edge hung 105 um
+  # below its branch's buffer at the centre of the branch's registers
+  if {[clock_gate_of $register] eq ""} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^clock_\w+_registers$} [$inst getName]]} {
+        continue
+      }
+      set nets [list [[$inst findITerm Y] getNet]]
+      while {[llength $nets] > 0} {
+        set upper [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$upper getITerms] {
+          set load [$iterm getInst]
+          if {![$iterm isInputSignal] || ![string match BUF* [[$load getMaster] getName]]} {
+            continue
+          }
+          set leaf [[$load findITerm Y] getNet]
+          lappend nets $leaf
+          lassign [inst_center $load] driver_x driver_y
+          set distance [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+          if {$leaf ne $current && $distance <= 60.0 && [lsearch -index 0 $ways $leaf] < 0} {
+            lappend ways [list $leaf [expr {$distance > 15.0}]]
+          }
+        }
+      }
+    }
+  }
+  return $ways
+}
+
+# a register's clock pin onto a net, through a buffer of its own beside it
+# if asked; returns the buffers made
+proc connect_clock_pin {register net own} {
+  set clock_pin [$register findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  if {!$own} {
+    return {}
+  }
+  lassign [inst_center $register] x y
+  set block [ord::get_db_block]
+  set before [lmap inst [$block getInsts] {expr {[string match port_clock_advance* [$inst getName]] ? $inst : [continue]}}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins "[$register getName]/CLK"] \
+    -location [list [um $x] [um $y]] -buffer_name port_clock_advance -net_name port_clock_advance
+  return [lmap inst [$block getInsts] {expr {[string match port_clock_advance* [$inst getName]] && $inst ni $before ? $inst : [continue]}}]
+}
+
+# each port register's offset from the mean arrival over all registers,
+# corner by corner, written to a file; fails where one lies outside the
+# tolerance at any corner
+proc check_port_window {inputs outputs clock tolerance corners file} {
+  set registers [port_path_registers $inputs $outputs]
+  set stream [open $file w]
+  set outside 0
+  foreach corner $corners {
+    set arrivals [register_arrivals $clock $corner]
+    set mean [mean_of $arrivals]
+    set worst 0.0
+    set worst_pin ""
+    foreach register $registers {
+      set key [string map {\\ {}} "[$register getName]/CLK"]
+      if {![dict exists $arrivals $key]} {
+        continue
+      }
+      set offset [expr {[dict get $arrivals $key] - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pin $key
+      }
+      if {abs($offset) > $tolerance} {
+        puts $stream [format "outside %-6s %-60s %+.1f ps" $corner $key $offset]
+        incr outside
+      }
+    }
+    set line [format "port window %-6s mean %.1f ps, worst %+.1f ps at %s, tolerance %.1f ps, %d registers" \
+      $corner $mean $worst $worst_pin $tolerance [llength $registers]]
+    puts $stream $line
+    puts $line
+  }
+  close $stream
+  if {$outside > 0} {
+    error "$outside port register arrivals lie outside the window of $tolerance ps (see $file)"
   }
 }
 
