@@ -1,11 +1,17 @@
 # a change for a metal-only ECO, one line each:
+#   cell LABEL driver|load port:NAME|pin:INSTANCE/PIN|net:NAME [master:PATTERN]
 #   gate LABEL KIND PIN=pin:INSTANCE/PIN|net:NAME|gate:LABEL ...
 #   load LABEL INSTANCE/PIN
-# a gate takes a free spare of its kind; its listed inputs leave their tie
-# for the named nets (pin: names the net now on that pin, before any edit;
-# gate: the output of a gate listed earlier), and each load pin moves to the
-# gate's output net eco_LABEL
+# a cell is the one cell of the base that drives the net of the port, pin or
+# net, or the one that the net feeds, of a master matching PATTERN where one
+# is given, and @LABEL stands for its name wherever an instance is named; a
+# change so written holds none of the names that the router's repair gives,
+# which differ from one layout to the next. A gate takes a free spare of its
+# kind; its listed inputs leave their tie for the named nets (pin: names the
+# net now on that pin, before any edit; gate: the output of a gate listed
+# earlier), and each load pin moves to the gate's output net eco_LABEL
 proc read_change {path} {
+  set cells {}
   set gates {}
   set loads [dict create]
   set stream [open $path]
@@ -18,6 +24,20 @@ proc read_change {path} {
     }
     set words [split [regsub -all {\s+} $line " "] " "]
     switch -- [lindex $words 0] {
+      cell {
+        if {[llength $words] ni {4 5} || [lindex $words 2] ni {driver load}
+            || ![regexp {^(port|pin|net):(.+)$} [lindex $words 3] -> type ref]} {
+          error "$path:$number: a cell needs a label, driver or load, a port, pin or net, and may take a master: $line"
+        }
+        set pattern *
+        if {[llength $words] == 5 && ![regexp {^master:(.+)$} [lindex $words 4] -> pattern]} {
+          error "$path:$number: unread master [lindex $words 4]"
+        }
+        if {[lindex $words 1] in [lmap cell $cells {lindex $cell 0}]} {
+          error "$path:$number: cell [lindex $words 1] is listed twice"
+        }
+        lappend cells [list [lindex $words 1] [lindex $words 2] $type $ref $pattern "$path:$number"]
+      }
       gate {
         if {[llength $words] < 4} {
           error "$path:$number: a gate needs a label, a kind and inputs: $line"
@@ -51,13 +71,24 @@ proc read_change {path} {
       error "$path: load of unknown gate $label"
     }
   }
-  return [list $gates $loads]
+  return [list $cells $gates $loads]
+}
+
+# the instance of a name, or of @LABEL, a cell that the change found earlier
+proc find_inst {name} {
+  if {[string index $name 0] eq "@"} {
+    set label [string range $name 1 end]
+    if {![dict exists $::change_cells $label]} {
+      error "$name names no cell found before it"
+    }
+    return [dict get $::change_cells $label]
+  }
+  return [[ord::get_db_block] findInst $name]
 }
 
 proc find_iterm {name} {
-  set block [ord::get_db_block]
   set slash [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  set inst [find_inst [string range $name 0 [expr {$slash - 1}]]]
   if {$slash < 0 || $inst eq "NULL"} {
     error "no instance for pin $name"
   }
@@ -71,6 +102,12 @@ proc find_iterm {name} {
 proc resolve_net {type ref} {
   if {$type eq "net"} {
     set net [[ord::get_db_block] findNet $ref]
+  } elseif {$type eq "port"} {
+    set bterm [[ord::get_db_block] findBTerm $ref]
+    if {$bterm eq "NULL"} {
+      error "no port $ref"
+    }
+    set net [$bterm getNet]
   } else {
     set net [[find_iterm $ref] getNet]
   }
@@ -78,6 +115,33 @@ proc resolve_net {type ref} {
     error "no net for $type:$ref"
   }
   return $net
+}
+
+# each cell of the change is the one driver or load of its net, on the base
+proc find_cells {cells log} {
+  foreach cell $cells {
+    lassign $cell label relation type ref pattern place
+    set query "$relation of $type:$ref[expr {$pattern eq "*" ? "" : " of master $pattern"}]"
+    if {[catch {resolve_net $type $ref} net]} {
+      error "$place: cell $label, $query: $net"
+    }
+    set found {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {($relation eq "driver" ? [$iterm isOutputSignal] : [$iterm isInputSignal])
+          && [string match $pattern [[$inst getMaster] getName]] && $inst ni $found} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      set names [lmap inst $found {format "%s (%s)" [$inst getName] [[$inst getMaster] getName]}]
+      error [format "%s: cell %s, %s on net %s, matches %s" $place $label $query [$net getName] \
+        [expr {[llength $found] == 0 ? "no cell" : "[llength $found] cells: [join $names {, }]"}]]
+    }
+    set inst [lindex $found 0]
+    dict set ::change_cells $label $inst
+    puts $log "cell $label [$inst getName] [[$inst getMaster] getName]: $query"
+  }
 }
 
 proc iterm_centre {iterm} {
@@ -167,11 +231,13 @@ proc nearest_spare {kind point reach taken} {
 # maps each gate of the change onto a spare and makes its connections;
 # returns the nets whose pins changed
 proc apply_change {path reach log} {
-  lassign [read_change $path] gates loads
+  lassign [read_change $path] cells gates loads
   set block [ord::get_db_block]
 
   # every reference is read before any edit; a gate's output net is made
   # before the gates that read it are mapped
+  set ::change_cells [dict create]
+  find_cells $cells $log
   set plan {}
   set labels {}
   set read_by_gates {}

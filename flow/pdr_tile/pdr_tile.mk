@@ -202,7 +202,7 @@ $(pdr_tile_eco)/equiv/proved: $(pdr_tile_build)/7_metal_eco.odb $(BUILD)/pdr_til
 .PHONY: pdr_tile-metal-eco
 pdr_tile-metal-eco: $(pdr_tile_eco)/instances.txt $(pdr_tile_eco)/frozen_layers.txt $(pdr_tile_eco)/equiv/proved \
   $(pdr_tile_eco)/lef.txt
-	@grep -h -E '^(gate|load) ' $(pdr_tile_eco)/change.log
+	@grep -h -E '^(cell|gate|load) ' $(pdr_tile_eco)/change.log
 	@grep -h -E '^(PASS|FAIL)' $(pdr_tile_eco)/instances.txt $(pdr_tile_eco)/frozen_layers.txt $(pdr_tile_eco)/lef.txt
 
 # the routed tile for sign-off, with the kit's cell layouts merged in; after

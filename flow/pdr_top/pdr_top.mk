@@ -202,5 +202,5 @@ $(pdr_top_eco)/equiv/proved: $(pdr_top_eco_build)/7_metal_eco.odb
 
 .PHONY: pdr_top-metal-eco
 pdr_top-metal-eco: $(pdr_top_eco)/instances.txt $(pdr_top_eco)/frozen_layers.txt $(pdr_top_eco)/equiv/proved
-	@grep -h -E '^(gate|load) ' $(pdr_top_eco)/change.log
+	@grep -h -E '^(cell|gate|load) ' $(pdr_top_eco)/change.log
 	@grep -h -E '^(PASS|FAIL)' $(pdr_top_eco)/instances.txt $(pdr_top_eco)/frozen_layers.txt
