@@ -102,9 +102,9 @@ pdr_top-eco-check-faults: $(PDR_TOP_ECO_BASE) $(PDR_TOP_ECO_BASE_GDS)
 	  ECO_TOP=pdr_top ECO_FAULTS=$(CHECKS)/pdr_top_eco_faults
 
 # the top's stage refuses a change of function, a change with no spare
-# within reach, a change that misses timing, and the trial change routed on
-# M2 and M3 alone, which leaves the base's wires above M3 in violation; each
-# fails at its own check
+# within reach, a change that misses timing, the trial change routed on M2
+# and M3 alone, which leaves the base's wires above M3 in violation, and
+# queries that find no cell or more than one; each fails at its own check
 .PHONY: pdr_top-metal-eco-faults
 pdr_top-metal-eco-faults: ECO_FAULTS = $(CHECKS)/pdr_top_metal_eco_faults
 pdr_top-metal-eco-faults: $(PDR_TOP_ECO_BASE) $(PDR_TOP_NETLIST)
@@ -120,4 +120,10 @@ pdr_top-metal-eco-faults: $(PDR_TOP_ECO_BASE) $(PDR_TOP_NETLIST)
 	  MIN_CLK_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M3)); \
 	$(call eco_case,delay_on_tready,refuse,the change misses timing: setup -, \
 	  $(call eco_stage,pdr_top,$(ECO_FAULTS)/delay_on_tready,tests/eco/top_delay_on_tready.txt)); \
+	$(call eco_case,query_no_driver,refuse,cell ready_buffer. driver of port:res_tready .*matches no cell, \
+	  $(call eco_stage,pdr_top,$(ECO_FAULTS)/query_no_driver,tests/eco/top_query_no_driver.txt)); \
+	$(call eco_case,query_no_port,refuse,cell valid_buffer. driver of port:res_valid .*: no port res_valid, \
+	  $(call eco_stage,pdr_top,$(ECO_FAULTS)/query_no_port,tests/eco/top_query_no_port.txt)); \
+	$(call eco_case,query_two_loads,refuse,cell valid_load. load of .* matches [0-9]+ cells: , \
+	  $(call eco_stage,pdr_top,$(ECO_FAULTS)/query_two_loads,tests/eco/top_query_two_loads.txt)); \
 	exit $$failed

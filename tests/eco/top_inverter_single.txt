@@ -1,4 +1,5 @@
 # one inverter in front of the res_tvalid output buffer, which inverts the
 # stream's valid: a change of function
-gate invert inv A=pin:output422/A
-load invert output422/A
+cell valid_buffer driver port:res_tvalid master:BUF*
+gate invert inv A=pin:@valid_buffer/A
+load invert @valid_buffer/A
