@@ -708,13 +708,34 @@ step ties the tiles' ``scan_in`` pins to 0 in its copy of the netlist, as
 the RTL does, and compares every other pin of the tiles and memories
 (Renfrew-PDR specification, Metal-only changes). The trial change
 ``tests/eco/top_inverter_pair.txt``, two inverters in series ahead of the
-``res_tvalid`` output buffer, passes every check of the stage. ``make
+``res_tvalid`` output buffer, passes every check of the stage in both
+grades, and ``make signoff`` runs it in both (run 65). ``make
 pdr_top-eco-check-faults`` and ``make pdr_top-metal-eco-faults`` show each
 check refusing a bad input at the top: a resized and a moved cell, an added
 M1 rectangle, a stream without the cells' layouts, a change that inverts
 ``res_tvalid``, an inverter pair in the north-east corner with no spare
-within 80 um, the trial change routed on M2 and M3 alone, and two delay
-cells and two inverters on the ``hist_tready`` path.
+within 80 um, the trial change routed on M2 and M3 alone, two delay cells
+and two inverters on the ``hist_tready`` path, and queries that find no
+cell or more than one.
+
+The names of the buffers at the ports and of most logic cells are given by
+synthesis and by the router's repair, so they differ between the grades and
+change whenever a level is laid out again. A change therefore finds such a
+cell by a query on names that every build keeps, the ports and the
+registers. A ``cell`` line takes the net of a port, a pin or a net and
+finds the one cell that drives it or the one cell that it feeds, of a
+master pattern where one is given, and ``@LABEL`` then stands for that
+cell's name. The trial change finds the buffer as the driver of its port::
+
+   cell valid_buffer driver port:res_tvalid master:BUF*
+   gate first inv A=pin:@valid_buffer/A
+   gate second inv A=gate:first
+   load second @valid_buffer/A
+
+The stage fails before it edits anything where a query matches no cell, for
+example the driver of the input ``res_tready``, or more than one, for
+example the load of the ``res_tvalid`` register's ``QN`` pin, which also
+feeds the next register of its scan chain.
 
 Release 1.4.1 is the first such change: the tile's ``ret_valid`` now clears
 on the pin reset too, so that it is 0 from the first clock edge of a reset

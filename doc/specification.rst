@@ -1116,7 +1116,11 @@ as they are even though they lie in layers that may change.
 
 An ECO is written as a list of connections: for each new gate, its kind,
 the net on each input (named, or as the net now on a given pin) and the
-pins that its output takes over. The ECO stage of a level reads the routed
+pins that its output takes over. A cell of the base is named, or found as
+the one driver or the one load of the net of a port, a pin or a net,
+optionally of a given cell type, so that a change can avoid the names that
+synthesis and the router's repair give, which differ between grades and
+layouts. The ECO stage of a level reads the routed
 database of the base and that list. It maps each new gate in turn onto the
 nearest free spare of its kind, measured from the centre of the pins that
 the gate connects, and fails if none lies within 30 um in the tile or 80 um
@@ -1126,6 +1130,7 @@ the nets whose pins changed. It adds, removes, moves, resizes and swaps no
 instance. The stage writes the new database, DEF, netlist, parasitics, GDS
 and timing views, and fails on each of these:
 
+* a query that finds no cell or more than one,
 * an instance list (name, cell, place and orientation) that differs from the
   base's,
 * an XOR of the frozen layers of the base's and the new GDS that is not

@@ -725,3 +725,14 @@ route; where two figures stand, they are before and after its repair.
      - 0
      - -
      - release_2_0.rst
+   * - 65
+     - 9f3732e
+     - top
+     - top's metal-only stage on the trial change found by query, and its refusals, in both grades on run 62's routed tops, 4 threads: PASS (equivalence proved, instances and frozen layers unchanged), seven refusals each
+     - +66.8 (stage); +61.3 (stage)
+     - 0
+     - +13.0 (stage); +13.1 (stage)
+     - -
+     - 0
+     - -
+     - top_metal_eco_grades.rst

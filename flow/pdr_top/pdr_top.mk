@@ -139,11 +139,10 @@ pdr_top-route: $(pdr_top_build)/6_eco.odb
 # the sign-off reads the tile's typical view for power
 pdr_top-final: $(pdr_top_build)/final/pdr_top.def $(pdr_top_build)/final/pdr_top.gds $(PDR_TILE_LIB_TT)
 
-# the sign-off of the 1.067 GHz grade also runs the top's metal-only stage on
-# its trial change and the stage's refusals; the trial names a buffer of
-# that grade's netlist
-PDR_TOP_SIGNOFF_CHECKS := $(if $(filter 1067,$(GRADE)),PDR_TOP_ECO_CHANGE=tests/eco/top_inverter_pair.txt \
-  pdr_top-metal-eco pdr_top-metal-eco-faults)
+# the sign-off of each grade also runs the top's metal-only stage on its
+# trial change and the stage's refusals; the changes find their cells by
+# queries on names that both grades' netlists share
+PDR_TOP_SIGNOFF_CHECKS := PDR_TOP_ECO_CHANGE=tests/eco/top_inverter_pair.txt pdr_top-metal-eco pdr_top-metal-eco-faults
 
 # metal-only ECO of the routed top, as the tile's (flow/pdr_tile/pdr_tile.mk),
 # into its own folder, so that the top's layout stays as built

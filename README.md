@@ -145,8 +145,9 @@ refusing a change with more AND2 gates than spares within reach. `make
 pdr_top-eco-check-faults` runs the same layout faults on the routed top, and
 `make pdr_top-metal-eco-faults` shows the top's stage refusing a change that
 inverts `res_tvalid` (equivalence), inverters with no spare within 80 um,
-the trial change routed on M2 and M3 alone (routing) and delay cells on the
-`hist_tready` path (timing). `make check-xprop-tile` and `make check-xprop-tile-gates` run the
+the trial change routed on M2 and M3 alone (routing), delay cells on the
+`hist_tready` path (timing), and queries that find no cell or more than one.
+`make signoff` runs the top's stage and its refusals in both grades. `make check-xprop-tile` and `make check-xprop-tile-gates` run the
 tile alone from an unknown start through a reset, in RTL and on the routed
 netlist.
 
