@@ -169,11 +169,11 @@ ci: checks $(CI_TARGETS) $(if $(PDR_TILE_PLACED_NETLIST),pdr_tile-equiv-placed,p
 
 # the other grade shares the RTL and its bench, so it repeats only what
 # its period changes: synthesis, the tile's placement and its proof, the
-# placed tile's layout check and the early runs
+# placed tile's layout check, the early runs and the bench at its clock
 .PHONY: ci-grade
 ci-grade: check-layout-tile $(if $(PDR_TILE_PLACED_NETLIST),pdr_tile-equiv-placed,pdr_tile-equiv) early
-	$(SIGNOFF) run signoff/$(PDR_TILE_LEVEL).toml --only lock,design --out $(BUILD)/signoff/ci_$(PDR_TILE_LEVEL)
-	$(SIGNOFF) run signoff/$(PDR_TOP_LEVEL).toml --only lock,design --out $(BUILD)/signoff/ci_$(PDR_TOP_LEVEL)
+	$(SIGNOFF) run signoff/$(PDR_TILE_LEVEL).toml --only lock,design,bench --out $(BUILD)/signoff/ci_$(PDR_TILE_LEVEL)
+	$(SIGNOFF) run signoff/$(PDR_TOP_LEVEL).toml --only lock,design,bench --out $(BUILD)/signoff/ci_$(PDR_TOP_LEVEL)
 
 # every level of both grades from a clean checkout to its GDS, then the
 # sign-off and the project's own checks; each runs even when one before it

@@ -214,6 +214,14 @@ pdr_top-cells:
 	  python3 scripts/top_cells.py --layout $(CELLS_BUILD) --netlist $(CELLS_BUILD)/synth/pdr_top.v \
 	  --power $(CELLS_POWER) --lefs $(SC_LEFS) $(MEMORY_LEFS) $(PDR_TILE_LEF) --report $(CELLS_REPORT))
 
+# the 1.2 GHz levels' design files hold the 1.067 GHz ones' sources, bench and
+# runs, so that both grades test the same design at their own clocks
+.PHONY: check-design-grades
+CI_TARGETS += check-design-grades
+check-design-grades:
+	@$(call run_check,$(CHECKS)/design_grades.log, \
+	  python3 scripts/design_grades.py design.json designs/pdr_top_1200.json designs/pdr_tile.json designs/pdr_tile_1200.json)
+
 # power of the tile by unit, kind and register group, the memories' enables
 # against the schedule and the top's own cells by kind, from the sign-off's
 # per-instance power and the workload's activity; POWER_SIGNOFF, POWER_BUILD

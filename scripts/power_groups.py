@@ -413,18 +413,15 @@ top_power = read_power(top_dir / "power/instances.tsv")
 top_activity = read_activity(top_dir / "activity/activity.tcl")
 top_figures = read_figures(top_dir / "report.json")
 
-# the workload's cycles of clk from its length and period; the sign-off's own
-# count must agree where it counted at all, and at 0.834 ns it counted none
+# the sign-off counts only edges of clk at the design file's period, so a
+# count far from the workload's length and period means the bench ran at
+# another clock than the one stated
 if not (top_figures.get("workload_ns") and top_figures.get("period_clk_ns")):
     fail(f"{top_dir / 'report.json'} lacks workload_ns or period_clk_ns")
 timed_cycles = round(top_figures["workload_ns"] / top_figures["period_clk_ns"])
-if cycles == 0:
-    cycle_source = f"{timed_cycles} cycles by the workload's length, the sign-off's activity run having counted none"
-    cycles = timed_cycles
-elif abs(cycles - timed_cycles) > 0.01 * cycles:
+if abs(cycles - timed_cycles) > 0.01 * timed_cycles:
     fail(f"the sign-off counted {cycles} cycles of clk, the workload's length gives {timed_cycles}")
-else:
-    cycle_source = f"{cycles} cycles of clk"
+cycle_source = f"{cycles} cycles of clk"
 try:
     macro_mw = tomllib.loads(need(arguments.limits).read_text())["power"]["macro_mw"]
 except (tomllib.TOMLDecodeError, KeyError):

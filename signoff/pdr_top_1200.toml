@@ -1,5 +1,7 @@
 include = ["signoff/pdr_top_1200.limits.toml", "signoff/pdr_top.power.toml", "signoff/pdr_top.shared.toml"]
-design = "design.json"
+# the design file is the 1.067 GHz one with the grade's clock, which the sign-off
+# passes to every run of the bench, the power workload included
+design = "designs/pdr_top_1200.json"
 patience = 4
 
 [files]
@@ -21,7 +23,3 @@ lef = "build/grade_1200/pdr_tile/views/pdr_tile.lef"
 gds = "build/grade_1200/pdr_tile/final/pdr_tile.gds"
 lib = { slow = "build/grade_1200/pdr_tile/views/pdr_tile_slow.lib", fast = "build/grade_1200/pdr_tile/views/pdr_tile_fast.lib", typical = "build/grade_1200/pdr_tile/views/pdr_tile_typical.lib" }
 report = "build/signoff/pdr_tile_1200/report.json"
-
-# the workload runs at the grade's clock, so that its activity is that of 1.2 GHz
-[power]
-workload = "test=workload +period_ns=0.8333"

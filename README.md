@@ -106,7 +106,10 @@ unconnected supply), an equivalence proof of the placed tile's netlist
 against the RTL, `signoff run --early` on both levels, and the project's
 layout and scan target checks on the tile; it then repeats for the 1.2 GHz
 grade what its period changes (synthesis, the tile's placement, its proof
-and layout check, and both early runs). `make signoff` rebuilds every level
+and layout check, both early runs, and the bench at the grade's clock). The
+1.2 GHz levels have design files of their own that state their clock, and
+`make check-design-grades` fails where they differ from the 1.067 GHz ones
+in anything else. `make signoff` rebuilds every level
 of both grades from a clean checkout to GDS and runs the whole sign-off and
 the project's own scripts, the top's layout and scan checks and flat timing
 among them. Any target builds the 1.2 GHz grade with `GRADE=1200
