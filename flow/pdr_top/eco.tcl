@@ -17,19 +17,26 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 
-global_route -start_incremental
-
-# the port registers on extracted wires, as the sign-off times them, into
+# The port registers on extracted wires, as the sign-off times them, into
 # 0.6 of the sign-off's window of 5% of the period at SS and FF, since the
 # repairs and routes after this moved single registers by up to 5 ps in the
 # 1.2 GHz trials and the flow holds them to three quarters of it at SS, TT
 # and FF (25.0 and 31.2 ps at 1.2 GHz). The scan ports' registers count
 # as port registers there too, and the first flop of a chain was 48.5 ps late
-# at FF in the 1.2 GHz grade while within 35 ps at SS. One round, because the
-# nets that it changes have no wires until they are routed again
+# at FF in the 1.2 GHz grade while within 35 ps at SS. Two rounds, each
+# routed, because the nets that a round changes have no wires until then,
+# and the placement estimate by which a late register's way is chosen read
+# a 105 um clock wire 7 ps short
 set port_tolerance [expr {0.6 * 0.05 * [get_property [get_clocks clk] period]}]
-balance_port_registers $port_inputs $port_outputs clk $port_tolerance BUFx4f_ASAP7_75t_R 1 \
-  [list extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options] {slow fast}
+set port_parasitics [list extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options]
+global_route -start_incremental
+balance_port_registers $port_inputs $port_outputs clk $port_tolerance BUFx4f_ASAP7_75t_R 1 $port_parasitics {slow fast}
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+global_route -start_incremental
+balance_port_registers $port_inputs $port_outputs clk $port_tolerance BUFx4f_ASAP7_75t_R 1 $port_parasitics {slow fast}
 set_hold_budget_references
 
 # Spare setup slack goes to power: cells on paths with more than 75 ps of
