@@ -57,7 +57,7 @@ def role_of(name, master):
         return "port balance"
     if name.startswith("clkbuf"):
         return "leaves"
-    if re.fullmatch(r"clock_\w+_registers", name):
+    if re.fullmatch(r"clock_\w+_registers(_far)?", name):
         return "register buffers"
     if re.fullmatch(r"clock_\w+_delay\w*", name):
         return "branch padding"
@@ -147,7 +147,7 @@ def branch_of(name):
     seen = set()
     while name and name not in seen:
         seen.add(name)
-        match = re.fullmatch(r"clock_(\w+?)_(\d+|registers|delay\w*)", name)
+        match = re.fullmatch(r"clock_(\w+?)_(\d+|registers(?:_far)?|delay\w*)", name)
         if match and not name.startswith("clock_load_delay"):
             return match[1]
         name = drivers.get(input_net(name)) if name in cells else None
@@ -192,10 +192,15 @@ for name in sorted(branches):
                       for corner in CORNERS for index, value in enumerate(routed[name][corner][1:]))
     lines.append(f"{name:<18}{stages[name]:>7}{length:>5}{sinks:>6}{slow:>11.1f}{fast:>7.1f}{ahead[name]:>6}{padding[name]:>6}"
                  f"{registers:>6}{figures}")
-aim = max(first_round, key=lambda name: first_round[name][0])
+aim_slow, aim_fast = next(iter(first_round.values()))[1:4:2]
+setters = [name for name, values in first_round.items() if abs(values[0] - aim_slow) < 0.05]
+aim = ", ".join(setters) or "none of the branches"
+later = [name for name, values in first_round.items() if values[0] > aim_slow + 0.05]
 lines.append("")
-lines.append(f"Aim of the balance: {first_round[aim][1]:.1f} ps slow, {first_round[aim][3]:.1f} ps fast, set by {aim}; "
+lines.append(f"Aim of the balance: {aim_slow:.1f} ps slow, {aim_fast:.1f} ps fast, set by {aim}; "
              f"mean over registers after routing {routed_means['slow']:.1f} ps slow, {routed_means['fast']:.1f} ps fast.")
+if later:
+    lines.append(f"Estimated later than the aim, and not padded: {', '.join(later)}.")
 lines.append("")
 lines.append("Taps: loads, the latest load's arrival (slow, fast) to which the others were padded, and the padding.")
 for name in sorted(taps):
@@ -286,4 +291,4 @@ for kind in ["memory inputs", "stream and other inputs", "tile pins", "scan link
 lines.append(f"  {'total':<30}{sum(classes.values()):>6}")
 arguments.report.parent.mkdir(parents=True, exist_ok=True)
 arguments.report.write_text("\n".join(lines) + "\n")
-print(f"RECORD clock table {arguments.label} tree_cells {len(tree)} power_mw {totals[3]:.3f} aim {aim}")
+print(f"RECORD clock table {arguments.label} tree_cells {len(tree)} power_mw {totals[3]:.3f} aim {aim_slow:.1f}")

@@ -363,8 +363,12 @@ proc mean_value {values} {
 
 # Each branch's ungated registers move from its tap to a buffer of their
 # own at their centre, so that the tap drives only clock gates and that
-# buffer. Returns the buffers' output nets.
-proc split_ungated_registers {branches master} {
+# buffer. Registers more than the given distance from that centre get a
+# second buffer at their own centre: a tile's input registers at the band's
+# south edge hung 105 um below their bank pair's buffer, up to 93 ps after
+# the branch's mean at SS, and the scan chain end among them missed the port
+# window. Returns the buffers' output nets.
+proc split_ungated_registers {branches master reach} {
   set nets {}
   foreach branch $branches {
     lassign $branch name first tap_net
@@ -375,14 +379,34 @@ proc split_ungated_registers {branches master} {
       continue
     }
     lassign [centre_of [lmap iterm $registers {iterm_point $iterm}]] x y
-    set net [clock_stage clock_${name}_registers $master $tap_net $x $y]
+    set near {}
+    set far {}
     foreach iterm $registers {
-      $iterm disconnect
-      $iterm connect $net
+      lassign [iterm_point $iterm] register_x register_y
+      if {abs($register_x - $x) + abs($register_y - $y) > $reach} {
+        lappend far $iterm
+      } else {
+        lappend near $iterm
+      }
     }
-    puts [format "clock branch %-18s %5d ungated registers behind their own buffer at %.1f %.1f" \
-      $name [llength $registers] $x $y]
-    lappend nets $net
+    if {[llength $near] == 0} {
+      set near $far
+      set far {}
+    }
+    foreach group [list $near $far] suffix {registers registers_far} {
+      if {[llength $group] == 0} {
+        continue
+      }
+      lassign [centre_of [lmap iterm $group {iterm_point $iterm}]] x y
+      set net [clock_stage clock_${name}_$suffix $master $tap_net $x $y]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts [format "clock branch %-18s %5d ungated registers behind their own buffer at %.1f %.1f" \
+        $name [llength $group] $x $y]
+      lappend nets $net
+    }
   }
   return $nets
 }

@@ -31,7 +31,7 @@ set branches [build_core_clock clk BUFx16f_ASAP7_75t_L 100.0 $stream_sinks]
 # registers with delay that toggled in every cycle, and sized the gates'
 # trees up to SLVT x12 to x24 cells to meet the latest gates, which doubled
 # their internal power
-set register_nets [split_ungated_registers $branches BUFx8_ASAP7_75t_L]
+set register_nets [split_ungated_registers $branches BUFx8_ASAP7_75t_L 60.0]
 
 # leaves below every clock gate, then below the ungated registers. Only the
 # roots of these trees are x12 cells, since x12 leaves drew twice the power

@@ -29,13 +29,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options
 # a 105 um clock wire 7 ps short
 set port_tolerance [expr {0.6 * 0.05 * [get_property [get_clocks clk] period]}]
 set port_parasitics [list extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::extraction_options]
-global_route -start_incremental
 balance_port_registers $port_inputs $port_outputs clk $port_tolerance BUFx4f_ASAP7_75t_R 1 $port_parasitics {slow fast}
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
-global_route -start_incremental
 balance_port_registers $port_inputs $port_outputs clk $port_tolerance BUFx4f_ASAP7_75t_R 1 $port_parasitics {slow fast}
 set_hold_budget_references
 

@@ -190,9 +190,16 @@ proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasi
         dict set offsets $register $corner [expr {[dict get $arrivals $key] - $corner_mean}]
       }
     }
-    set advanced [advance_late_registers $late_registers $offsets $corners]
+    set ways [advance_late_registers $late_registers $offsets $corners]
+
+    # the changes go into an incremental route, which the caller ends; the
+    # trials above left every wire as it was
+    global_route -start_incremental
+    dict for {register way} $ways {
+      connect_clock_pin $register {*}$way
+    }
     {*}$parasitics
-    puts "port registers: $advanced late ones moved up the tree"
+    puts "port registers: [dict size $ways] late ones moved up the tree"
     if {$count == 0} {
       return
     }
@@ -232,9 +239,12 @@ proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasi
 # 32 ps early at SS (1.2 GHz trials). So each way is tried on the placement
 # estimate, and the one that leaves the register nearest the mean at the
 # worse corner is kept, its offsets being the measured ones moved by what
-# the estimate changes. Returns the number of registers moved.
+# the estimate changes, where it moves no other sink of the upper net by
+# over 10 ps. The trials run outside an incremental route and
+# put every pin back, so that no routed clock net loses its wires. Returns
+# the way chosen for each register that moves.
 proc advance_late_registers {registers offsets corners} {
-  set moved 0
+  set chosen [dict create]
   foreach register $registers {
     set clock_pin [$register findITerm CLK]
     set original [$clock_pin getNet]
@@ -248,15 +258,35 @@ proc advance_late_registers {registers offsets corners} {
     set best_error [tcl::mathfunc::max {*}[lmap corner $corners {expr {abs([dict get $offsets $register $corner])}}]]
     foreach way [advance_ways $register] {
       lassign $way upper own
+      set others [lrange [lmap iterm [clock_sinks_below $upper] {
+        set other [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        expr {$other eq $pin ? [continue] : $other}
+      }] 0 19]
+      set others_before [dict create]
+      foreach corner $corners {
+        dict set others_before $corner [lmap other $others {rising_arrival_at $other $corner}]
+      }
       set buffers [connect_clock_pin $register $upper $own]
       estimate_parasitics -placement
       set error 0.0
+      set shift 0.0
       foreach corner $corners {
         set offset [expr {[dict get $offsets $register $corner] + [rising_arrival_at $pin $corner] - [dict get $before $corner]}]
         set error [expr {max($error, abs($offset))}]
+        foreach other $others earlier [dict get $others_before $corner] {
+          set shift [expr {max($shift, abs([rising_arrival_at $other $corner] - $earlier))}]
+        }
+      }
+
+      # the new wire loads the upper net: wired to a branch's register
+      # buffer 105 um away, a register made the 25 others below that buffer
+      # 55 ps late at SS, so a way that moves other sinks by over 10 ps is
+      # not taken
+      if {$shift > 10.0} {
+        set error Inf
       }
       foreach buffer $buffers {
-        remove_clock_buffer $buffer
+        drop_trial_buffer $buffer
       }
       $clock_pin disconnect
       $clock_pin connect $original
@@ -268,11 +298,25 @@ proc advance_late_registers {registers offsets corners} {
     puts [format "port registers: %s %s, %.1f ps from the mean at the worse corner" \
       [$register getName] [expr {$best eq "" ? "kept" : "to [[lindex $best 0] getName][expr {[lindex $best 1] ? { with its own buffer} : {}}]"}] $best_error]
     if {$best ne ""} {
-      connect_clock_pin $register {*}$best
-      incr moved
+      dict set chosen $register $best
     }
   }
-  return $moved
+  return $chosen
+}
+
+# a buffer of a trial taken out again: its loads go back to its input net,
+# whose wires stay
+proc drop_trial_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 # the nets up to four buffers up a register's leaf tree and the gate's
@@ -322,7 +366,7 @@ proc advance_ways {register} {
   # below its branch's buffer at the centre of the branch's registers
   if {[clock_gate_of $register] eq ""} {
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^clock_\w+_registers$} [$inst getName]]} {
+      if {![regexp {^clock_\w+_registers(_far)?$} [$inst getName]]} {
         continue
       }
       set nets [list [[$inst findITerm Y] getNet]]
