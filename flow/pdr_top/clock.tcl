@@ -637,7 +637,8 @@ proc remove_clock_buffer {inst} {
 # added ahead of its first stage or taken from those it has, toward the mean
 # over all registers at both corners, by the count that leaves the least
 # error at the worse corner. A branch of input port registers takes the
-# count that leaves it earliest at FF within the window at both corners,
+# count that leaves it earliest at FF within half the window at both
+# corners, inside the port registers' own balance (0.6 of it),
 # since the inputs' hold budgets count from the mean: at 1.2 GHz the stream
 # input, moved to 12 ps after the mean at FF, took 1,352 hold buffers.
 proc rebalance_clock_branches {branches buffer steps tile_registers {input_branches {}} {window 0.0}} {

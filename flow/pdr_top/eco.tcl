@@ -11,7 +11,7 @@ remove_fillers
 # port registers and the repairs below see their arrivals on wires
 global_route -start_incremental
 rebalance_clock_branches [core_clock_branches] BUFx4_ASAP7_75t_R {35 20} [tile_register_count] \
-  stream_input [expr {0.6 * 0.05 * [get_property [get_clocks clk] period]}]
+  stream_input [expr {0.5 * 0.05 * [get_property [get_clocks clk] period]}]
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)

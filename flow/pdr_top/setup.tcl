@@ -207,8 +207,10 @@ proc balance_port_registers {inputs outputs clock tolerance buffer rounds parasi
     dict for {gate arrivals} $early_gates {
       set branch [gate_branch_arrivals $gate $all]
       if {[llength $arrivals] * 2 >= [llength $branch] && [mean_of_list $branch] < $mean - $tolerance} {
+        $gate setDoNotTouch 0
         insert_buffer -buffer_cell $buffer -load_pins [get_pins "[$gate getName]/CLK"] \
           -buffer_name port_gate_delay -net_name port_gate_delay
+        $gate setDoNotTouch 1
         lappend delayed_gates $gate
       }
     }
