@@ -617,3 +617,132 @@ clock).
      - low
      - Corrected in the plan, with the grade's figures from run 57.
      - run 57
+
+Core clock tree to a designed aim
+---------------------------------
+
+The plan of release 2.1's top tree (specification, core clock tree) was
+reviewed on the requirements, the plan and the table of the routed tops of
+release 2.0 alone (tree cells by role, branch arrivals at SS and FF, the aim
+and the cells that the layout added by cause and path class), after the
+first trials of run 66 and before the release was built. The reviewer worked
+the port window at SS, TT and FF in both grades, flat hold at FF in both
+modes across the tiles' pins and on scan links between branches, the
+five-cycle bank read at 833.3 ps, the clock gates' enables, the trunk's
+tracks, clock slew and drop on the trunk, the spares' reach and the choice
+of the 1.067 GHz grade's tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T-1
+     - The branches' tails already lie outside three quarters of the port
+       window (pair_0 +37.8 ps at SS and +44.3 ps at FF at 1.2 GHz), so a
+       scan chain's end register in a bank pair fails whatever the
+       branch's mean, and moving a late register up its tree with a buffer
+       of its own gave most of the gain back in release 2.0.
+     - high
+     - A branch's ungated registers over 60 um from their centre get a
+       register buffer of their own at the tree stage (a tile's input
+       registers at the band's south edge had hung 105 um below their
+       pair's buffer). A late port register tries every way up its tree,
+       to another leaf of its gate and, if ungated, to any ungated leaf
+       within 60 um, and keeps the one nearest the mean that moves no
+       other sink by over 10 ps (one way had made 25 registers 55 ps
+       late). Two routed rounds. The chains' ends were not moved to the
+       west strip: listed as a weakness.
+     - port window check and sign-off port skew, run 68
+   * - T-2
+     - The stream input's count and the late-register trials are chosen
+       at SS and FF, while the sign-off judges TT too, and failed there in
+       release 2.0.
+     - high
+     - The flow checks the port window at SS, TT and FF in a session of
+       its own after the ECO stage and fails the build beyond three
+       quarters of it. It failed four 1.2 GHz trials of run 66 (up to
+       +36.5 ps at FF). On release 2.0's 1.2 GHz top it reads +31.0 ps at
+       FF where the sign-off read +36.2 ps: the flow's extraction reads
+       long clock wires up to 5 ps early, which the ECO's balance at 0.6
+       of the window leaves room for.
+     - run 66, run 68
+   * - T-3
+     - Scan links between branches see up to 58 to 63 ps of skew in shift
+       mode at FF, and only the tiles' links have lockup latches.
+     - medium
+     - No lockup latches added. Hold repair covers the links (hold buffers
+       on scan links between branches, counted in the release record),
+       and flat timing checks shift mode at FF.
+     - flat timing, run 68
+   * - T-4
+     - Top-to-tile hold at FF: the north network strip reaches the north
+       tiles' pins 16.6 ps before their registers, and one arrival per
+       tile hides the tile's own skew.
+     - medium
+     - No change. Flat timing with both netlists and their parasitics
+       covers the tiles' pins in both modes.
+     - flat timing, run 68
+   * - T-5
+     - A memory input still needs about 25 ps of hold delay at FF with the
+       memory clocked a leaf tree ahead, so the saving was not shown, and
+       the advance has no bound.
+     - medium
+     - The advance is what the tap balance no longer adds below a
+       memory-only gate. Counted in run 66: memory-input hold buffers
+       2,672 to 409 (1.067 GHz) and 3,091 to 171 (1.2 GHz). The write
+       paths keep their setup in the sign-off.
+     - run 66, sign-off setup, run 68
+   * - T-6
+     - The bank read's multicycle path could hide a single-cycle stage.
+     - low
+     - The multicycle exceptions are unchanged and named by their
+       endpoints; the sign-off's exceptions check records what they cover.
+     - sign-off exceptions, run 68
+   * - T-7
+     - A memory-only gate is clocked up to 140 ps before its enable
+       registers at SS, against about 30 ps for its neighbours.
+     - medium
+     - No change. The sign-off times the gates' enables (gating checks)
+       at every corner in both modes.
+     - sign-off setup, run 68
+   * - T-8
+     - The trunk's first 45 um cross the north tile row, the stream chain
+       runs beside the keep-out, and their layers are the router's choice.
+     - low
+     - Trunk and chains are unchanged. A trial that held them to M6 and M7
+       moved no estimate and was not kept. The band's overflow is
+       measured on three seeds.
+     - run 67
+   * - T-9
+     - Leaf trees are built to 100 ps of sink slew against 60 ps at TT,
+       and a rail piece fed by one via carried 17 clock buffers in one
+       layout.
+     - medium
+     - No change to the leaf settings; the sign-off judges clock slew at
+       TT and the static drop. The rail piece is listed as a weakness
+       (Release 2.0 record, drop maps).
+     - sign-off clocks and IR, run 68
+   * - T-10
+     - A delay buffer (35 ps at SS) is larger than the half-window, and
+       the spares near port registers and memory clock pins are not
+       stated, so a late clock fix may need a new layout.
+     - low
+     - Not closed; listed as a weakness.
+     - none
+   * - T-11
+     - The aim is an estimate (382.9 ps at 937.5 ps, above the 380 ps
+       bound), the estimate reads the tiles 21 to 23 ps late, and the
+       tile pins took 440 hold buffers at 1.067 GHz against 155 at
+       1.2 GHz, so keeping the RVT tile is not shown to cost nothing.
+     - medium
+     - The aim is the south tile pairs by design, and the routed mean
+       is what the 380 ps bound judges. A trial with the 1.067 GHz tile
+       rebuilt from the RTL on LVT clock buffers (run 66) lowered the aim
+       from 382.7 to 359.0 ps but left the tile pins at 485 hold buffers
+       and added 379 cells overall, so release 1.4's tile stays.
+     - run 66

@@ -549,7 +549,8 @@ of its own: it drives its branch's clock gates directly and one buffer at
 the centre of the branch's ungated registers, and the tree builder builds
 only the trees below these, with x12 cells only at their roots. A gate that
 clocks one memory alone drives the memory's clock pin directly. Where a
-tap's load comes earlier than its latest load, delay buffers go right below
+tap's load comes earlier than its latest load (a memory's gate aside, see
+below), delay buffers go right below
 it, on a gate's output, so that they toggle only while the gate is enabled.
 A tree over the taps would have padded the earlier loads with delay that
 toggles in every cycle, and the tree builder then resized the gates' trees
@@ -573,69 +574,183 @@ A tile's registers are counted at the pin's arrival plus the tile's own
 insertion delay, midway between the minimum and maximum clock tree paths of
 its timing view at the transition that reaches the pin: 148 ps at SS and
 83 ps at FF at 20 ps for the gated tile of release 1.2 (149 and 85 ps
-before). The latest branch sets the target. Every earlier
-branch gets delay buffers (``BUFx4_ASAP7_75t_R``, about 35 ps at SS and
-20 ps at FF each) ahead of its first stage, in the number that leaves the
-least error at the worse of SS and FF. A wire takes the same time at both
-corners and a cell about 0.6 times as long at FF, so a branch of long wires
-that is balanced at SS comes late at FF, and neither corner alone can be
-the target. With whole buffers of 35 ps the branch means can come within
-about 20 ps of the target at both corners, and so within the tree builder's
-skew bound of 40 ps of each other. A branch within 20 ps of the target takes
-no buffer, since the tiles hold three quarters of the registers and delay
-on their branches moves the mean over all registers nearly as much, and
-later rounds correct only the
-branches that took buffers in the first.
+before).
 
-Before balancing, the placement estimate of run 43 gives the south tiles
-383 ps at SS, the stream input 368 ps, the east strip 351 ps, the centre
-337 ps, the bank pairs 293 to 352 ps, the north tiles 289 to 291 ps, the
-south network strip 281 ps, the west strip 278 ps and the north network
-strip 212 ps. The south tiles are the latest branch, since their tap is
-139 um from the root; the stream input takes no delay buffer and the others
-1 to 5. After balancing, the mean over all registers is 381 ps at SS and
-221 ps at FF on that estimate. The 380 ps bound holds for the routed top on
-the sign-off's parasitics, which flat timing measures.
+The aim is the south tile pairs. They are the deepest sinks: their tap is
+139 um from the root, their registers sit behind the tile's own tree, and
+three quarters of all registers lie in the tiles. On the placement estimate
+of run 66 the south pairs come at 382.7 ps at SS and 231.0 ps at FF at
+1.067 GHz, whose tile is release 1.4's with its tree on RVT buffers, and at
+356.0 and 221.1 ps at 1.2 GHz, whose tile tree is on LVT buffers. Every
+other branch gets delay buffers (``BUFx4_ASAP7_75t_R``, about 35 ps at SS
+and 20 ps at FF each) ahead of its first stage, in the number that leaves
+the least error at the worse of SS and FF. A wire takes the same time at
+both corners and a cell about 0.6 times as long at FF, so a branch of long
+wires that is balanced at SS comes late at FF, and neither corner alone can
+be the target. A branch within 20 ps of the aim takes no buffer, since
+delay on the tiles' branches moves the mean over all registers nearly as
+much, and later rounds correct only the branches that took buffers in the
+first. A branch that the estimate reads later than the aim takes none: the
+stream input at 1.2 GHz (367.4 ps), whose 340 um chain runs on M6 and M7
+once routed and came 45 ps earlier there. Release 2.0 aimed at the latest
+estimate, which at 1.2 GHz was that stream input, so every branch of that
+grade carried 11 ps of padding that the routed top did not need.
+
+The padding that remains, branch by branch, on the routed tops of run 68:
+delay buffers ahead of the branch's chain and right below its tap's loads,
+and the branch's natural arrival on the placement estimate before any
+padding (SS, ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - 1.067 GHz ahead, below
+     - natural
+     - 1.2 GHz ahead, below
+     - natural
+   * - ``centre``
+     - 2, 33
+     - 316.9
+     - 0, 59
+     - 345.9
+   * - ``east_strip``
+     - 1, 13
+     - 367.1
+     - 1, 9
+     - 353.1
+   * - ``network_north``
+     - 5, 5
+     - 213.4
+     - 4, 4
+     - 209.1
+   * - ``network_south``
+     - 3, 5
+     - 281.0
+     - 2, 4
+     - 281.3
+   * - ``pair_0``
+     - 0, 6
+     - 357.5
+     - 0, 6
+     - 358.3
+   * - ``pair_1``
+     - 2, 4
+     - 294.2
+     - 1, 3
+     - 295.7
+   * - ``pair_2``
+     - 2, 3
+     - 292.2
+     - 1, 4
+     - 293.7
+   * - ``pair_3``
+     - 1, 5
+     - 341.6
+     - 0, 6
+     - 350.5
+   * - ``stream_input``
+     - 1, 2
+     - 363.9
+     - 0, 2
+     - 367.4
+   * - ``tiles_north_east``
+     - 3, 0
+     - 288.1
+     - 3, 0
+     - 261.2
+   * - ``tiles_north_west``
+     - 3, 0
+     - 291.1
+     - 3, 0
+     - 263.8
+   * - ``tiles_south_east``
+     - 0, 0
+     - 382.1
+     - 0, 0
+     - 355.3
+   * - ``tiles_south_west``
+     - 0, 0
+     - 382.7
+     - 0, 0
+     - 356.0
+   * - ``west_strip``
+     - 2, 4
+     - 308.3
+     - 1, 5
+     - 313.3
+
+Below a tap, delay buffers go right below each load that comes earlier
+than its latest load, with one exception: a gate that clocks one memory
+alone takes no delay and sets no aim, so that the memory is clocked one
+leaf tree (an x12 root and a leaf, about 30 ps at SS and 18 ps at FF)
+ahead of the registers that write it, and at most by what the tap's padding
+would have added. A memory input holds 50 ps after the edge, against a
+feeder's clock-to-output of about 20 ps at FF. Padded level with their
+feeders, as in release 2.0, the memory inputs took 2,672 hold buffers at
+1.067 GHz and 3,091 at 1.2 GHz. The write paths, from registers beside the
+pins into a 50 ps setup, lose the advance out of about 600 ps of slack, and
+the read, 218 ps to the output on a five-cycle path, gains it.
+
+A branch's ungated registers hang below one buffer at their centre, and
+those more than 60 um from it below a second buffer at their own centre.
+Without the second buffer a tile's input registers at the band's south
+edge hung 105 um below their bank pair's buffer and came up to 93 ps after
+the branch's mean at SS, and a scan chain's end among them missed the port
+window.
 
 The router's extraction of the routed top reads the long branches earlier
 than the estimate, because their wires run on M6 and M7. The ECO stage
 therefore balances the branches once more on the extraction, toward the
 mean over all registers at both corners, by adding or taking out whole
 delay buffers, and routes those changes before anything else is repaired.
-On the routed top of run 43 the branch means then lie between 346 and
-384 ps at SS and between 200 and 223 ps at FF, and the mean over all
-registers is 365.5 ps at SS and 210.4 ps at FF on the router's extraction
-(374 and 213 ps in run 38).
+The stream input's branch takes the count that leaves it earliest at FF
+while its mean stays within half the port window at both corners (23.4 ps
+at 1.067 GHz, 20.8 ps at 1.2 GHz), because the stream's inputs count their
+hold budgets from the mean at FF. Moved to 12 ps after the mean at FF, as
+in release 2.0 at 1.2 GHz, its 256 inputs took 1,352 hold buffers.
 
 Port registers and hold
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 The port registers sit in the stream input, west strip and east strip
-branches, and the specification holds each within 5% of the period
-(46.9 ps) of the mean over all registers. The branches' means are balanced
-to 20 ps, and the routed top balances single port registers by their clock
-gate or leaf net to 35 ps, 12 ps inside the window.
+branches, and the scan chains' first and last registers wherever the chains
+end. The specification holds each within 5% of the period of the mean over
+all registers at SS, TT and FF, and the release within three quarters of
+that (35.2 ps at 1.067 GHz, 31.2 ps at 1.2 GHz). The ECO stage balances
+single port registers to 0.6 of the window at SS and FF in two routed
+rounds: an early register gets a delay buffer on its gate or leaf net, and
+a late one takes its clock from higher up. Every way up its leaf tree, to
+another leaf of its gate and, for an ungated register, to any ungated leaf
+within 60 um is tried on the placement estimate, with a buffer of the
+register's own beside it where the upper driver is over 15 um away, and
+the way that leaves the register nearest the mean at the worse corner is
+kept, unless it moves another sink of the upper net by over 10 ps. A
+session of its own then checks every port register at SS, TT and FF on the
+extraction and fails the build outside three quarters of the window. The
+flow's extraction reads long clock wires up to 5 ps earlier than the
+sign-off's: on release 2.0's 1.2 GHz top it gives +31.0 ps at FF where the
+sign-off gave +36.2 ps, which the balance at 0.6 of the window leaves room
+for.
 
 An input's hold check starts at the reference register's early arrival and
 ends at the capturing register's late arrival, with no common path credited,
 so the 5% derates cost about a tenth of the latency at FF: 22 ps for a
 222 ps tree, against 34 ps for run 21's 341 ps. With the port's driver
 (17 ps), the register's hold time (7 ps) and the uncertainty (8 ps), an
-input at the mean misses hold by about 20 ps at FF before repair, against
-32 ps on run 21's tree. The stream input branch is not aimed early: at FF
-such an aim shrinks to a few picoseconds (design review, core clock tree),
-and it would spend the port window. On the routed top of run 28 the stream
-input branch, whose 340 um of wire does not speed up at FF, came 15 ps after
-the mean at FF, and its inputs took about five hold buffers each.
+input at the mean misses hold by about 20 ps at FF before repair. The
+stream input's branch, whose 340 um of wire does not speed up at FF, is as
+early at FF as half the window at SS allows: at 1.2 GHz it takes no delay
+buffer, at 1.067 GHz one, without which it would be 50 ps early at SS.
 
 Between branches, a path is launched and captured on clocks that share the
-trunk and, for most, the root. Their skew, within the 40 ps bound, and the
-derates on the rest of both clock paths are repaired by hold buffers where
-a path is shorter than both. Scan shift runs the same tree at 10 ns, so
-setup is trivial there. Chains are ordered by clock gate within short
-stretches of their columns, so most links stay inside one gate's leaves.
-Where a chain leaves a tile, the lockup latch (transparent while the clock is
-low) holds the bit for half a period.
+trunk and, for most, the root. Their skew and the derates on the rest of
+both clock paths are repaired by hold buffers where a path is shorter than
+both. Scan shift runs the same tree at 10 ns, so setup is trivial there.
+Chains are ordered by clock gate within short stretches of their columns,
+so most links stay inside one gate's leaves. Where a chain leaves a tile,
+the lockup latch (transparent while the clock is low) holds the bit for
+half a period.
 
 Crossings
 ~~~~~~~~~
