@@ -222,6 +222,18 @@ check-design-grades:
 	@$(call run_check,$(CHECKS)/design_grades.log, \
 	  python3 scripts/design_grades.py design.json designs/pdr_top_1200.json designs/pdr_tile.json designs/pdr_tile_1200.json)
 
+# the routed top's clock tree by role, branch and aim, and its hold buffers
+# by path, read from another build and written elsewhere by CLOCK_BUILD,
+# CLOCK_POWER and CLOCK_REPORT
+CLOCK_BUILD ?= $(pdr_top_build)
+CLOCK_POWER ?= $(SIGNOFF_OUT)/$(PDR_TOP_LEVEL)/power/instances.tsv
+CLOCK_REPORT ?= $(CHECKS)/clock/$(PDR_TOP_LEVEL)_clock.txt
+.PHONY: pdr_top-clock-table
+pdr_top-clock-table:
+	@$(call run_check,$(basename $(CLOCK_REPORT)).log, \
+	  python3 scripts/clock_table.py --layout $(CLOCK_BUILD) --power $(CLOCK_POWER) \
+	  --label '$(PDR_TOP_LEVEL) in $(CLOCK_BUILD)' --report $(CLOCK_REPORT))
+
 # power of the tile by unit, kind and register group, the memories' enables
 # against the schedule and the top's own cells by kind, from the sign-off's
 # per-instance power and the workload's activity; POWER_SIGNOFF, POWER_BUILD
