@@ -550,8 +550,8 @@ the centre of the branch's ungated registers, and the tree builder builds
 only the trees below these, with x12 cells only at their roots. A gate that
 clocks one memory alone drives the memory's clock pin directly. Where a
 tap's load comes earlier than its latest load (a memory's gate aside, see
-below), delay buffers go right below
-it, on a gate's output, so that they toggle only while the gate is enabled.
+below), delay buffers go right below it, on a gate's output, so that they
+toggle only while the gate is enabled.
 A tree over the taps would have padded the earlier loads with delay that
 toggles in every cycle, and the tree builder then resized the gates' trees
 to larger, faster cells. The stream input's branch takes the gate of the
@@ -1372,12 +1372,11 @@ repair then paid for in cell sizes. The tile's tree now takes LVT buffers
 in both grades' flows (the 1.067 GHz grade's tile is release 1.4's and
 keeps its RVT tree). The tile's mean insertion falls to 152 ps and the
 weights and the lanes stand within 0.2 ps of each other. At the top every
-branch is balanced toward the latest one. That was a tile pair, whose own
-tree counts in, at 388.9 ps. With the faster tile tree the latest branch is
-the stream input at the west edge, at 367.4 ps, and every branch's aim falls
-by 21.5 ps. Over every register of both levels the mean insertion at SS is
-340.1 ps in the 1.2 GHz grade and 368.2 ps in the 1.067 GHz grade, against
-the bound of 380 ps (flat timing, run 62).
+branch is balanced toward the south tile pairs (core clock tree, balance),
+whose own tree counts in: 382.7 ps on the placement estimate in the
+1.067 GHz grade and, with the faster tile tree, 356.0 ps in the 1.2 GHz
+grade. Release 2.0 aimed at the latest estimate, which in the 1.2 GHz grade
+was the stream input at 367.4 ps.
 
 A metal-only fix costs 51 to 66 ps at SS when its spare stands 20 to 30 um
 from the path (design review, spare cells and metal-only changes). In the

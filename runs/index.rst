@@ -736,3 +736,25 @@ route; where two figures stand, they are before and after its repair.
      - 0
      - -
      - top_metal_eco_grades.rst
+   * - 66
+     - a38a434 to 8a46e33
+     - top
+     - trials of the top's tree on release 2.0's placements, both grades, to the port window check: memory gates unpadded, the aim, the stream input's count, layers, a balance on global routes, late-register trials, far ungated registers, the 1.067 GHz tile on LVT clock buffers; the check failed four 1.2 GHz trials (up to +36.5 ps at FF)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_1.rst
+   * - 67
+     - 8a46e33
+     - top
+     - placer seeds 2 and 3 of both grades to detailed routing, 4 threads
+     - -
+     - -
+     - -
+     - 74, 74 and 42, 43; 82, 97 and 52, 73
+     - 0
+     - -
+     - release_2_1.rst

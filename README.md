@@ -13,84 +13,94 @@ sequencer and an AHB-Lite slave on a 250 MHz fabric clock.
 
 ## Status
 
-Releases are named by their commit. Release 2.0 is commit 2708f88. It
+Releases are named by their commit. Release 2.1 is commit 15deea5. It
 carries two speed grades from one RTL and one flow: 1.067 GHz (levels
 `pdr_tile` and `pdr_top`) and 1.2 GHz (levels `pdr_tile_1200` and
-`pdr_top_1200`, built with `GRADE=1200` into `build/grade_1200`), which chip integration can drop in for each other: the
-outlines, ports, pin order, keep-out, band arrangement and spare cells are
-the same, and the top's abstract and pin-order file of the two grades are
-equal byte for byte (run 63). `make signoff` built both grades from
-nothing in a clean clone of 2708f88 and passed the whole sign-off of all
-four levels and every project check (run 62), and `signoff run
---release` gave SIGNOFF PASS on all four there (run 64). The RTL
-did not change, so the 1.067 GHz grade is release 1.4.1's build (release
-1.4's tile, built from its commit into `build/base`, with the metal-only
-change). Release 1.4.1 is 0073f28, 1.4 is 3f8f013, 1.3 is 873e1ce, 1.2 is
-6419145, 1.1 is 7223930 and 1.0 is b49993b. CI passed on a clean clone of
-2708f88 with an empty HOME in 700 s, both grades' early checks included
-(450 to 524 s for the 1.067 GHz grade alone before). The commits after
-2708f88 change only documents, run records, this README and the hand-off
-comparison's fault case, which is not part of `make signoff`. Each release
-has a record under `runs/` (Release 2.0, Release 1.4.1 and earlier).
+`pdr_top_1200`, built with `GRADE=1200` into `build/grade_1200`), which
+chip integration can drop in for each other: the outlines, ports, pin
+order, keep-out, band arrangement and spare cells are the same, and the
+top's abstract and pin-order file of each grade are equal byte for byte to
+release 2.0's (run 70). `make signoff` built both grades from nothing in a
+clean clone of 15deea5 and passed the whole sign-off of all four levels and
+every project check (run 68), and `signoff run --release` gave SIGNOFF PASS
+on all four there (run 69). Release 2.0 is 2708f88, 1.4.1 is 0073f28, 1.4
+is 3f8f013, 1.3 is 873e1ce, 1.2 is 6419145, 1.1 is 7223930 and 1.0 is
+b49993b. Each release has a record under `runs/` (Release 2.1 and
+earlier).
 
-The 1.2 GHz grade is synthesized at its own period, which closes the tile's
-datapath (49 to 126 ps short at 833.3 ps on release 1.4's netlist) for 2.5%
-more synthesized area, and the tile's clock tree now takes LVT buffers,
-which lowers the tile's insertion from 183 to 152 ps, levels the weights'
-clock with the correlator lanes', and lowers the aim to which the top
-balances its branches. The top's ECO stage now keeps port registers inside
-the window at FF as well as SS. The plan was reviewed before the grade was
-built (design review, speed grade 1.2 GHz). The top's metal-only stage now
-passes its equivalence step: the tiles' `scan_in` pins, which the RTL ties
-off, are tied to 0 in the comparison's copy, and every other pin is
-compared (Release 2.0 record).
+Release 2.1 changes the top's clock tree in both grades. A gate that clocks
+a memory alone is no longer padded up to its tap's latest load, so each
+memory is clocked a leaf tree ahead of its feeders, which took 2,672 and
+3,091 hold buffers at the memories' inputs before. The branch balance aims
+at the south tile pairs, the deepest sinks, instead of the latest estimate.
+The stream input's branch stays as early at FF as the port window allows,
+where its inputs count their hold budgets from. Ungated registers far from
+their branch's centre get a buffer of their own, late port registers are
+moved up their tree by trial, and the flow checks the port window at SS,
+TT and FF and fails the build outside three quarters of it. The plan was
+reviewed before the release was built (design review, core clock tree to a
+designed aim). The top's metal-only stage and its refusals now run in both
+grades, with a trial change that finds its cells by query, and the 1.2 GHz
+levels have design files of their own, so that the sign-off's activity run
+counts the grade's clock edges.
+
+The release's goals against release 2.0 are met only in part: the cells
+that the top's layout adds fell by 20.4% at 1.2 GHz and by 13.9% at
+1.067 GHz, against a goal of 15%, and the top's own power rose by 0.6% and
+2.6%, against a goal of 5% less (Release 2.1 record, goals missed).
 
 Open (see `signoff/pending`): the top's global route still reports edges
 over the capacity that is left after the router's 25% reduction, in both
-grades: 29/28, 65/63 and 39/51 tracks before and after repair with placer
-seeds 1 to 3 at 1.067 GHz, 88/78, 85/85 and 69/90 at 1.2 GHz, all with free
-tracks and with no violation after detailed routing.
+grades: 48/47, 74/74 and 42/43 tracks before and after repair with placer
+seeds 1 to 3 at 1.067 GHz, 126/128, 82/97 and 52/73 at 1.2 GHz, all with
+free tracks and with no violation after detailed routing.
 
-Weaknesses that no check fails: at 1.2 GHz, 102 of the tile's 2,820
-register inputs cannot take an AND2 spare from their nearest group and keep
-setup, so a late fix there needs a new layout (11 at 1.067 GHz); a fix made
-by metal in one grade's tile applies to that grade alone; the 1.2 GHz tile
-fills 59.4% of the shared outline (58.0% at 1.067 GHz; past 62% the grade
-would need its own outline); the top's tree pads every branch toward the
-latest, now the stream input's at the west edge; a used spare flip-flop is
-outside the scan chains and has no reset of its own; the ties of the spares
-have no load limit in the kit's Liberty; a change's gates are mapped one at
-a time; the DRC deck judges a random fifth of the top's windows in each
-draw. The design has 121,567 synthesized cells in all at 1.067 GHz and
-125,747 at 1.2 GHz.
+Weaknesses that no check fails: the flow's extraction reads long clock
+wires up to 5 ps earlier than the sign-off's, which the port registers'
+balance at 0.6 of the window must cover; the scan chains' ends lie in any
+branch, and the port window holds them only by moving them up their trees;
+a delay buffer is larger than half the window, so a late clock fix there
+may need a new layout; at 1.2 GHz, 102 of the tile's 2,820 register inputs
+cannot take an AND2 spare from their nearest group and keep setup (11 at
+1.067 GHz); a fix made by metal in one grade's tile applies to that grade
+alone; the 1.2 GHz tile fills 59.4% of the shared outline (58.0% at
+1.067 GHz; past 62% the grade would need its own outline); a used spare
+flip-flop is outside the scan chains and has no reset of its own; the ties
+of the spares have no load limit in the kit's Liberty; a change's gates are
+mapped one at a time; the DRC deck judges a random fifth of the top's
+windows in each draw. The design has 121,567 synthesized cells in all at
+1.067 GHz and 125,747 at 1.2 GHz.
 
 ## Targets and results
 
 Figures name their run (`runs/index.rst`); sign-off figures are the
-command's own. The 1.067 GHz column is release 1.4.1's layout, rebuilt in
-run 62 with the figures of run 51.
+command's own. Both columns are release 2.1's build in a clean clone
+(run 68); the 1.067 GHz grade's tile is release 1.4's with the metal-only
+change.
 
 | Target | Limit | 1.067 GHz | 1.2 GHz | Run |
 |---|---|---|---|---|
-| Core clock, tile | the grade's period at SS | setup +34.4 ps, hold +11.8 ps | setup +33.7 ps, hold +10.3 ps | 62 |
-| Core clock, top | the grade's period at SS | setup +52.0 ps, hold +9.5 ps | setup +42.5 ps, hold +6.2 ps | 62 |
-| Flat timing, both levels | met in both modes | setup +34.4 ps at SS, hold +6.7 ps (func) and +7.4 ps (shift) at FF | setup +33.7 ps at SS, hold +6.2 ps in both modes at FF | 62 |
-| Clock tree, core clock | port registers within 5% of the period; mean insertion at SS at most 380 ps | mean 368.2 ps at SS, 214.1 ps at FF; port skew 11.9 ps (limit 46.9) | mean 340.1 ps at SS, 201.9 ps at FF; port skew 36.2 ps (limit 41.7) | 62 |
-| Patch interval, 16 passes | at most 17,500 cycles | 17,440 | 17,440 (14.5 us) | bench `workload`, 62 |
-| Tile outline | 2:1, 58% at the RTL freeze, at most 3,700 um2 | 85.32 x 42.66 um (3,640 um2), 58.0% of synthesized and spare cells | the same outline, 59.4% | layout check, 62 |
-| Top outline | about 5:2, at most 123,000 um2 | 551.72 x 221.40 um (122,150 um2), 136 um band | the same | 62 |
-| Keep-out | 4% of the top, all layers | 3.98% (84.24 x 57.78 um), M1 to M9 and the bump layer | the same | layout check, 62 |
-| Tile channels | at most 10 um | 7.99 to 8.04 um | the same | layout check, 62 |
-| SLVT share | at most 32% a level | tile 2.6% placed, 3.1% routed; top 3.8%, 0.1% | tile 4.0%, 4.3%; top 7.1%, 4.1% | layout check and flow, 62 |
-| Static IR drop | 1% tile, 2% top | tile 0.29%, top 1.46% (estimate) | tile 0.31%, top 1.33% (estimate) | 62 |
-| Power | | 99.33 mW: tiles 8 x 5.43, top's own cells 6.86, memories 49.02 (estimate) | 112.37 mW: 8 x 6.18, 8.09, 54.87 | 62 |
+| Core clock, tile | the grade's period at SS | setup +34.4 ps, hold +11.8 ps | setup +33.7 ps, hold +10.3 ps | 68 |
+| Core clock, top | the grade's period at SS | setup +66.4 ps, hold +10.4 ps | setup +63.6 ps, hold +10.8 ps | 68 |
+| Flat timing, both levels | met in both modes; hold at least +5 ps at FF | setup +34.4 ps at SS, hold +10.4 ps in both modes at FF | setup +33.7 ps at SS, hold +10.3 ps in both modes at FF | 68 |
+| Clock tree, core clock | port registers within 5% of the period (release: three quarters of it, 35.2 and 31.2 ps, at SS, TT and FF); mean insertion at SS at most 380 ps | mean 368.5 ps at SS (320.8 to 406.2), 214.2 ps at FF; port skew 17.5, 8.6, 6.8 ps at SS, TT, FF | mean 338.8 ps at SS (264.1 to 384.3), 200.9 ps at FF; port skew 29.9, 26.0, 25.3 ps | 68 |
+| Patch interval, 16 passes | at most 17,500 cycles | 17,440 | 17,440 (14.5 us) | bench `workload`, 68 |
+| Tile outline | 2:1, 58% at the RTL freeze, at most 3,700 um2 | 85.32 x 42.66 um (3,640 um2), 58.0% of synthesized and spare cells | the same outline, 59.4% | layout check, 68 |
+| Top outline | about 5:2, at most 123,000 um2 | 551.72 x 221.40 um (122,150 um2), 136 um band | the same | 68 |
+| Keep-out | 4% of the top, all layers | 3.98% (84.24 x 57.78 um), M1 to M9 and the bump layer | the same | layout check, 68 |
+| Tile channels | at most 10 um | 7.99 to 8.04 um | the same | layout check, 68 |
+| SLVT share | at most 32% a level | tile 2.6% placed, 3.1% routed; top 3.8%, 0.2% | tile 4.0%, 4.3%; top 7.1%, 10.3% | layout check and flow, 68 |
+| Static IR drop | 1% tile, 2% top | tile 0.29%, top 1.25% (estimate) | tile 0.31%, top 1.33% (estimate) | 68 |
+| Power | | 99.50 mW: tiles 8 x 5.43, top's own cells 7.03, memories 49.02 (estimate) | 112.42 mW: 8 x 6.18, 8.13, 54.87 | 68 |
+| Cells added by the top's layout | release goal: 15% fewer than release 2.0 | 10,866, 13.9% fewer than 12,620 (missed) | 14,080, 20.4% fewer than 17,678 | 68 |
+| Top's own power | release goal: 5% less than release 2.0 | 7.03 mW against 6.86 (missed) | 8.13 mW against 8.09 (missed) | 68 |
 | Spare cells | | tile 240 (21.7 um2), top 270 (24.4 um2) | the same | `runs/spares` |
 | Spare reach, tile | | 99.6% of register inputs keep setup with an AND2 | 96.4% | `make pdr_tile-spare-reach` |
-| Band routing | no global-route overflow | 29/28 (65/63, 39/51 on seeds 2 and 3) | 88/78 (85/85, 69/90) | open; 48, 49; 60, 58 |
-| Coverage | 90% of lines and branches | tile 99.1%, 98.3%; top 98.2%, 97.6% | the same RTL, the same | 62 |
-| Mutants | the specification's bars | tile 100% (control 100%); top 90% (control 95%) | the same | 62 |
-| Tile cells | estimate 27,000 | 12,683 synthesized (release 1.4's netlist), 240 spares | 13,209 synthesized, 240 spares | 62 |
-| Top's own cells | estimate 18,000 | 20,103 synthesized, 32,618 placed | 20,075 synthesized, 37,610 placed | 62 |
+| Band routing | no global-route overflow | 48/47 (74/74, 42/43 on seeds 2 and 3) | 126/128 (82/97, 52/73) | open; 68, 67 |
+| Coverage | 90% of lines and branches | tile 99.1%, 98.3%; top 98.2%, 97.6% | the same RTL, the same | 68 |
+| Mutants | the specification's bars | tile 100% (control 100%); top 90% (control 95%) | the same | 68 |
+| Tile cells | estimate 27,000 | 12,683 synthesized (release 1.4's netlist), 240 spares | 13,209 synthesized, 240 spares | 68 |
+| Top's own cells | estimate 18,000 | 20,103 synthesized, 30,872 routed | 20,075 synthesized, 34,029 routed | 68 |
 
 ## Building and testing
 
@@ -129,7 +139,11 @@ compares the tile's RTL with a release (`REFERENCE`, 7223930 by default).
 the routed top's clock arrivals by clock-gate branch and the flow's hold
 slack against the sign-off's, and `make pdr_top-cells` counts the cells that
 the layout added by step, place and path, with the top's own power by group
-from the sign-off's power of each cell. `make pdr_top-groute` runs the
+from the sign-off's power of each cell. `make pdr_top-clock-table` gives
+the routed top's clock tree by role and branch, the aim that the balance
+used and the hold buffers by the path they stand on, and the flow's own
+check of the port registers' window at SS, TT and FF writes
+`reports/6_eco.port_window`. `make pdr_top-groute` runs the
 route stage's global routing alone, to judge a floorplan before detailed
 routing, and `scripts/band_wiring.py` writes the band's wiring table from
 `build/pdr_top/reports/wiring_3_place.txt` (made by that name) and, with a
