@@ -8,10 +8,17 @@ ports, registers and behaviour are given in the interface document
 the macro and what it can expect from it.
 
 Every measured figure below names the run that made it, as numbered in the
-run table (Runs). Release 2.0 is commit 2708f88: run 62 built both speed
-grades from a clean clone and signed off all four levels, and run 63 wrote
-both grades' hand-off views from that build and read them back (speed
-grades, below). Release 1.4.1 is commit 0073f28: run 51 built it from a
+run table (Runs). Release 2.1 is commit 15deea5: run 68 built both speed
+grades from a clean clone and signed off all four levels, and run 70 wrote
+both grades' hand-off views from that build, read them back and found each
+grade's abstract and pin order equal to release 2.0's byte for byte.
+Release 2.1 changed only the top's clock tree inside the macro: the clock
+pin, the ports and everything an integrator places against are release
+2.0's, and what moves is in the figures (port registers' window, insertion
+delay, power and drop in the speed grades' table). Release 2.0 is commit
+2708f88: run 62 built both speed grades from a clean clone and signed off
+all four levels, and run 63 wrote both grades' hand-off views from that
+build and read them back (speed grades, below). Release 1.4.1 is commit 0073f28: run 51 built it from a
 clean clone and signed off both levels, and run 52 wrote the hand-off views
 from that build and read them back. Run 43 is the sign-off of release 1.3
 (commit 873e1ce) and run 44 its hand-off; run 48 is the sign-off of release
@@ -70,20 +77,20 @@ for the 1.2 GHz grade, under the same file names. What differs is below.
      - 234.4 ps
      - 208.3 ps
    * - port registers' window (5% of the period)
-     - 46.9 ps, 11.9 ps measured (run 54)
-     - 41.7 ps, 36.2 ps measured (run 62)
+     - 46.9 ps; 17.5, 8.6 and 6.8 ps measured at SS, TT and FF (run 68)
+     - 41.7 ps; 29.9, 26.0 and 25.3 ps measured (run 68)
    * - mean insertion delay of ``clk`` at SS, flat timing
-     - 368.2 ps (run 54)
-     - 340.1 ps (run 62)
+     - 368.5 ps (run 68)
+     - 338.8 ps (run 68)
    * - mean insertion delay of ``clk`` at FF, flat timing
-     - 214.1 ps (run 54)
-     - 201.9 ps (run 62)
+     - 214.2 ps (run 68)
+     - 200.9 ps (run 68)
    * - power on the workload, memories at their estimates
-     - 99.33 mW (run 54)
-     - 112.37 mW (run 62)
+     - 99.50 mW (run 68)
+     - 112.42 mW (run 68)
    * - static IR drop, top and tile
-     - 1.46% and 0.29% (run 54)
-     - 1.33% and 0.31% (run 62)
+     - 1.25% and 0.29% (run 68)
+     - 1.33% and 0.31% (run 68)
    * - timing views
      - ``pdr_top_slow.lib``, ``pdr_top_fast.lib`` of the grade
      - the same names, written at the grade's constraints

@@ -758,3 +758,36 @@ route; where two figures stand, they are before and after its repair.
      - 0
      - -
      - release_2_1.rst
+   * - 68
+     - 15deea5
+     - all four
+     - make signoff on a clean clone, both grades, 4,682 s: all four levels SIGNOFF PASS, every project check passes, both grades' top metal-only stages and refusals included; port skew 17.5/8.6/6.8 and 29.9/26.0/25.3 ps at SS/TT/FF
+     - +34.4, +66.4; +33.7, +63.6
+     - 0
+     - +11.8, +10.4; +10.3, +10.8
+     - 48, 47; 126, 128
+     - 0
+     - 2,372, 4,859; 2,397, 5,099
+     - release_2_1.rst
+   * - 69
+     - 15deea5
+     - all four
+     - signoff run --release on the clone of run 68: all four levels PASS
+     - +34.4, +66.4; +33.7, +63.6
+     - 0
+     - +11.8, +10.4; +10.3, +10.8
+     - 48, 47; 126, 128
+     - 0
+     - -
+     - release_2_1.rst
+   * - 70
+     - 15deea5
+     - top
+     - make handoff handoff-check of both grades and make handoff-grades on run 68's build: 11 of 11 each, the grades' abstracts and pin order equal; each grade's abstract and pin-order file equal to release 2.0's byte for byte
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_1.rst
