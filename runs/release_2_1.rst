@@ -354,8 +354,9 @@ of run 63: equal byte for byte in both grades; a pin-order file with one
 edited row differs.
 
 CI (``make ci``) passed on a clean clone of 03f3366 with an empty HOME in
-958 s, beside run 69's release runs; it now runs the 1.2 GHz grade's bench
-at its own clock as well (524 to 700 s for release 2.0).
+958 s, beside run 69's release runs, and on 02c9839 in 566 s with the
+machine otherwise quiet; it now runs the 1.2 GHz grade's bench at its own
+clock as well (524 to 700 s for release 2.0).
 
 Failed or unchecked
 -------------------

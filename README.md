@@ -26,8 +26,9 @@ every project check (run 68), and `signoff run --release` gave SIGNOFF PASS
 on all four there (run 69). Release 2.0 is 2708f88, 1.4.1 is 0073f28, 1.4
 is 3f8f013, 1.3 is 873e1ce, 1.2 is 6419145, 1.1 is 7223930 and 1.0 is
 b49993b. CI passed on a clean clone of 03f3366 with an empty HOME in
-958 s, beside the release runs; it now also runs the 1.2 GHz grade's bench
-at its own clock (524 to 700 s for release 2.0). The commits after 15deea5
+958 s, beside the release runs, and on 02c9839 in 566 s with the machine
+otherwise quiet; it now also runs the 1.2 GHz grade's bench at its own
+clock (524 to 700 s for release 2.0). The commits after 15deea5
 change only documents, run records, this README and the pictures, and add
 `make pdr_top-clock-table`, which `make signoff` does not use. Each release
 has a record under `runs/` (Release 2.1 and earlier).
