@@ -83,8 +83,10 @@ module pdr_sequencer
   // patch phases
   assign read_last_pass = read_pass_q == cfg_passes - 6'd1;
   assign write_last_pass = write_pass_q == cfg_passes - 6'd1;
+  // a read-out ends when its last beat has left the port, not at its last
+  // bank read: both the idle state and the next first pass wait for it
   assign idle = !hist_full_q & !read_active_q & !write_active_q & !readout_active_q & !unsent_q;
-  assign ready_to_start = cfg_configured & hist_full_q & !read_active_q & !write_active_q & !readout_active_q;
+  assign ready_to_start = cfg_configured & hist_full_q & !read_active_q & !write_active_q & !readout_active_q & !unsent_q;
   assign copy_point = idle | ready_to_start;
   assign start = ready_to_start & !apply_wait;
   assign status_busy = !idle;
