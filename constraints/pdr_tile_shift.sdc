@@ -5,8 +5,10 @@ create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift mode holds the scan enable high
-set_case_analysis 1 [get_ports scan_en]
+# the scan enable is left free: held at 1, it would let the timer pass no
+# clock edge through a clock gate and leave every register behind one
+# untimed. Free, it is timed by its own budget below, and the functional
+# paths are timed at the shift clock as well
 
 source [file join [file dirname [info script]] pdr_common.sdc]
 

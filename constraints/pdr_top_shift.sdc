@@ -11,8 +11,10 @@ create_clock -name ahb_hclk -period $fabric_period [get_ports ahb_hclk]
 set_clock_uncertainty -setup 100 [get_clocks ahb_hclk]
 set_clock_uncertainty -hold 8 [get_clocks ahb_hclk]
 
-# shift mode holds the scan enable high
-set_case_analysis 1 [get_ports scan_en]
+# the scan enable is left free: held at 1, it would let the timer pass no
+# clock edge through a clock gate and leave every register behind one
+# untimed. Free, it is timed by its own budget below, and the functional
+# paths are timed at the shift clock as well
 
 source [file join [file dirname [info script]] pdr_common.sdc]
 
