@@ -178,6 +178,7 @@ checks:
 	$(SIGNOFF) run signoff/pdr_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_pdr_tile
 
 ci: checks $(CI_TARGETS) $(if $(PDR_TILE_PLACED_NETLIST),pdr_tile-equiv-placed,pdr_tile-equiv) early
+	$(MAKE) SHIFT_CLOCKS_FROM=synth check-shift-clocks check-shift-clocks-fault
 	$(MAKE) OUTLINE=compact pdr_top-early
 	$(MAKE) GRADE=1200 BUILD=$(GRADE_1200_BUILD) ci-grade
 
@@ -204,14 +205,14 @@ signoff-grade: $(SIGNOFF_TARGETS)
 	status=0; \
 	$(SIGNOFF) run signoff/$(PDR_TILE_LEVEL).toml || status=1; \
 	$(SIGNOFF) run signoff/$(PDR_TOP_LEVEL).toml || status=1; \
-	$(MAKE) -k check-layout check-scan check-xprop check-flat check-rail-vias $(PDR_TILE_SIGNOFF_CHECKS) $(PDR_TOP_SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) -k check-layout check-scan check-xprop check-flat check-rail-vias check-shift-clocks $(PDR_TILE_SIGNOFF_CHECKS) $(PDR_TOP_SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 # the compact top beside its grade's tile, which signoff-grade has signed off
 signoff-outline: $(SIGNOFF_TARGETS)
 	status=0; \
 	$(SIGNOFF) run signoff/$(PDR_TOP_LEVEL).toml || status=1; \
-	$(MAKE) OUTLINE=$(OUTLINE) -k check-layout-top check-scan-top check-flat check-rail-vias $(PDR_TOP_SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) OUTLINE=$(OUTLINE) -k check-layout-top check-scan-top check-flat check-rail-vias check-shift-clocks-top $(PDR_TOP_SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 handoff: $(HANDOFF_FILES)

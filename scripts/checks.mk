@@ -100,6 +100,32 @@ check-xprop-tile-gates:
 	  $(tile_xprop) --netlist $(XPROP_TILE_NETLIST) --models $(KIT_MODELS) \
 	  --out $(CHECKS)/xprop_tile/gates --sim '$(call netlist_sim,$(CHECKS)/xprop_tile/gates/files.f,pdr_tile_xprop_bench)')
 
+# every register of each level takes a clock edge in the shift mode, and a
+# register behind a clock gate has its shift hold and setup paths, on the
+# sign-off's netlist of the level; SHIFT_CLOCKS_FROM=synth takes the
+# synthesized netlists, which CI has. The fault target adds the case
+# analysis of scan_en at 1 to the top's shift constraints and must fail
+SHIFT_CLOCKS_FROM ?= signoff
+shift_clocks_netlist.signoff = $(SIGNOFF_OUT)/$(1)/layout/final.v
+shift_clocks_netlist.synth = $(if $(filter pdr_tile%,$(1)),$(PDR_TILE_NETLIST),$(PDR_TOP_NETLIST))
+shift_clocks = $(call run_check,$(CHECKS)/shift_clocks/$(1).log, \
+  CLOCK_LIBS='$(LIB_SS) $(MEMORY_LIBS) $(if $(filter pdr_top,$(2)),$(PDR_TOP_TILE_LIB_SS))' \
+  CLOCK_NETLIST=$(call shift_clocks_netlist.$(SHIFT_CLOCKS_FROM),$(if $(filter pdr_top,$(2)),$(PDR_TOP_LEVEL),$(PDR_TILE_LEVEL))) \
+  CLOCK_TOP=$(2) CLOCK_SDC=$(3) CLOCK_MODE=shift CLOCK_REPORT=$(CHECKS)/shift_clocks/$(1).paths \
+  $(STA) scripts/shift_clocks.tcl)
+.PHONY: check-shift-clocks check-shift-clocks-tile check-shift-clocks-top check-shift-clocks-fault
+check-shift-clocks: check-shift-clocks-tile check-shift-clocks-top
+check-shift-clocks-tile:
+	@$(call shift_clocks,$(PDR_TILE_LEVEL)_$(SHIFT_CLOCKS_FROM),pdr_tile,$(PDR_TILE_SHIFT_SDC))
+check-shift-clocks-top:
+	@$(call shift_clocks,$(PDR_TOP_LEVEL)_$(SHIFT_CLOCKS_FROM),pdr_top,$(PDR_TOP_SHIFT_SDC))
+check-shift-clocks-fault:
+	@mkdir -p $(CHECKS)/shift_clocks
+	@printf 'source %s\nset_case_analysis 1 [get_ports scan_en]\n' $(abspath $(PDR_TOP_SHIFT_SDC)) > $(CHECKS)/shift_clocks/held.sdc
+	@if ( $(call shift_clocks,$(PDR_TOP_LEVEL)_$(SHIFT_CLOCKS_FROM)_held,pdr_top,$(CHECKS)/shift_clocks/held.sdc) ); then \
+	  echo "FAIL check-shift-clocks-fault: the check passed with scan_en held at 1"; exit 1; else \
+	  echo "PASS check-shift-clocks-fault: the check fails with scan_en held at 1"; fi
+
 # flat timing of the top with every tile, from the sign-off's netlists and
 # parasitics of both levels, one mode and corner a session (make -k -j3)
 FLAT_MODES := func shift
