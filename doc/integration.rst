@@ -196,10 +196,12 @@ without the sign-off's own procedures.
      - ``u_ahb_regs.staged_penalty[0]$_DFFE_PP_/CLK``
      - 40
 
-Note that OpenSTA passes no rising clock edge through a clock gate whose test
-enable is held high, so with the shift constraints it leaves the registers
-behind the clock gates untimed. The project's flat timing therefore times the
-shift mode with ``scan_en`` free.
+The shift constraints leave ``scan_en`` free: held high, it would let the
+timer pass no rising clock edge through a clock gate and leave every
+register behind one untimed. Free, it lets the shift mode time every
+register, and the functional paths as well, at the 10 ns shift clock; the
+check ``check-shift-clocks`` (Renfrew-PDR flow reference) asks for a hold
+and a setup path into each register behind a clock gate.
 
 Pins
 ----
@@ -291,7 +293,18 @@ Clocks
      - 100 ps, 8 ps
      - AHB-Lite slave, staged configuration, patch count, chain 8
 
-The two clocks are asynchronous and need no relation of phase or frequency.
+The two clocks are asynchronous and need no relation of phase. The fabric
+clock has a lowest frequency, which the patch done handshake sets: from one
+request to the next it takes at most eight fabric and eight core cycles (a
+two-stage synchronizer and a register each way, and the phase of each
+crossing), and the core holds one raised request and one more finished
+patch, so every patch is counted while a handshake fits into the shortest
+patch interval. At one pass a patch, with neither stream stalling, patches
+end 17,448 - 15 x 1,024 = 2,088 core cycles apart, so every patch is counted
+while 8 fabric periods + 8 core periods <= 2,088 core periods, that is with
+a fabric clock of at least 4.11 MHz at 1.067 GHz and 4.62 MHz at 1.2 GHz
+(derived from the RTL, not simulated). A slower or stopped fabric clock
+loses counts: of the patches that end meanwhile, at most two are counted.
 Every signal that crosses between them passes a two-stage
 synchronizer (the apply and patch done handshakes and the status bits), or is
 a staged configuration value that stays still while the synchronized apply
@@ -401,7 +414,9 @@ and wires by 5% early and late.
      - 10 ns to its synchronizer, no hold check
 
 In the shift mode every budget is a quarter of the 10 ns period. ``scan_en``
-is constant in the constraints of each mode, so its budgets time no path.
+is held at 0 in the functional constraints, where its budget times no path,
+and is free in the shift constraints, where its budget times its paths to
+the scan inputs' selects and the clock gates.
 
 Resets
 ------
@@ -421,7 +436,8 @@ Resets
        registers and one more for the logic and the tiles
    * - ``ahb_hresetn``, active low
      - ``ahb_hclk``
-     - synchronous to ``ahb_hclk``, timed as an ``ahb_`` input
+     - asserted at any time, released synchronously to ``ahb_hclk``; the
+       release is timed as an ``ahb_`` input
      - no synchronizer; it resets the fabric registers at the next rising
        edge of ``ahb_hclk``
 
@@ -441,15 +457,17 @@ Resets) gives what each reset clears.
      - During a core reset
      - During a fabric reset
    * - ``hist_tready``
-     - 0 by the second rising edge of ``clk`` after ``rst_n`` falls; after
+     - 0 after the second rising edge of ``clk`` after ``rst_n`` falls; after
        the release it stays 0 until the core has copied a configuration
      - unchanged
    * - ``res_tvalid``
-     - 0 by the second rising edge of ``clk`` after ``rst_n`` falls, until
+     - 0 after the second rising edge of ``clk`` after ``rst_n`` falls, until
        the logic has left reset
      - unchanged
    * - ``res_tlast``
-     - 0 while the logic is in reset
+     - 0 from the fourth rising edge of ``clk`` after ``rst_n`` falls until
+       the next beat; like ``res_tdata``, to be ignored while ``res_tvalid``
+       is 0
      - unchanged
    * - ``res_tdata``
      - no defined value, to be ignored while ``res_tvalid`` is 0
@@ -477,7 +495,8 @@ Scan
 The macro has no test mode pin. ``scan_en`` selects the scan input of every
 scan flip-flop and is the test enable of every clock gate, so while it is
 high every gated clock runs. It is static in each mode: 0 in the functional
-mode and 1 in the shift mode, in which both clock pins run at 100 MHz.
+mode and 1 in the shift mode, in which both clock pins run at 100 MHz. The
+shift constraints still leave it free, as Views gives.
 Every flip-flop is in a chain except the two stages of the core reset
 synchronizer. Each chain shifts its data out true on its ``scan_out``.
 

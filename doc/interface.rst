@@ -91,7 +91,8 @@ Top ports
      - 1
      - ``ahb_hclk``
      - west
-     - fabric reset, active low, deasserted synchronously
+     - fabric reset, active low; may be asserted at any time and is
+       deasserted synchronously to ``ahb_hclk``
    * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
      - in
      - 1 each
@@ -342,8 +343,10 @@ Status bits
      - when the core copies the staged configuration
      - by a core reset
    * - ``BUSY``
-     - while the core holds a loaded patch, runs passes or reads results out
-     - when the read-out of the last held patch ends, and by a core reset
+     - while the core holds a loaded patch (a patch is loaded once its last
+       beat is accepted), runs passes or reads results out
+     - when the sink has taken the last result of the last held patch, and
+       by a core reset
    * - ``APPLY_PENDING``
      - when ``APPLY`` is written
      - when the core's acknowledge has fallen again, and by a fabric reset
@@ -391,16 +394,15 @@ Apply
 Writing 1 to ``APPLY`` raises the apply request. The staged registers then
 hold still until the core has acknowledged and the acknowledge has fallen
 again, which ``APPLY_PENDING`` shows. The core copies the staged values at
-the next copy point (the Renfrew-PDR specification, configuration copy): at
-once when it holds no patch, or else just before the first pass of the next
-patch. Until its first copy after a core reset the core accepts no histogram
-beat.
+its next copy point, once it runs no pass and has sent every result
+(Renfrew-PDR specification, Configuration copy). Until its first copy after
+a core reset the core accepts no histogram beat.
 
 Patch count
 ~~~~~~~~~~~
 
-The core signals each patch whose read-out has ended through the patch done
-handshake, and ``PATCH_COUNT`` counts it in the fabric domain.
+The core signals each patch whose last result beat the sink has taken through
+the patch done handshake, and ``PATCH_COUNT`` counts it in the fabric domain.
 
 Resets
 ------
@@ -409,9 +411,10 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 ``rst_n`` low ends the patch in flight. ``hist_tready`` and ``res_tvalid``
-fall by the second rising edge of ``clk`` after ``rst_n`` falls and stay low
-until the logic behind them has left reset. No beat of the interrupted
-patch, loaded or in read-out, is accepted or sent after the reset. The
+are low after the second rising edge of ``clk`` after ``rst_n`` falls and
+stay low until the logic behind them has left reset. A beat transferred at
+the first two edges belongs to the interrupted patch, and no beat of that
+patch, loaded or in read-out, is accepted or sent after them. The
 core's configuration, its stream error and its patch done request are
 cleared, and ``CONFIGURED`` falls. The fabric registers are not disturbed.
 
@@ -427,10 +430,14 @@ Fabric reset alone
 
 ``ahb_hresetn`` low resets the fabric registers at the next rising edge of
 ``ahb_hclk``: the apply request, the response registers, the status view and
-``PATCH_COUNT``. The staged registers keep their values. A transfer whose
-address phase is in the first cycle after ``ahb_hresetn`` rises is accepted.
-The core keeps its configuration and finishes its patch. A patch done
-request that is high when the fabric leaves reset is answered and counted.
+``PATCH_COUNT``. A staged write whose data phase is cut by the reset leaves
+that register undefined; the other staged registers keep their values. A
+transfer whose address phase is in the first cycle after ``ahb_hresetn``
+rises is accepted. The core keeps its configuration and finishes its patch.
+A patch done request that is high when the fabric leaves reset is answered
+and counted. Of the patches that end while the fabric is in reset, at most
+two are counted: the core holds one raised request and one more finished
+patch.
 After a fabric reset the fabric raises no new apply request until it sees
 the core's acknowledge low.
 
@@ -447,24 +454,26 @@ Ordering
        reads only state banks
    * - staged write or ``APPLY`` write while ``APPLY_PENDING``
      - ERROR, nothing changes
-   * - ``APPLY`` while a patch runs its passes
-     - the copy waits for the first pass of the next patch; the running
-       patch keeps its configuration
+   * - ``APPLY`` while a patch runs its passes or reads out
+     - the copy waits until the passes have ended and the sink has taken
+       the last result; the running patch keeps its configuration
    * - ``APPLY`` while patch N + 1 is loaded and patch N reads out
-     - patch N + 1 uses the new configuration
+     - the copy is made after N's last result beat, before N + 1's first
+       pass; patch N + 1 uses the new configuration
    * - write then read of one register, back to back
      - the read returns the written value
    * - ``hist_tvalid`` low during a load
      - the load pauses, nothing is lost
    * - ``res_tready`` low during a read-out
      - the read-out pauses, no beat is lost or repeated; the next first pass
-       waits for the read-out's end
+       waits until the sink has taken the read-out's last beat
    * - core reset during an apply
      - the core answers the request once out of reset
    * - fabric reset during an apply
-     - the request falls; the apply takes effect if the core saw the
-       request before it fell, and the order is free; the staged values are
-       those written before the reset in either case
+     - the request falls; the apply takes effect only if the core reached a
+       copy point before it saw the request fall, and an apply still waiting
+       for its copy point is dropped; ``STATUS`` does not show which
+       happened; the staged registers are as Fabric reset alone gives
    * - fabric reset while a patch done request is high
      - the fabric answers it after its reset and counts the patch
    * - core reset during a read-out

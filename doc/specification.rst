@@ -306,7 +306,9 @@ Throughput
 With neither stream stalling, the interval between the first accepted beats
 of consecutive patches is 1,024 read-out cycles plus P x 1,024 pass cycles
 plus the drain from the last histogram read to the last state write and the
-read-out's own latency. At P = 16 the interval must be at most 17,500 cycles,
+read-out's own latency up to its last beat at the port, 40 cycles in all,
+since the next first pass waits for that beat. At P = 16 the interval is
+17,448 cycles and must be at most 17,500,
 so the tile's latency from input register to output register must stay under
 about 60 cycles. The testbench's sustained workload prints the interval as
 ``FIGURE patch_cycles N``.
@@ -315,10 +317,11 @@ Configuration copy
 ~~~~~~~~~~~~~~~~~~
 
 The configuration in use is held in the core's shadow registers. An apply
-request copies the staged configuration into them at one point: just before
-the first pass of a patch starts, or at once when the core holds no loaded
-patch and runs no pass. The patch whose first pass follows the copy uses the
-new configuration, even if it was loaded before the apply. A patch whose
+request is copied into them once the core runs no pass and has sent every
+result: just before the first pass of a loaded patch, or at once when no
+patch is loaded. An apply made during a read-out therefore completes only
+after the sink has taken the last result. The patch whose first pass follows
+the copy uses the new configuration, even if it was loaded before the apply. A patch whose
 passes have started finishes with the configuration it started with.
 
 Pipeline
@@ -442,8 +445,9 @@ Clocks and resets
 The two clocks are asynchronous. ``rst_n`` is asserted asynchronously and
 leaves reset through a two-stage synchronizer followed by registered stages,
 so every tile leaves reset in the same cycle and the tile's own ``rst_n`` is
-synchronous. ``ahb_hresetn`` is deasserted synchronously to ``ahb_hclk`` by
-the fabric and resets the fabric registers directly. Every flip-flop except
+synchronous. ``ahb_hresetn``, asserted and released as the interface's port table
+gives (Renfrew-PDR interface, Top ports), resets the fabric registers
+directly. Every flip-flop except
 the two synchronizer stages has a synchronous reset or none, since no ASAP7
 scan flip-flop has an asynchronous reset.
 
@@ -1305,7 +1309,7 @@ tile and top outlines, every port, the pin order, the keep-out, the band's
 arrangement, the partitions, the spare cells, the threshold voltages that
 each level may use, the corner, derates and uncertainties, the fabric clock and the scan shift rate
 are the same, and so are the latencies: the five-cycle bank read, eight
-cycles a pixel in the tile and 17,440 cycles a patch (14.5 us at 1.2 GHz).
+cycles a pixel in the tile and 17,448 cycles a patch (14.5 us at 1.2 GHz).
 
 .. list-table::
    :header-rows: 1

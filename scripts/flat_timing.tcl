@@ -34,9 +34,9 @@ if {[catch {
   read_sdc [input_file $::env(FLAT_SDC)]
   set_propagated_clock [all_clocks]
 
-  # with the scan enable held high the timer passes no rising edge through
-  # a clock gate and leaves its registers untimed, so shift is timed with the
-  # enable free, which times the functional paths as well
+  # held high, the scan enable would let the timer pass no rising edge
+  # through a clock gate and leave its registers untimed; the shift
+  # constraints leave it free, and it is freed here whatever they hold
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
   }
