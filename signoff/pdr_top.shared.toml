@@ -30,8 +30,8 @@ reason = "request and acknowledge of the configuration copy and the patch count,
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "the asynchronous core reset is asserted at once and released through the reset synchronizer"
+modes = ["func", "shift"]
+reason = "the asynchronous core reset is asserted at once and released through the reset synchronizer, in both modes"
 
 [[crossing]]
 scheme = "qualified"
