@@ -341,6 +341,16 @@ lines.
        and parasitics, in both modes at SS and FF, one session each
        (``make -k -j3``)
      -
+   * - ``check-shift-clocks``, ``-tile``, ``-top``
+     - each register behind a clock gate, traced back through the tree's
+       buffers, has a hold and a setup path into one of its data pins in the
+       shift mode, on the sign-off's netlist of each level; writes the first
+       one's paths into its scan input beside the log
+     - ``SHIFT_CLOCKS_FROM=synth`` reads the synthesized netlists (CI)
+   * - ``check-shift-clocks-fault``
+     - the same on the top with ``scan_en`` held at 1 on top of the shift
+       constraints; passes only where the check fails
+     -
    * - ``check-design-grades``
      - fails where a 1.2 GHz level's design file differs from the
        1.067 GHz one in anything but the core clock and the flow's
