@@ -8,7 +8,12 @@ ports, registers and behaviour are given in the interface document
 the macro and what it can expect from it.
 
 Every measured figure below names the run that made it, as numbered in the
-run table (Runs). Release 2.1 is commit 15deea5: run 68 built both speed
+run table (Runs). Release 2.2 is commit b1fc693: its next patch's first pass
+waits for the last result beat, and its shift constraints leave ``scan_en``
+free. Every top was laid out again from that RTL (runs 74 and 75, signed
+off in run 75) and its hand-off views were written and read back (run 76);
+the tiles, the pins, the pin order and the outlines are release 2.1's.
+Release 2.1 is commit 15deea5: run 68 built both speed
 grades from a clean clone and signed off all four levels, and run 70 wrote
 both grades' hand-off views from that build, read them back and found each
 grade's abstract and pin order equal to release 2.0's byte for byte.
@@ -80,20 +85,20 @@ for the 1.2 GHz grade, under the same file names. What differs is below.
      - 234.4 ps
      - 208.3 ps
    * - port registers' window (5% of the period)
-     - 46.9 ps; 17.5, 8.6 and 6.8 ps measured at SS, TT and FF (run 68)
-     - 41.7 ps; 29.9, 26.0 and 25.3 ps measured (run 68)
+     - 46.9 ps; 23.4, 20.0 and 21.8 ps measured at SS, TT and FF (run 75)
+     - 41.7 ps; 18.1, 16.7 and 17.3 ps measured (run 75)
    * - mean insertion delay of ``clk`` at SS, flat timing
-     - 368.5 ps (run 68)
-     - 338.8 ps (run 68)
+     - 367.7 ps (run 74)
+     - 343.6 ps (run 75)
    * - mean insertion delay of ``clk`` at FF, flat timing
-     - 214.2 ps (run 68)
-     - 200.9 ps (run 68)
+     - 213.7 ps (run 74)
+     - 205.1 ps (run 75)
    * - power on the workload, memories at their estimates
-     - 99.50 mW (run 68)
-     - 112.42 mW (run 68)
+     - 99.64 mW (run 75)
+     - 112.44 mW (run 75)
    * - static IR drop, top and tile
-     - 1.25% and 0.29% (run 68)
-     - 1.33% and 0.31% (run 68)
+     - 1.19% and 0.29% (run 75)
+     - 1.33% and 0.31% (run 75)
    * - timing views
      - ``pdr_top_slow.lib``, ``pdr_top_fast.lib`` of the grade
      - the same names, written at the grade's constraints
@@ -118,9 +123,12 @@ east edge stands 93.15 um further west, and its result pins keep their order
 and their offsets along it (``make OUTLINE=compact handoff-edges``). Ports,
 budgets, clocks, resets and scan are those of the 1.067 GHz macro, and the
 TSV field of the SPAD die is the same 84.24 x 57.78 um field at the same
-place. The derivative was not yet released: its figures come from the
-trial runs of the compact derivative record (run 71), not from a sign-off of
-a release commit.
+place. Release 2.2 signs it off with the two grades (run 75: setup +35.8
+ps, hold +10.2 ps, port registers 12.0, 14.9 and 16.6 ps from the mean at
+SS, TT and FF, mean insertion 366.2 ps at SS in the flat timing, 100.69 mW,
+static IR drop 1.13%). Its metal-only stage passes its trial change, but two
+of the stage's refusals are not shown on it (Release 2.2 record, failed or
+unchecked).
 
 Views
 -----
@@ -824,11 +832,17 @@ record, goals missed). The cells that the top's layout adds fell by 20.4% at
 own power rose by 0.6% at 1.2 GHz and by 2.6% at 1.067 GHz, against a goal
 of 5% less.
 
-No check fails on the following weaknesses of release 2.1:
+No check fails on the following weaknesses of release 2.1, which release
+2.2 keeps:
 
 - The flow's extraction reads long clock wires up to 5 ps earlier than the
-  sign-off's. The port registers' balance to 0.6 of the window must cover
-  that difference.
+  sign-off's, and up to 7.6 ps on a hold path (release 2.2's 1.067 GHz top:
+  +13.0 ps in the flow, +5.4 ps in the sign-off). The port registers'
+  balance to 0.6 of the window must cover that difference.
+- The 1.067 GHz top of release 2.2 holds at FF with +5.4 ps in the sign-off
+  and in the flat timing, 0.4 ps above the goal, on a scan link from the
+  west strip into the stream input's gated registers (Release 2.2 record,
+  failed or unchecked).
 - The scan chains' ends can lie in any branch, and the port window holds
   them only because they are moved up their trees.
 - A delay buffer is larger than half the port window, so a late clock fix
@@ -844,8 +858,8 @@ No check fails on the following weaknesses of release 2.1:
 - A change's gates are mapped one at a time.
 - The DRC deck judges a random fifth of the top's windows in each draw.
 
-The design holds 121,567 synthesized cells in all at 1.067 GHz and 125,747
-at 1.2 GHz, eight tiles and the top's own cells (run 68).
+The design holds 121,201 synthesized cells in all at 1.067 GHz and 125,749
+at 1.2 GHz, eight tiles and the top's own cells (run 75).
 
 Open items and estimates
 ------------------------

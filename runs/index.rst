@@ -816,7 +816,7 @@ route; where two figures stand, they are before and after its repair.
    * - 73
      - ce11cb2
      - top
-     - both grades' 5:2 tops laid out again to the final DEF with the new grid and ECO stage (eight threads), not signed off; rail check on them and on release 2.0's and 2.1's tops
+     - both grades' 5:2 tops laid out again to the final DEF with the new grid and ECO stage (eight threads); rail check on them and on release 2.0's and 2.1's tops. The 1.067 GHz top then had two whole sign-off runs in a local build: every item passed but record (top cell area +2.8%), then SIGNOFF PASS with --record (setup +59.6 ps, hold +10.4 ps, 99.68 mW). No flat timing, scan shift or layout check was run on either layout, so neither top was signed off; the 1.2 GHz top had no sign-off run
      - +80.3 ps; +63.3 ps (flow)
      - 0
      - +13.0 ps; +13.0 ps (flow)
@@ -824,3 +824,36 @@ route; where two figures stand, they are before and after its repair.
      - 0
      - 122,150 um2
      - compact_outline.rst
+   * - 74
+     - 763ff62
+     - 1.067 GHz grade
+     - make signoff on a clean clone (eight threads), stopped after the 1.067 GHz grade, 5,058 s: tile and top every item but record, the top also crossings (the core reset in shift) and levels; every project check of the grade passes (layout, scan shift, four-state, flat timing, rail vias, shift clocks, both metal-only stages and refusals)
+     - +34.4, +46.8
+     - 0
+     - +11.8, +5.4 (flat +5.4 in both modes)
+     - 83, 87
+     - 0
+     - 2,372, 4,888
+     - release_2_2.rst
+   * - 75
+     - b1fc693
+     - all five
+     - in run 74's clone: the compact and 1.2 GHz levels built by their make targets; each level's recorded figures renewed with --record, then signoff run --release: PASS on both tiles, the 1.067 GHz top (second run) and the compact top, the 1.2 GHz top failed record (wire length) and was run again; the compact and 1.2 GHz tops' project checks (flat timing, scan shift, layout, rails, shift clocks, metal-only stage): all pass but two refusals of the compact's metal-only stage
+     - +34.4, +46.8; +33.7, +105.6; +35.8
+     - 0
+     - +11.8, +5.4; +10.3, +7.1; +10.2
+     - 83, 87; 65, 75; 319, 322
+     - 0
+     - 2,372, 4,888; 2,397, 5,179; 6,824
+     - release_2_2.rst
+   * - 76
+     - b1fc693
+     - tops
+     - make handoff handoff-check of the three tops: 11 of 11 each; handoff-grades equal and its fault refused; handoff-edges of the compact kept and its fault refused
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_2.rst
