@@ -308,7 +308,7 @@ of consecutive patches is 1,024 read-out cycles plus P x 1,024 pass cycles
 plus the drain from the last histogram read to the last state write and the
 read-out's own latency up to its last beat at the port, 40 cycles in all,
 since the next first pass waits for that beat. At P = 16 the interval is
-17,448 cycles and must be at most 17,500,
+17,448 cycles (bench workload, run 75) and must be at most 17,500,
 so the tile's latency from input register to output register must stay under
 about 60 cycles. The testbench's sustained workload prints the interval as
 ``FIGURE patch_cycles N``.
