@@ -838,7 +838,7 @@ route; where two figures stand, they are before and after its repair.
    * - 75
      - b1fc693
      - all five
-     - in run 74's clone: the compact and 1.2 GHz levels built by their make targets; each level's recorded figures renewed with --record, then signoff run --release: PASS on both tiles, the 1.067 GHz top (second run) and the compact top, the 1.2 GHz top failed record (wire length) and was run again; the compact and 1.2 GHz tops' project checks (flat timing, scan shift, layout, rails, shift clocks, metal-only stage): all pass but two refusals of the compact's metal-only stage
+     - in run 74's clone: the compact and 1.2 GHz levels built by their make targets; each level's recorded figures renewed with --record, then signoff run --release: SIGNOFF PASS on all five (the 1.067 GHz top's second run, after a first that read the tile's folder while it was written; the 1.2 GHz top's second run, after a first that failed record on wire length); the compact and 1.2 GHz tops' project checks (flat timing, scan shift, layout, rails, shift clocks, metal-only stage): all pass but two refusals of the compact's metal-only stage
      - +34.4, +46.8; +33.7, +105.6; +35.8
      - 0
      - +11.8, +5.4; +10.3, +7.1; +10.2

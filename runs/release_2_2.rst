@@ -153,7 +153,7 @@ Results
      - 6.18 mW
      - 0.31%
    * - ``pdr_top_1200``
-     - FAIL (record), run again
+     - PASS, 29 items
      - +105.6 ps
      - +7.1 ps
      - 112.44 mW
@@ -186,7 +186,7 @@ Two release runs failed and were run again:
 - The 1.2 GHz top's first release run failed only record: its wire length
   was 997,730 um against the recorded 1,049,000 (-4.9%), a figure that the
   record runs had not renewed. A run of the routing check with ``--record``
-  renewed it; the release run after it had not ended at this commit.
+  renewed it, and the release run after it gave SIGNOFF PASS (29 items).
 
 Project checks, all on the layouts of run 75's levels:
 
@@ -226,6 +226,31 @@ Project checks, all on the layouts of run 75's levels:
      - top: the same
      - change equivalent (setup +22.6 ps, hold +13.1 ps in the stage),
        frozen layers equal; 5 of 7 refusals, 2 not refused (below)
+
+Sign-off lines
+--------------
+
+The last line of each release run of run 75 (the first runs of the two
+5:2 tops below them):
+
+::
+
+    SIGNOFF PASS pdr_tile: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pdr_tile_1200: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pdr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pdr_top_1200: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pdr_top_compact: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+    SIGNOFF FAIL pdr_top (not signed off): 27 passed; failed: levels, record; ...
+    SIGNOFF FAIL pdr_top_1200 (not signed off): 28 passed; failed: record; ...
+
+Run 74's top, before the reset crossing was listed in the shift mode:
+
+::
+
+    FAIL  crossings    6 of 7 items passed
+        fail unlisted/shift: 2 crossings with no [[crossing]] entry: rst_n
+        (asynchronous) to u_reset_sync.stage1 (clk).
 
 Hand-off
 --------

@@ -31,9 +31,10 @@ three tops were laid out again from the changed RTL; the tiles are release
   make targets in that clone at b1fc693.
 - Run 75, in that clone at b1fc693: the recorded figures renewed with
   `--record`, then `signoff run --release` on each level: SIGNOFF PASS on
-  both tiles, the 1.067 GHz top and the compact top; the 1.2 GHz top's first
-  release run failed only record (wire length -4.9%), which was renewed, and
-  its second release run had not ended at this commit.
+  all five. The 1.067 GHz top's first release run read the tile's folder
+  while the tile's run was writing it, and the 1.2 GHz top's failed record
+  on its wire length (-4.9%), which was then renewed; each passed when run
+  again. The compact and 1.2 GHz tops' project checks ran on these runs.
 - Run 76: `make handoff handoff-check` passed 11 of 11 for each top; the
   grades' abstracts and pin orders are byte-equal, and the compact top keeps
   the 5:2 top's edge pins.
@@ -42,7 +43,7 @@ three tops were laid out again from the changed RTL; the tiles are release
 
 Signed off, by the requirements' definition (a whole run's SIGNOFF PASS and
 the project's flat timing, scan shift and four-state checks passing on the
-layout): both tiles, the 1.067 GHz top and the compact top. The compact top's
+layout): all five levels. The compact top's
 metal-only stage does not show two of its refusals (Release 2.2 record).
 Later commits change only documents and the run record.
 
