@@ -38,8 +38,10 @@ three tops were laid out again from the changed RTL; the tiles are release
 - Run 76: `make handoff handoff-check` passed 11 of 11 for each top; the
   grades' abstracts and pin orders are byte-equal, and the compact top keeps
   the 5:2 top's edge pins.
-- CI on a clean clone of b1fc693 with an empty HOME passed in 1,545 s, beside
-  three top sign-off runs (727 s on a quiet machine before this release).
+- CI on a clean clone with an empty HOME passed on b1fc693 in 1,545 s, beside
+  three top sign-off runs, and on 9b47f4f in 1,324 s on a quiet machine: over
+  its 20-minute aim (737 s before this release on another machine; the shift
+  clock checks add about 2 minutes, the rest is not traced).
 
 Signed off, by the requirements' definition (a whole run's SIGNOFF PASS and
 the project's flat timing, scan shift and four-state checks passing on the
