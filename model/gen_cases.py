@@ -1,4 +1,5 @@
 import argparse
+import collections
 import pathlib
 
 import numpy as np
@@ -14,10 +15,12 @@ PULSE = [32, 128, 255, 224, 160, 96, 48, 16]
 TYPICAL = {"background": 8, "penalty": 64, "limit": 48, "init_refl": 8192, "template": PULSE}
 
 CASES = {
+    # the second patch puts every log table entry but the first into a
+    # decision that the result words show
     "smoke": (
         1001,
         dict(TYPICAL, passes=2),
-        [dict(depth="scene", refl="scene", peak=60, ambient=2.0)],
+        [dict(depth="scene", refl="scene", peak=60, ambient=2.0), dict(table=True)],
     ),
     "workload": (
         1002,
@@ -117,7 +120,9 @@ def reflectivity_map(rng, kind):
     return refl
 
 
-def histograms(rng, patch):
+def histograms(rng, patch, config, count):
+    if patch.get("table"):
+        return table_patch(rng, config, count)
     if "fill" in patch:
         return np.full((model.PIXELS, model.BINS), patch["fill"], dtype=int)
     depth = depth_map(rng, patch["depth"]).reshape(-1)
@@ -129,6 +134,143 @@ def histograms(rng, patch):
         pulse = np.interp(bins - depth[p], np.arange(model.TAPS), shape, left=0, right=0)
         rate[p] = patch["ambient"] + patch["peak"] * refl[p] * pulse
     return np.minimum(rng.poisson(rate), 255)
+
+
+# the log table patch: every pixel's pass 0 ends at TABLE_BIN, so pass 0's
+# smoothing leaves each pixel's consensus there and its dual at 0, and pass 1
+# starts from (256 TABLE_BIN, a1, 256 TABLE_BIN, 0) with the pixel's own
+# reflectivity a1 = (3 a0 + 32 window) / 4. A pixel is kept when moving one
+# table entry that its pass-1 weights read, by +1 or -1, changes its pass-1
+# depth. Random pixels are drawn first; an entry that none of them turns on
+# gets a pixel of its own, brought to the turning point one bin at a time
+TABLE_BIN = 12
+TABLE_DRAWS = 20000
+TABLE_STARTS = 20000
+TABLE_STEPS = 300
+
+
+def table_pixel(rng):
+    # a pulse at TABLE_BIN and a second one up to three bins away over an
+    # ambient level, so that two pass-1 candidates come close
+    bins = np.arange(model.BINS)
+    shape = np.array(PULSE) / 256
+    first = float(np.exp(rng.uniform(np.log(20), np.log(1500))))
+    shift = int(rng.choice([-3, -2, -1, 1, 2, 3]))
+    second = first * rng.uniform(0.3, 1.5)
+    rate = rng.uniform(0, 6) + first * np.interp(bins - TABLE_BIN, np.arange(model.TAPS), shape, left=0, right=0)
+    rate += second * np.interp(bins - TABLE_BIN - shift, np.arange(model.TAPS), shape, left=0, right=0)
+    return [int(v) for v in np.minimum(rng.poisson(rate), 255)]
+
+
+def moved_table(entry, step):
+    # the log table with one entry moved by one, as a 7-bit value
+    table = list(model.LOG_TABLE)
+    table[entry] = (table[entry] + step) % 128
+    return tuple(table)
+
+
+def pass_one_start(config, histogram, count):
+    # pass 1's start, or None when pass 0 does not end at TABLE_BIN
+    depth, refl = model.depth_step(config, histogram, (0, config["init_refl"], 0, 0), True, count)
+    if depth != 256 * TABLE_BIN:
+        return None
+    return (depth, refl, depth, 0)
+
+
+def pass_one_entries(config, start):
+    # the table entries that pass 1's weights read
+    return {min((start[1] * tap) >> (8 + config["background"]), 63) for tap in config["template"]}
+
+
+def table_decisions(config, histogram, count):
+    # the moved entries that change this pixel's pass-1 depth, or None when
+    # its pass 0 does not end at TABLE_BIN
+    start = pass_one_start(config, histogram, count)
+    if start is None:
+        return None
+    reference = model.depth_step(config, histogram, start, False, count)[0]
+    return {(entry, step) for entry in pass_one_entries(config, start) for step in (1, -1)
+            if model.depth_step(config, histogram, start, False, count, moved_table(entry, step))[0] != reference}
+
+
+def turning_distance(config, histogram, count, entry, step):
+    # how far the moved table is from taking another pass-1 candidate than
+    # the table does: at most 0 when it takes another, None when pass 0 does
+    # not end at TABLE_BIN or pass 1 does not read the entry
+    start = pass_one_start(config, histogram, count)
+    if start is None or entry not in pass_one_entries(config, start):
+        return None
+    _, scores = model.candidate_scores(config, histogram, start, False, count)
+    best = scores.index(max(scores))
+    _, moved = model.candidate_scores(config, histogram, start, False, count, moved_table(entry, step))
+    # a lower candidate takes a tie
+    return min(moved[best] - moved[c] + (1 if c > best else 0) for c in range(len(moved)) if c != best)
+
+
+def turning_pixel(rng, config, count, entry, step):
+    # from random pixels that read the entry, one bin moved at a time towards
+    # the point where the moved entry changes the pass-1 depth
+    for attempt in range(TABLE_STARTS):
+        histogram = table_pixel(rng)
+        distance = turning_distance(config, histogram, count, entry, step)
+        for move in range(TABLE_STEPS):
+            if distance is None or distance <= 0:
+                break
+            best = None
+            for k in range(TABLE_BIN - 6, TABLE_BIN + 14):
+                for change in (-4, -2, -1, 1, 2, 4):
+                    trial = list(histogram)
+                    trial[k] = min(max(trial[k] + change, 0), 255)
+                    value = turning_distance(config, trial, count, entry, step)
+                    if value is not None and value < distance and (best is None or value < best[0]):
+                        best = (value, trial)
+            if best is None:
+                break
+            distance, histogram = best
+        if distance is not None and distance <= 0:
+            return histogram
+    raise SystemExit(f"table patch: no pixel turns on entry {entry}{step:+d}")
+
+
+def table_patch(rng, config, count):
+    # entries 1 to 63: with smoke's configuration a1 is at least
+    # 3 a0 / 4 = 6,144, so even the smallest tap, 16, reads index 1 or more
+    # (extreme_zero's zero template reads entry 0)
+    if config["passes"] < 2:
+        raise SystemExit("the table patch needs a second pass")
+    wanted = {(entry, step) for entry in range(1, 64) for step in (1, -1)}
+    saved = collections.Counter(model.clamp_counts)
+    seen = set()
+    pixels = []
+    for draw in range(TABLE_DRAWS):
+        histogram = table_pixel(rng)
+        decisions = table_decisions(config, histogram, count)
+        if decisions and decisions - seen:
+            pixels.append(histogram)
+            seen |= decisions
+    for entry, step in sorted(wanted - seen):
+        if (entry, step) not in seen:
+            pixels.append(turning_pixel(rng, config, count, entry, step))
+            seen |= table_decisions(config, pixels[-1], count)
+
+    # the rest of the patch: more pixels that turn on some entry
+    while len(pixels) < model.PIXELS:
+        histogram = table_pixel(rng)
+        if table_decisions(config, histogram, count):
+            pixels.append(histogram)
+    if len(pixels) > model.PIXELS:
+        raise SystemExit(f"table patch: {len(pixels)} pixels needed")
+
+    # the whole patch, with pass 0 and its smoothing as the model runs them
+    values = registers(config)
+    reference = model.run_patch(values, pixels, count)
+    unseen = [f"{entry}{step:+d}" for entry, step in sorted(wanted)
+              if model.run_patch(values, pixels, count, table=moved_table(entry, step)) == reference]
+    if unseen:
+        raise SystemExit("table patch: the result words do not show " + ", ".join(unseen))
+    model.clamp_counts.clear()
+    model.clamp_counts.update(saved)
+    return np.array(pixels)
 
 
 def tile_pixels(pass_index):
@@ -176,7 +318,7 @@ def write_case(name, config, patches, count, seed):
     model.clamp_counts.clear()
     patch_bins = []
     for patch in patches:
-        bins = [[int(v) for v in row] for row in histograms(rng, patch)]
+        bins = [[int(v) for v in row] for row in histograms(rng, patch, config, count)]
         patch_bins.append(bins)
         hist_lines += [f"{sum(h[k] << 8 * k for k in range(model.BINS)):064x}\n" for h in bins]
         result_lines += [f"{word:016x}\n" for word in model.run_patch(register_values, bins, count)]

@@ -64,8 +64,9 @@ def start_values(config, state, first_pass):
     return state
 
 
-def weights(refl, template, background):
-    return [LOG_TABLE[clamp((refl * tap) >> (8 + background), 0, 63, "index")] for tap in template]
+# table: the log table, LOG_TABLE unless a test moves one of its entries
+def weights(refl, template, background, table=LOG_TABLE):
+    return [table[clamp((refl * tap) >> (8 + background), 0, 63, "index")] for tap in template]
 
 
 def candidates(depth, first_pass, count):
@@ -81,9 +82,9 @@ def penalty(position, consensus, dual, rho):
     return (rho * q * q) >> 10
 
 
-def depth_step(config, histogram, start, first_pass, count):
+def candidate_scores(config, histogram, start, first_pass, count, table=LOG_TABLE):
     depth, refl, consensus, dual = start
-    w = weights(refl, config["template"], config["background"])
+    w = weights(refl, config["template"], config["background"], table)
     positions = candidates(depth, first_pass, count)
     scores = []
     for position in positions:
@@ -92,6 +93,12 @@ def depth_step(config, histogram, start, first_pass, count):
             scores.append(correlation)
         else:
             scores.append(correlation - penalty(position, consensus, dual, config["penalty"]))
+    return positions, scores
+
+
+def depth_step(config, histogram, start, first_pass, count, table=LOG_TABLE):
+    refl = start[1]
+    positions, scores = candidate_scores(config, histogram, start, first_pass, count, table)
 
     # list.index gives the lowest c among equal scores
     best = scores.index(max(scores))
@@ -123,26 +130,26 @@ def line_pixels(pass_index, line):
     return [i * PATCH_SIZE + line for i in range(PATCH_SIZE)]
 
 
-def run_pass(config, histograms, states, pass_index, count):
+def run_pass(config, histograms, states, pass_index, count, table=LOG_TABLE):
     first_pass = pass_index == 0
     new_states = [None] * PIXELS
     for line in range(PATCH_SIZE):
         pixels = line_pixels(pass_index, line)
         starts = [start_values(config, states[p], first_pass) for p in pixels]
-        steps = [depth_step(config, histograms[p], s, first_pass, count) for p, s in zip(pixels, starts)]
+        steps = [depth_step(config, histograms[p], s, first_pass, count, table) for p, s in zip(pixels, starts)]
         smoothed = smooth_line([d for d, a in steps], [s[3] for s in starts], config["limit"])
         for p, (d, a), (z, u) in zip(pixels, steps, smoothed):
             new_states[p] = (d, a, z, u)
     return new_states
 
 
-def run_patch(registers, histograms, count, on_pass=None):
+def run_patch(registers, histograms, count, on_pass=None, table=LOG_TABLE):
     config = config_from_registers(registers)
     if config["passes"] == 0:
         raise ValueError("pass count 0 has no result")
     states = [None] * PIXELS
     for pass_index in range(config["passes"]):
-        states = run_pass(config, histograms, states, pass_index, count)
+        states = run_pass(config, histograms, states, pass_index, count, table)
         if on_pass:
             on_pass(pass_index, states)
     return [pack_state(s) for s in states]

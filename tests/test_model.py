@@ -271,3 +271,33 @@ def test_committed_vectors_match_model(case):
     # no pass can move the dual beyond the correction limit
     limit = values[3]
     assert all(abs(model.unpack_state(w)[3]) <= 16 * limit for w in results)
+
+
+def case_results(case, table=model.LOG_TABLE):
+    values = model.read_hex(case / "config.hex")
+    words = model.read_hex(case / "hist.hex")
+    count = model.read_num_candidates(ROOT)
+    results = []
+    for patch in range(values[7]):
+        histograms = [model.unpack_histogram(w) for w in words[patch * 1024:(patch + 1) * 1024]]
+        results += model.run_patch(values, histograms, count, table=table)
+    return results
+
+
+def test_committed_vectors_show_every_log_table_entry():
+    # each entry of the log table moved by +1 or -1 (as a 7-bit value) must
+    # change a result word of some case, or the bench, which compares the
+    # design's result beats with these words, would pass with that entry
+    # wrong; smoke, whose second patch is made to show entries 1 to 63, is
+    # tried first, then the others from the smallest
+    size = {case: len(model.read_hex(case / "hist.hex")) * model.read_hex(case / "config.hex")[0] for case in CASES}
+    cases = sorted(CASES, key=lambda case: (case.name != "smoke", size[case]))
+    expected = {case: model.read_hex(case / "result.hex") for case in cases}
+    unseen = []
+    for entry in range(64):
+        for step in (1, -1):
+            table = list(model.LOG_TABLE)
+            table[entry] = (table[entry] + step) % 128
+            if all(case_results(case, tuple(table)) == expected[case] for case in cases):
+                unseen.append(f"{entry}{step:+d}")
+    assert not unseen, f"{len(unseen)} moved entries change no result word: {', '.join(unseen)}"
