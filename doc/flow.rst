@@ -91,7 +91,8 @@ Continuous integration and sign-off
 
 ``make ci`` is the test command, which CI runs on every landing. It runs:
 
-- the model's self-check;
+- the model's self-check, which also fails unless each entry of the log
+  table, moved by one, changes a result word of the committed cases;
 - the sign-off command's ``lock``, ``design``, ``bench`` and ``coverage``
   checks on both levels and ``mutants`` on the top;
 - synthesis of both levels, and the tile's layout through global placement,

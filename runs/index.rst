@@ -857,3 +857,14 @@ route; where two figures stand, they are before and after its repair.
      - -
      - -
      - release_2_2.rst
+   * - 77
+     - aafbe21
+     - RTL, both levels
+     - test vectors for the log table: the model's new check fails on the old cases (44 of 128 moved entries unseen) and passes on the new smoke case; the bench with entry 47 = 88 passes on the old cases and fails smoke on the new (3 result errors); make checks passes with run 75's coverage and mutant figures; CI on a clean clone passed in 726 s; the gate-level group passes on the synthesized top (no routed netlist in that clone)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - log_table_vectors.rst

@@ -47,7 +47,20 @@ Signed off, by the requirements' definition (a whole run's SIGNOFF PASS and
 the project's flat timing, scan shift and four-state checks passing on the
 layout): all five levels. The compact top's
 metal-only stage does not show two of its refusals (Release 2.2 record).
-Later commits change only documents and the run record.
+
+Later commits leave the RTL, constraints and layouts as they are. Commit
+aafbe21 adds to the smoke case a patch on which each entry of the log table,
+moved by one, changes a result word, and a self-check of the model that fails
+otherwise: a table entry off by one (entry 47 as 88) passed the bench before
+and fails its smoke run now (run 77, Test vectors for the log table). The
+release's gate-level runs on the routed netlists used the cases before it;
+on the synthesized top the new cases pass from all four starts. CI on a
+clean clone of aafbe21 with an empty HOME passed in 726 s.
+
+Not shown by any case (run 77): two mutants of the top's draw,
+`product_shifted[5]` of the weight generator stuck at 0 (reaches the table
+index only with a background of 5 or less) and `partial_low[4]` of the depth
+select's penalty stuck at 0 (moves a score by one point at most).
 
 Open (`signoff/pending`): the top's global route still reports edges over the
 capacity left after the router's 25% reduction: with placer seed 1, 83/87
