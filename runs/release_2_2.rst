@@ -301,7 +301,10 @@ Failed or unchecked
 - Seeds 2 and 3 at global route, the spares' reach and the added cells by
   cause were not run on the new tops.
 - CI ran beside three top sign-off runs and took 1,545 s, over its aim of
-  20 minutes; the shift clock check adds about 2 minutes to it.
+  20 minutes; the shift clock check adds about 2 minutes to it. On a clean
+  clone of 9b47f4f (documents changed since b1fc693), with nothing else
+  running, it took 1,324 s, also over the aim; the rest of the rise from
+  737 s before this release (Compact derivative record) was not traced.
 
 Pictures
 --------

@@ -38,24 +38,18 @@ three tops were laid out again from the changed RTL; the tiles are release
 - Run 76: `make handoff handoff-check` passed 11 of 11 for each top; the
   grades' abstracts and pin orders are byte-equal, and the compact top keeps
   the 5:2 top's edge pins.
-- CI on a clean clone with an empty HOME passed on b1fc693 in 1,545 s, beside
-  three top sign-off runs, and on 9b47f4f in 1,324 s on a quiet machine: over
-  its 20-minute aim (737 s before this release on another machine; the shift
-  clock checks add about 2 minutes, the rest is not traced).
 
 Signed off, by the requirements' definition (a whole run's SIGNOFF PASS and
 the project's flat timing, scan shift and four-state checks passing on the
 layout): all five levels. The compact top's
 metal-only stage does not show two of its refusals (Release 2.2 record).
 
-Later commits leave the RTL, constraints and layouts as they are. Commit
-aafbe21 adds to the smoke case a patch on which each entry of the log table,
-moved by one, changes a result word, and a self-check of the model that fails
-otherwise: a table entry off by one (entry 47 as 88) passed the bench before
-and fails its smoke run now (run 77, Test vectors for the log table). The
-release's gate-level runs on the routed netlists used the cases before it;
-on the synthesized top the new cases pass from all four starts. CI on a
-clean clone of aafbe21 with an empty HOME passed in 726 s.
+Later commits leave the RTL, constraints and layouts as they are. The
+committed cases show every entry of the log table moved by one (entries 1 to
+63 in smoke's second patch, entry 0 in extreme_zero and workload), and the
+model's self-check fails if they do not (run 77). The routed netlists have
+not been simulated with smoke's second patch; the synthesized top passes it
+from all four starts (run 77).
 
 Not shown by any case (run 77): two mutants of the top's draw,
 `product_shifted[5]` of the weight generator stuck at 0 (reaches the table
