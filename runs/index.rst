@@ -868,3 +868,14 @@ route; where two figures stand, they are before and after its repair.
      - -
      - -
      - log_table_vectors.rst
+   * - 78
+     - 3205c93
+     - tops and tiles
+     - CI (.ci/run) on a clean clone with an empty HOME on an idle machine: passed in 771 s, within the 20-minute aim
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci_time.rst

@@ -51,6 +51,10 @@ model's self-check fails if they do not (run 77). The routed netlists have
 not been simulated with smoke's second patch; the synthesized top passes it
 from all four starts (run 77).
 
+CI (`.ci/run`) on a clean clone of 3205c93 with an empty HOME passed in
+771 s on the 15-core build machine with nothing else running: within its
+20-minute aim (run 78).
+
 Not shown by any case (run 77): two mutants of the top's draw,
 `product_shifted[5]` of the weight generator stuck at 0 (reaches the table
 index only with a background of 5 or less) and `partial_low[4]` of the depth
